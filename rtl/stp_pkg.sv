@@ -25,7 +25,7 @@ package stp_pkg;
   localparam int FEATURE_BITS   = 128;
 
   // ----------------------------------------------------------------------
-  // Pyramid (level l is floor(320 / 1.1^l) x floor(180 / 1.1^l))
+  // Pyramid tables, written by scripts/pyramid_tables.py
   // ----------------------------------------------------------------------
 
   localparam int LEVELS         = 22;
