@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# reset_xcheck.sh    Four-state reset simulation of stp_top
+# ----------------------------------------------------------------------
+#
+# Icarus cannot read the package's unpacked array parameters, so Yosys
+# elaborates the RTL first (read_slang, proc) and Icarus simulates that
+# netlist with the project's SRAM and clock-gate models. Every flop starts
+# at X.
+#
+# A file given as an argument replaces the RTL file of the same name. This
+# is how the check is seen to fail: copy a module to build/, delete the
+# reset of one control flop, and pass the copy, for example
+#
+#   sed '/pix_out_valid *<= *1.b0;/d' rtl/stp_mask_datapath.sv > build/reset_xcheck/stp_mask_datapath.sv
+#   scripts/reset_xcheck.sh build/reset_xcheck/stp_mask_datapath.sv
+#
+# which must end in XCHECK FAIL and exit 1.
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work="$root/build/reset_xcheck/run"
+mkdir -p "$work"
+
+for tool in yosys iverilog vvp; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "reset_xcheck: $tool not found"
+    echo "XCHECK FAIL"
+    exit 1
+  fi
+done
+
+# RTL file list with replacements
+declare -A replacement
+for file in "$@"; do
+  if [ ! -f "$file" ]; then
+    echo "reset_xcheck: $file not found"
+    echo "XCHECK FAIL"
+    exit 1
+  fi
+  replacement[$(basename "$file")]=$(cd "$(dirname "$file")" && pwd)/$(basename "$file")
+done
+
+sources=("$root/rtl/stp_pkg.sv")
+for file in "$root"/rtl/*.sv; do
+  name=$(basename "$file")
+  [ "$name" = "stp_pkg.sv" ] && continue
+  sources+=("${replacement[$name]:-$file}")
+  unset "replacement[$name]"
+done
+if [ ${#replacement[@]} -ne 0 ]; then
+  echo "reset_xcheck: no RTL file to replace for ${!replacement[*]}"
+  echo "XCHECK FAIL"
+  exit 1
+fi
+
+# Elaboration
+cat > "$work/elaborate.ys" << EOF
+read_verilog -lib $root/model/fakeram_256x64.v $root/model/ICGx1_ASAP7_75t_R.v
+read_slang ${sources[*]} --top stp_top
+hierarchy -top stp_top
+proc
+opt_clean
+write_verilog -noattr $work/stp_top_elaborated.v
+EOF
+
+if ! yosys -q -l "$work/yosys.log" "$work/elaborate.ys" > /dev/null 2>&1; then
+  tail -20 "$work/yosys.log"
+  echo "reset_xcheck: elaboration failed"
+  echo "XCHECK FAIL"
+  exit 1
+fi
+
+# Simulation
+if ! iverilog -g2012 -o "$work/xcheck.vvp" -s stp_top_xcheck_tb \
+      "$root/tb/stp_top_xcheck_tb.sv" "$work/stp_top_elaborated.v" \
+      "$root/model/fakeram_256x64.v" "$root/model/ICGx1_ASAP7_75t_R.v" > "$work/iverilog.log" 2>&1; then
+  cat "$work/iverilog.log"
+  echo "reset_xcheck: compilation failed"
+  echo "XCHECK FAIL"
+  exit 1
+fi
+
+vvp -n "$work/xcheck.vvp" > "$work/xcheck.log" 2>&1 || true
+grep -v '^VCD' "$work/xcheck.log" | tail -25
+
+if grep -q '^XCHECK PASS' "$work/xcheck.log" && ! grep -q 'XCHECK FAIL' "$work/xcheck.log"; then
+  exit 0
+fi
+echo "XCHECK FAIL"
+exit 1

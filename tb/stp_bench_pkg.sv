@@ -1,0 +1,83 @@
+// ----------------------------------------------------------------------
+// stp_bench_pkg.sv    Shared failure count and register offsets
+// ----------------------------------------------------------------------
+
+package stp_bench_pkg;
+
+  // ----------------------------------------------------------------------
+  // Failure accounting
+  // ----------------------------------------------------------------------
+
+  int unsigned failures = 0;
+
+  // A run that keeps failing stops early, so a broken design does not use
+  // up the time of the other runs.
+  localparam int unsigned FAILURE_LIMIT = 20;
+
+  function automatic void fail(input string text);
+    failures++;
+    $display("BENCH FAIL %t: %s", $realtime, text);
+    if (failures >= FAILURE_LIMIT) begin
+      $display("BENCH FAIL too many failures, run stopped");
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(input bit condition, input string text);
+    if (!condition)
+      fail(text);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Register offsets
+  // ----------------------------------------------------------------------
+
+  localparam logic [11:0] REG_ID                   = 12'h000;
+  localparam logic [11:0] REG_CTRL                 = 12'h004;
+  localparam logic [11:0] REG_STATUS               = 12'h008;
+  localparam logic [11:0] REG_PYR_BASE_LO          = 12'h00C;
+  localparam logic [11:0] REG_PYR_BASE_HI          = 12'h010;
+  localparam logic [11:0] REG_LEVEL_RANGE          = 12'h014;
+  localparam logic [11:0] REG_CLS_START            = 12'h018;
+  localparam logic [11:0] REG_CLS_DATA             = 12'h01C;
+  localparam logic [11:0] REG_CLS_COMMIT           = 12'h020;
+  localparam logic [11:0] REG_MASK_CFG             = 12'h024;
+  localparam logic [11:0] REG_DET_FLOOR            = 12'h028;
+  localparam logic [11:0] REG_DEF_MEAN             = 12'h02C;
+  localparam logic [11:0] REG_DEF_INV_BB           = 12'h030;
+  localparam logic [11:0] REG_DEF_INV_BR           = 12'h034;
+  localparam logic [11:0] REG_DEF_INV_RR           = 12'h038;
+  localparam logic [11:0] REG_SW_BOX_COMMIT        = 12'h03C;
+  localparam logic [11:0] REG_PERF_PASS_CYCLES     = 12'h040;
+  localparam logic [11:0] REG_PERF_CONFLICT_CYCLES = 12'h044;
+  localparam logic [11:0] REG_PERF_LANE_FEATURES   = 12'h048;
+  localparam logic [11:0] REG_PASS_COUNT           = 12'h04C;
+  localparam logic [11:0] REG_AXI_ERRORS           = 12'h050;
+  localparam logic [11:0] REG_BOX_COUNT            = 12'h054;
+  localparam logic [11:0] REG_MASK_LUMA            = 12'h058;
+  localparam logic [11:0] REG_ACTIVE_MEAN          = 12'h060;
+  localparam logic [11:0] REG_ACTIVE_INV_BB        = 12'h064;
+  localparam logic [11:0] REG_ACTIVE_INV_BR        = 12'h068;
+  localparam logic [11:0] REG_ACTIVE_INV_RR        = 12'h06C;
+  localparam logic [11:0] REG_SW_BOX               = 12'h100;
+  localparam logic [11:0] REG_WEIGHT               = 12'h200;
+  localparam logic [11:0] REG_BOX                  = 12'h400;
+
+  localparam int CTRL_PASS_ENABLE   = 0;
+  localparam int CTRL_MASK_ENABLE   = 1;
+  localparam int CTRL_SW_BOX_SELECT = 2;
+  localparam int CTRL_STOP          = 3;
+
+  localparam int STATUS_PASS_RUNNING      = 0;
+  localparam int STATUS_CLASSIFIER_LOADED = 1;
+  localparam int STATUS_LOAD_REFUSED      = 2;
+  localparam int STATUS_AXI_ERROR         = 3;
+  localparam int STATUS_MODEL_FALLBACK    = 4;
+  localparam int STATUS_BOX_OVERFLOW      = 5;
+  localparam int STATUS_MODEL_ACTIVE      = 6;
+  localparam int STATUS_LOAD_OPEN         = 7;
+
+  localparam logic [31:0] ID_VALUE          = 32'h5354_5001;
+  localparam int          CLASSIFIER_WORDS  = 2048;
+
+endpackage
