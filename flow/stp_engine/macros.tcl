@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# macros.tcl    Feature-store SRAMs of the cascade engine
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common.tcl]
+load_stage floorplan
+
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_left  [expr {double([$core xMin]) / $units}]
+set core_right [expr {double([$core xMax]) / $units}]
+set core_top   [expr {double([$core yMax]) / $units}]
+
+# Pairs
+# The two macros of a pair hold the two halves of one feature word, so
+# they share address and enable nets. Their pin edges face each other
+# across one channel, where those nets fan out and take hold buffers.
+set pairs {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set key {}
+    foreach pin {addr_in[0] addr_in[7] ce_in} {
+        lappend key [[[$inst findITerm $pin] getNet] getName]
+    }
+    dict lappend pairs $key $inst
+}
+if {[dict size $pairs] != 2 || [llength [lindex [dict values $pairs] 0]] != 2} {
+    error "expected two pairs of fakeram_256x64 sharing an address, found: [dict keys $pairs]"
+}
+
+set master  [[lindex [dict values $pairs] 0 0] getMaster]
+set width   [expr {double([$master getWidth]) / $units}]
+set height  [expr {double([$master getHeight]) / $units}]
+set channel 8.64
+set pair_width [expr {2 * $width + $channel}]
+
+# Arrangement
+# Both pairs stand in a row against the north edge when the core is wide
+# enough, else they are stacked in the north-west corner. The west macro
+# of a pair is mirrored so that its pins face east into the channel.
+set core_width [expr {$core_right - $core_left}]
+if {$core_width >= 2 * $pair_width} {
+    set arrangement row
+    set origins [list [list $core_left [expr {$core_top - $height}]] \
+                      [list [expr {$core_right - $pair_width}] [expr {$core_top - $height}]]]
+} else {
+    set arrangement stacked
+    set origins [list [list $core_left [expr {$core_top - $height}]] \
+                      [list $core_left [expr {$core_top - 2 * $height}]]]
+}
+
+foreach pair [dict values $pairs] origin $origins {
+    lassign $origin x y
+    lassign $pair west east
+    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+    place_macro -macro_name [$east getName] -location [list [expr {$x + $width + $channel}] $y] -orientation R0
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lassign [$inst getLocation] x y
+        puts [format "macros: %s at %.3f %.3f %s" [$inst getName] [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient]]
+    }
+}
+puts "macros: pairs $arrangement, channel $channel um"
+save_stage macros
