@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------
+# stp_engine.toml    Sign-off configuration of the cascade engine
+# ----------------------------------------------------------------------
+
+include = "signoff/stp_engine.limits.toml"
+design  = "designs/stp_engine.json"
+
+[files]
+synth = "build/flow/stp_engine/synth.v"
+odb   = "build/flow/stp_engine/final.odb"
+gds   = "build/flow/stp_engine/final.gds"
+
+# Run-time kit without the withdrawn 256x128 SRAM (scripts/kit_setup.sh)
+[platform]
+lef = ["build/kit/asap7/lef/asap7_tech_1x_201209.lef", "build/kit/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+gds = ["build/kit/asap7/gds/asap7sc7p5t_28_*_220121a.gds"]
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/stp_engine_func.sdc", "constraints/stp_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/stp_engine_shift.sdc", "constraints/stp_engine.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The kit's model ORs writes into the old word; the project's own model
+# replaces the word and keeps the X behaviour.
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "build/kit/asap7/lef/fakeram_256x64.lef"
+lib   = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["model/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after synthesis and stitched into four chains by location after global placement"
