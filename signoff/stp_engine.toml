@@ -28,6 +28,32 @@ name = "shift"
 sdc  = ["constraints/stp_engine_shift.sdc", "constraints/stp_engine.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Dispatcher, load, reset and scan ports split the cycle with the top.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 5
+
+# Bank returns leave a top register and cross the top on a wire.
+[[timing.port]]
+name       = "bank_rsp_*"
+input_pct  = [0, 60]
+
+[[timing.port]]
+name       = "bank_credit"
+input_pct  = [0, 60]
+
+# Bank requests leave from flops; the top decodes them in the same cycle.
+[[timing.port]]
+name       = "bank_req_*"
+output_pct = [0, 65]
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
