@@ -1,0 +1,344 @@
+// ----------------------------------------------------------------------
+// stp_tile_fetch.sv    AXI4 read master for pyramid tile rows
+// ----------------------------------------------------------------------
+
+module stp_tile_fetch
+  import stp_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         walk_start,
+  input  logic         pass_stopping,
+  input  logic [39:4]  pass_base,
+  input  logic [4:0]   pass_level_first,
+  input  logic [4:0]   pass_level_last,
+
+  input  logic         fill_free,
+  output logic         tile_claim,
+  output logic [4:0]   claim_level,
+  output logic [4:0]   claim_tile_x,
+  output logic [3:0]   claim_tile_y,
+  output logic         claim_last,
+  input  logic         tile_built,
+  output logic         tile_error,
+  output logic         fetch_idle,
+
+  output logic [5:0]   tile_rows,
+  output logic [5:0]   tile_bytes,
+  output logic         beat_valid,
+  output logic [1:0]   beat_slice,
+  output logic         beat_row_end,
+  output logic [127:0] beat_data,
+  input  logic         row_free,
+
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+  output logic [39:0]  axi_araddr,
+  output logic [7:0]   axi_arlen,
+  output logic [3:0]   axi_arid,
+  input  logic         axi_rvalid,
+  output logic         axi_rready,
+  input  logic [127:0] axi_rdata,
+  input  logic [1:0]   axi_rresp,
+  input  logic         axi_rlast,
+  input  logic [3:0]   axi_rid
+);
+
+  localparam int ROW_SLOTS = 2;
+
+  // ----------------------------------------------------------------------
+  // Tile walk
+  // ----------------------------------------------------------------------
+
+  logic        walk_active;
+  logic [4:0]  level;
+  logic [4:0]  tile_x;
+  logic [3:0]  tile_y;
+  logic [35:0] tile_address;
+  logic [35:0] tile_row_address;
+  logic [3:0]  tile_sequence;
+  logic        tile_busy;
+
+  logic [4:0]  level_stride;
+  logic [35:0] next_row_address;
+  logic [35:0] next_level_address;
+  logic [35:0] first_level_address;
+  logic        more_x;
+  logic        more_y;
+  logic        more_levels;
+
+  // Addresses are kept in 16-byte beat units
+  assign level_stride        = LEVEL_STRIDE[level][8:4];
+  assign next_row_address    = tile_row_address + {27'd0, level_stride, 4'd0};
+  assign next_level_address  = pass_base + {20'd0, LEVEL_OFFSET[level + 5'd1][19:4]};
+  assign first_level_address = pass_base + {20'd0, LEVEL_OFFSET[pass_level_first][19:4]};
+
+  assign more_x      = (tile_x + 5'd1) < LEVEL_TILES_X[level];
+  assign more_y      = (tile_y + 4'd1) < LEVEL_TILES_Y[level];
+  assign more_levels = level < pass_level_last;
+
+  assign tile_claim   = walk_active && !tile_busy && fill_free && !pass_stopping;
+  assign claim_level  = level;
+  assign claim_tile_x = tile_x;
+  assign claim_tile_y = tile_y;
+  assign claim_last   = !more_x && !more_y && !more_levels;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active      <= 1'b0;
+      level            <= '0;
+      tile_x           <= '0;
+      tile_y           <= '0;
+      tile_address     <= '0;
+      tile_row_address <= '0;
+      tile_sequence    <= '0;
+    end else if (walk_start) begin
+      walk_active      <= 1'b1;
+      level            <= pass_level_first;
+      tile_x           <= '0;
+      tile_y           <= '0;
+      tile_address     <= first_level_address;
+      tile_row_address <= first_level_address;
+      tile_sequence    <= '0;
+    end else if (pass_stopping) begin
+      walk_active      <= 1'b0;
+    end else if (tile_claim) begin
+      tile_sequence <= tile_sequence + 4'd1;
+      if (more_x) begin
+        tile_x       <= tile_x + 5'd1;
+        tile_address <= tile_address + 36'd1;
+      end else if (more_y) begin
+        tile_x           <= '0;
+        tile_y           <= tile_y + 4'd1;
+        tile_address     <= next_row_address;
+        tile_row_address <= next_row_address;
+      end else if (more_levels) begin
+        level            <= level + 5'd1;
+        tile_x           <= '0;
+        tile_y           <= '0;
+        tile_address     <= next_level_address;
+        tile_row_address <= next_level_address;
+      end else begin
+        walk_active <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Tile extent
+  // ----------------------------------------------------------------------
+
+  logic [8:0] rows_left;
+  logic [8:0] bytes_left;
+  logic [1:0] tile_beats;
+  logic [4:0] tile_stride;
+  logic [3:0] tile_id;
+
+  assign rows_left  = {1'b0, LEVEL_HEIGHT[level]} - {1'b0, tile_y, 4'd0};
+  assign bytes_left = LEVEL_WIDTH[level] - {tile_x, 4'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_busy   <= 1'b0;
+      tile_rows   <= '0;
+      tile_bytes  <= '0;
+      tile_beats  <= '0;
+      tile_stride <= '0;
+      tile_id     <= '0;
+    end else if (tile_claim) begin
+      tile_busy   <= 1'b1;
+      tile_rows   <= (rows_left > 9'd39) ? 6'd39 : rows_left[5:0];
+      tile_bytes  <= (bytes_left > 9'd40) ? 6'd40 : bytes_left[5:0];
+      tile_beats  <= (bytes_left > 9'd32) ? 2'd3 : 2'd2;
+      tile_stride <= level_stride;
+      tile_id     <= tile_sequence;
+    end else if (tile_built || pass_stopping) begin
+      tile_busy <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Burst issue
+  // ----------------------------------------------------------------------
+
+  logic        issue_active;
+  logic [5:0]  issue_row;
+  logic [35:0] issue_address;
+  logic        issue_second;
+  logic [1:0]  slots_used;
+  logic        ar_valid;
+  logic [35:0] ar_address;
+  logic [1:0]  ar_length;
+  logic        ar_free;
+  logic        ar_load;
+  logic        row_start;
+  logic        row_complete;
+  logic        page_split;
+  logic [1:0]  first_length;
+  logic [1:0]  second_length;
+
+  // A 3-beat row starting at beat 254 or 255 of a page, or a 2-beat row at
+  // beat 255, crosses 4 KB and goes out as two bursts.
+  assign page_split    = (issue_address[7:0] == 8'hFF)
+                      || ((issue_address[7:0] == 8'hFE) && (tile_beats == 2'd3));
+  assign first_length  = (issue_address[7:0] == 8'hFF) ? 2'd0 : 2'd1;
+  assign second_length = (issue_address[7:0] == 8'hFF) ? (tile_beats - 2'd2) : 2'd0;
+
+  assign ar_free      = !ar_valid || axi_arready;
+  assign row_start    = !issue_second && (slots_used < 2'(ROW_SLOTS));
+  assign ar_load      = issue_active && !pass_stopping && ar_free && (issue_second || row_start);
+  assign row_complete = ar_load && (issue_second || !page_split);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_active  <= 1'b0;
+      issue_row     <= '0;
+      issue_address <= '0;
+      issue_second  <= 1'b0;
+    end else if (tile_claim) begin
+      issue_active  <= 1'b1;
+      issue_row     <= '0;
+      issue_address <= tile_address;
+      issue_second  <= 1'b0;
+    end else if (pass_stopping) begin
+      issue_active <= 1'b0;
+      issue_second <= 1'b0;
+    end else if (ar_load) begin
+      issue_second <= !issue_second && page_split;
+      if (row_complete) begin
+        issue_row     <= issue_row + 6'd1;
+        issue_address <= issue_address + {31'd0, tile_stride};
+        if (issue_row + 6'd1 == tile_rows)
+          issue_active <= 1'b0;
+      end
+    end
+  end
+
+  // Each fetched row holds one of the builder's row slots until it is swept
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slots_used <= '0;
+    else if (tile_claim)
+      slots_used <= '0;
+    else
+      slots_used <= slots_used + {1'b0, ar_load && row_start} - {1'b0, row_free};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_valid   <= 1'b0;
+      ar_address <= '0;
+      ar_length  <= '0;
+    end else if (ar_load) begin
+      ar_valid <= 1'b1;
+      if (issue_second) begin
+        ar_address <= {issue_address[35:8] + 28'd1, 8'h00};
+        ar_length  <= second_length;
+      end else begin
+        ar_address <= issue_address;
+        ar_length  <= page_split ? first_length : (tile_beats - 2'd1);
+      end
+    end else if (axi_arready) begin
+      ar_valid <= 1'b0;
+    end
+  end
+
+  assign axi_arvalid = ar_valid;
+  assign axi_araddr  = {ar_address, 4'd0};
+  assign axi_arlen   = {6'd0, ar_length};
+  assign axi_arid    = tile_id;
+
+  // ----------------------------------------------------------------------
+  // Read data input register
+  // ----------------------------------------------------------------------
+
+  // rready stays high outside reset: every burst was issued against a free
+  // row slot, so no beat ever waits.
+  logic         ready;
+  logic         r_valid;
+  logic         r_last;
+  logic [1:0]   r_resp;
+  logic [3:0]   r_id;
+  logic [127:0] r_data;
+  logic         r_data_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready   <= 1'b0;
+      r_valid <= 1'b0;
+      r_last  <= 1'b0;
+      r_resp  <= '0;
+      r_id    <= '0;
+    end else begin
+      ready   <= 1'b1;
+      r_valid <= axi_rvalid && ready;
+      r_last  <= axi_rlast;
+      r_resp  <= axi_rresp;
+      r_id    <= axi_rid;
+    end
+  end
+
+  stp_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (axi_rvalid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (r_data_clk)
+  );
+
+  always_ff @(posedge r_data_clk) begin
+    r_data <= axi_rdata;
+  end
+
+  assign axi_rready = ready;
+
+  // ----------------------------------------------------------------------
+  // Beats to the builder
+  // ----------------------------------------------------------------------
+
+  logic [1:0] receive_beat;
+  logic [2:0] outstanding;
+  logic       ar_taken;
+  logic       burst_done;
+
+  assign beat_valid   = r_valid && tile_busy && !pass_stopping;
+  assign beat_slice   = receive_beat;
+  assign beat_row_end = (receive_beat == tile_beats - 2'd1);
+  assign beat_data    = r_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      receive_beat <= '0;
+    else if (tile_claim)
+      receive_beat <= '0;
+    else if (beat_valid)
+      receive_beat <= beat_row_end ? 2'd0 : receive_beat + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tile_error <= 1'b0;
+    else if (tile_claim)
+      tile_error <= 1'b0;
+    else if (beat_valid && ((r_resp != 2'b00) || (r_id != tile_id)))
+      tile_error <= 1'b1;
+  end
+
+  // ----------------------------------------------------------------------
+  // Outstanding bursts
+  // ----------------------------------------------------------------------
+
+  assign ar_taken   = ar_valid && axi_arready;
+  assign burst_done = r_valid && r_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      outstanding <= '0;
+    else
+      outstanding <= outstanding + {2'd0, ar_taken} - {2'd0, burst_done};
+  end
+
+  assign fetch_idle = !tile_busy && !ar_valid && (outstanding == 3'd0) && !r_valid;
+
+endmodule
