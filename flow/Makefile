@@ -64,7 +64,7 @@ $(BUILD)/$(1)/$(2).odb: $(4) $(3) $(FLOW)/common.tcl $(5)
 	cd $(ROOT) && LEVEL=$(1) TOP_LAYER=$($(1)_TOP_LAYER) SCAN_CHAINS=$($(1)_SCAN_CHAINS) \
 	    PLACE_DENSITY=$($(1)_PLACE_DENSITY) $(OPENROAD) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
 	    (tail -n 20 $(BUILD)/$(1)/logs/$(2).log; false)
-	grep -E "^[a-z]+: " $(BUILD)/$(1)/logs/$(2).log || true
+	grep -E "^[a-z_]+: " $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 define level_stages

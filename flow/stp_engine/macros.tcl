@@ -39,15 +39,16 @@ set pair_width [expr {2 * $width + $channel}]
 # Both pairs stand in a row against the north edge when the core is wide
 # enough, else they are stacked in the north-west corner. The west macro
 # of a pair is mirrored so that its pins face east into the channel.
+# Rows start on a multiple of 0.048 um, which puts the M4 pins on tracks
+# and keeps the top edge inside the core.
 set core_width [expr {$core_right - $core_left}]
+set north_row  [expr {floor(($core_top - $height) / 0.048) * 0.048}]
 if {$core_width >= 2 * $pair_width} {
     set arrangement row
-    set origins [list [list $core_left [expr {$core_top - $height}]] \
-                      [list [expr {$core_right - $pair_width}] [expr {$core_top - $height}]]]
+    set origins [list [list $core_left $north_row] [list [expr {$core_right - $pair_width}] $north_row]]
 } else {
     set arrangement stacked
-    set origins [list [list $core_left [expr {$core_top - $height}]] \
-                      [list $core_left [expr {$core_top - 2 * $height}]]]
+    set origins [list [list $core_left $north_row] [list $core_left [expr {$north_row - $height}]]]
 }
 
 foreach pair [dict values $pairs] origin $origins {
