@@ -126,7 +126,6 @@ module stp_register_block
   logic        write_sw_box;
   logic        write_weight;
 
-  logic        pass_busy;
   logic        start_accepted;
   logic        data_accepted;
   logic        commit_accepted;
@@ -140,8 +139,6 @@ module stp_register_block
   logic        box_overflow_flag;
 
   logic        config_clk;
-  logic        sw_box_clk;
-  logic        weight_clk;
   logic        load_clk;
   logic        read_clk;
 
@@ -286,23 +283,29 @@ module stp_register_block
   // Software box staging
   // ----------------------------------------------------------------------
 
-  stp_clock_gate u_sw_box_gate (
-    .clk         (clk_core),
-    .enable      (write_sw_box || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (sw_box_clk)
-  );
-
   // Word 2i holds x0 and y0 of box i, word 2i+1 holds x1 and y1, so staging
-  // word w lands in sw_boxes[24w +: 24] as {y, x}.
-  always_ff @(posedge sw_box_clk) begin
-    if (!rst_n) begin
-      sw_boxes <= '0;
-    end else begin
-      for (int w = 0; w < 32; w++) begin
-        if (misc_index == w[4:0]) begin
-          sw_boxes[24*w +: 24] <= {access_wdata[27:16], access_wdata[11:0]};
-        end
+  // word w lands in sw_boxes[24w +: 24] as {y, x}. Each word has its own
+  // clock gate, which takes the place of a hold multiplexer on every flop.
+  for (genvar word = 0; word < 32; word++) begin : g_sw_box
+    logic        word_enable;
+    logic        word_clk;
+    logic [23:0] word_value;
+
+    assign word_enable             = (write_sw_box && misc_index == word) || !rst_n;
+    assign sw_boxes[24*word +: 24] = word_value;
+
+    stp_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (word_enable),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n) begin
+        word_value <= 24'd0;
+      end else begin
+        word_value <= {access_wdata[27:16], access_wdata[11:0]};
       end
     end
   end
@@ -311,21 +314,26 @@ module stp_register_block
   // Weight table
   // ----------------------------------------------------------------------
 
-  stp_clock_gate u_weight_gate (
-    .clk         (clk_core),
-    .enable      (write_weight || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (weight_clk)
-  );
+  for (genvar entry = 0; entry < 64; entry++) begin : g_weight
+    logic       weight_enable;
+    logic       weight_clk;
+    logic [7:0] weight;
 
-  always_ff @(posedge weight_clk) begin
-    if (!rst_n) begin
-      weight_table <= '0;
-    end else begin
-      for (int i = 0; i < 64; i++) begin
-        if (access_address[5:0] == i[5:0]) begin
-          weight_table[8*i +: 8] <= access_wdata[7:0];
-        end
+    assign weight_enable              = (write_weight && access_address[5:0] == entry) || !rst_n;
+    assign weight_table[8*entry +: 8] = weight;
+
+    stp_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (weight_enable),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk) begin
+      if (!rst_n) begin
+        weight <= 8'd0;
+      end else begin
+        weight <= access_wdata[7:0];
       end
     end
   end
@@ -334,15 +342,11 @@ module stp_register_block
   // Classifier load
   // ----------------------------------------------------------------------
 
-  // A pass that starts in the same cycle counts as running, so that no
-  // load write can reach the engines after the pass has sampled the
-  // loaded flag.
-  assign pass_busy       = pass_running || pass_start;
   assign load_full       = load_pointer == CLASSIFIER_WORDS;
-  assign start_accepted  = write_cls_start && !pass_busy;
-  assign data_accepted   = write_cls_data && !pass_busy && load_open && !load_full;
-  assign commit_accepted = write_cls_commit && !pass_busy && load_open && load_full;
-  assign refusal         = (write_cls_start && pass_busy)
+  assign start_accepted  = write_cls_start && !pass_running;
+  assign data_accepted   = write_cls_data && !pass_running && load_open && !load_full;
+  assign commit_accepted = write_cls_commit && !pass_running && load_open && load_full;
+  assign refusal         = (write_cls_start && pass_running)
                         || (write_cls_data && !data_accepted)
                         || (write_cls_commit && !commit_accepted);
 
@@ -369,7 +373,7 @@ module stp_register_block
     end
   end
 
-  // Pointer and feature assembly
+  // Pointer
   stp_clock_gate u_load_gate (
     .clk         (clk_core),
     .enable      (start_accepted || data_accepted || !rst_n),
@@ -381,16 +385,35 @@ module stp_register_block
     if (!rst_n) begin
       load_pointer <= 12'd0;
       feat_wr_addr <= 9'd0;
-      feat_wr_data <= '0;
     end else if (start_accepted) begin
       load_pointer <= 12'd0;
     end else begin
       load_pointer <= load_pointer + 12'd1;
       feat_wr_addr <= load_pointer[10:2];
-      for (int k = 0; k < 4; k++) begin
-        if (load_pointer[1:0] == k[1:0]) begin
-          feat_wr_data[32*k +: 32] <= access_wdata;
-        end
+    end
+  end
+
+  // Feature assembly
+  for (genvar part = 0; part < 4; part++) begin : g_feature_word
+    logic        word_enable;
+    logic        word_clk;
+    logic [31:0] word_value;
+
+    assign word_enable                 = (data_accepted && load_pointer[1:0] == part) || !rst_n;
+    assign feat_wr_data[32*part +: 32] = word_value;
+
+    stp_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (word_enable),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n) begin
+        word_value <= 32'd0;
+      end else begin
+        word_value <= access_wdata;
       end
     end
   end
