@@ -88,13 +88,19 @@ module stp_perf_counters
     .gated_clk   (pass_clk)
   );
 
+  // The pass_start cycle is also the first cycle of the pass, so a clear
+  // loads that cycle's addends instead of zero.
   always_ff @(posedge pass_clk) begin
-    if (!rst_n || clear_pending) begin
+    if (!rst_n) begin
       pass_cycles     <= 32'd0;
       conflict_cycles <= 32'd0;
       lane_features   <= 32'd0;
-    end else if (running_pending) begin
-      pass_cycles     <= pass_cycles + 32'd1;
+    end else if (clear_pending) begin
+      pass_cycles     <= 32'(running_pending);
+      conflict_cycles <= 32'(conflict_addend);
+      lane_features   <= 32'(lane_addend);
+    end else begin
+      pass_cycles     <= pass_cycles + 32'(running_pending);
       conflict_cycles <= conflict_cycles + 32'(conflict_addend);
       lane_features   <= lane_features + 32'(lane_addend);
     end
