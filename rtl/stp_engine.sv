@@ -82,13 +82,13 @@ module stp_engine
   logic [1:0][11:0]                  next_leaf_right;
   logic [1:0]                        next_stage_last;
   logic [1:0][15:0]                  next_stage_threshold;
-  logic [1:0]                        next_cascade_last;
+  logic [1:0]                        next_cascade_end;
 
   // Unit start and slot allocation
   logic                              start_valid;
   logic                              start_context;
   logic                              start_window;
-  logic                              start_stage_last;
+  logic                              start_decision;
   logic [1:0]                        slot_free;
   logic [1:0][1:0]                   slot_next;
   logic [2:0]                        allocate_slot;
@@ -101,7 +101,7 @@ module stp_engine
   logic [11:0]                       allocate_leaf_right;
   logic                              allocate_stage_last;
   logic [15:0]                       allocate_stage_threshold;
-  logic                              allocate_cascade_last;
+  logic                              allocate_cascade_end;
 
   // Responses
   logic [2:0]                        response_slot;
@@ -135,7 +135,7 @@ module stp_engine
   logic [2:0]                        decision_slot;
   logic [15:0]                       decision_stage_threshold;
   logic                              decision_stage_last;
-  logic                              decision_cascade_last;
+  logic                              decision_cascade_end;
   logic                              release_valid;
   logic [2:0]                        release_slot;
   logic                              feature_step;
@@ -174,7 +174,7 @@ module stp_engine
     .group_col         (group_col),
     .start_valid       (start_valid),
     .start_context     (start_context),
-    .start_stage_last  (start_stage_last),
+    .start_decision    (start_decision),
     .feature_step      (feature_step),
     .decision_valid    (decision_valid),
     .decision_context  (decision_context),
@@ -208,7 +208,7 @@ module stp_engine
     .next_leaf_right         (next_leaf_right),
     .next_stage_last         (next_stage_last),
     .next_stage_threshold    (next_stage_threshold),
-    .next_cascade_last       (next_cascade_last)
+    .next_cascade_end       (next_cascade_end)
   );
 
   // ----------------------------------------------------------------------
@@ -236,13 +236,13 @@ module stp_engine
     .next_leaf_right             (next_leaf_right),
     .next_stage_last             (next_stage_last),
     .next_stage_threshold        (next_stage_threshold),
-    .next_cascade_last           (next_cascade_last),
+    .next_cascade_end           (next_cascade_end),
     .slot_free                   (slot_free),
     .slot_next                   (slot_next),
     .start_valid                 (start_valid),
     .start_context               (start_context),
     .start_window                (start_window),
-    .start_stage_last            (start_stage_last),
+    .start_decision              (start_decision),
     .take                        (take),
     .allocate_slot               (allocate_slot),
     .allocate_count              (allocate_count),
@@ -254,7 +254,7 @@ module stp_engine
     .allocate_leaf_right         (allocate_leaf_right),
     .allocate_stage_last         (allocate_stage_last),
     .allocate_stage_threshold    (allocate_stage_threshold),
-    .allocate_cascade_last       (allocate_cascade_last),
+    .allocate_cascade_end       (allocate_cascade_end),
     .bank_credit                 (bank_credit),
     .bank_req_valid              (bank_req_valid),
     .bank_req_half               (bank_req_half),
@@ -286,7 +286,7 @@ module stp_engine
     .allocate_leaf_right         (allocate_leaf_right),
     .allocate_stage_last         (allocate_stage_last),
     .allocate_stage_threshold    (allocate_stage_threshold),
-    .allocate_cascade_last       (allocate_cascade_last),
+    .allocate_cascade_end       (allocate_cascade_end),
     .slot_free                   (slot_free),
     .slot_next                   (slot_next),
     .accumulate_valid            (accumulate_valid),
@@ -314,7 +314,7 @@ module stp_engine
     .decision_slot               (decision_slot),
     .decision_stage_threshold    (decision_stage_threshold),
     .decision_stage_last         (decision_stage_last),
-    .decision_cascade_last       (decision_cascade_last),
+    .decision_cascade_end       (decision_cascade_end),
     .release_valid               (release_valid),
     .release_slot                (release_slot)
   );
@@ -379,7 +379,7 @@ module stp_engine
     .decision_slot              (decision_slot),
     .decision_stage_threshold   (decision_stage_threshold),
     .decision_stage_last        (decision_stage_last),
-    .decision_cascade_last      (decision_cascade_last),
+    .decision_cascade_end      (decision_cascade_end),
     .release_valid              (release_valid),
     .release_slot               (release_slot),
     .feature_step               (feature_step),

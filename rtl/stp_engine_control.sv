@@ -35,7 +35,7 @@ module stp_engine_control #(
   // Unit start
   input  logic                   start_valid,
   input  logic                   start_context,
-  input  logic                   start_stage_last,
+  input  logic                   start_decision,
 
   // Evaluator
   input  logic                   feature_step,
@@ -82,7 +82,7 @@ module stp_engine_control #(
       end else begin
         if (start_valid && start_context == 1'(c)) begin
           window_pending[c] <= 1'b0;
-          if (start_stage_last) begin
+          if (start_decision) begin
             blocked[c] <= 1'b1;
           end
         end

@@ -42,7 +42,7 @@ module stp_engine_evaluator
   output logic [2:0]             decision_slot,
   input  logic [15:0]            decision_stage_threshold,
   input  logic                   decision_stage_last,
-  input  logic                   decision_cascade_last,
+  input  logic                   decision_cascade_end,
   output logic                   release_valid,
   output logic [2:0]             release_slot,
 
@@ -463,9 +463,9 @@ module stp_engine_evaluator
   end
 
   assign feature_step     = test & e5_last_q;
-  assign decision_valid   = test & e5_last_q & decision_stage_last;
+  assign decision_valid   = test & e5_last_q & (decision_stage_last | decision_cascade_end);
   assign decision_context = e5_context_q;
-  assign decision_end     = decision_cascade_last | ~(|alive_after);
+  assign decision_end     = decision_cascade_end | ~(|alive_after);
   assign decision_hits    = alive_after;
   assign release_valid    = e5_valid_q & e5_last_q;
   assign release_slot     = {e5_context_q, e5_slot_q};

@@ -34,7 +34,7 @@ module stp_engine_feature_store
   output logic [1:0][11:0]       next_leaf_right,
   output logic [1:0]             next_stage_last,
   output logic [1:0][15:0]       next_stage_threshold,
-  output logic [1:0]             next_cascade_last
+  output logic [1:0]             next_cascade_end
 );
 
   // Bits 127:89 of a feature word are zero by format, so they are neither
@@ -56,6 +56,7 @@ module stp_engine_feature_store
   logic [1:0]       fetch_pending_q;
   logic             load_valid_q;
   logic             load_context_q;
+  logic             load_end_q;
 
   // A context fetches its next feature as soon as its buffer is empty or
   // being taken. Fetches start at most every other cycle, because the raw
@@ -167,6 +168,7 @@ module stp_engine_feature_store
   logic             capture_valid_q;
   logic             capture_context_q;
   logic             capture_deep_q;
+  logic             capture_end_q;
   logic             raw_clk;
 
   // Read data is valid only in the cycle after the read, so the raw word
@@ -176,10 +178,12 @@ module stp_engine_feature_store
       capture_valid_q   <= 1'b0;
       capture_context_q <= 1'b0;
       capture_deep_q    <= 1'b0;
+      capture_end_q     <= 1'b0;
     end else begin
       capture_valid_q   <= fetch_valid_q;
       capture_context_q <= fetch_context_q;
       capture_deep_q    <= fetch_address_q[8];
+      capture_end_q     <= (fetch_address_q == 9'(FEATURES - 1));
     end
   end
 
@@ -207,6 +211,7 @@ module stp_engine_feature_store
   /* verilator lint_on UNUSEDSIGNAL */
   logic             decode_valid_q;
   logic             decode_context_q;
+  logic             decode_end_q;
   logic [11:0]      threshold_magnitude_q;
 
   assign word = feature_t'(FEATURE_BITS'(raw_q));
@@ -215,13 +220,17 @@ module stp_engine_feature_store
     if (!rst_n) begin
       decode_valid_q   <= 1'b0;
       decode_context_q <= 1'b0;
+      decode_end_q     <= 1'b0;
       load_valid_q     <= 1'b0;
       load_context_q   <= 1'b0;
+      load_end_q       <= 1'b0;
     end else begin
       decode_valid_q   <= capture_valid_q;
       decode_context_q <= capture_context_q;
+      decode_end_q     <= capture_end_q;
       load_valid_q     <= decode_valid_q;
       load_context_q   <= decode_context_q;
+      load_end_q       <= decode_end_q;
     end
   end
 
@@ -247,6 +256,7 @@ module stp_engine_feature_store
   logic [3:0][4:0]  axis_weight;
   logic [3:0][4:0]  weight;
   logic [22:0]      threshold_square;
+  logic             cascade_end;
 
   // Types 5 to 7 read the window origin with zero weights, so f = 0
   assign type_valid = (word.kind <= 3'(FEATURE_TYPE_CENTRE));
@@ -289,6 +299,10 @@ module stp_engine_feature_store
 
   assign threshold_square = 23'(threshold_magnitude_q * threshold_magnitude_q);
 
+  // The group ends after this feature: cascade_last counts only on a
+  // stage's last feature, and the cascade also ends after feature 511.
+  assign cascade_end = (word.stage_last & word.cascade_last) | load_end_q;
+
   // ----------------------------------------------------------------------
   // Next-feature buffers
   // ----------------------------------------------------------------------
@@ -306,7 +320,7 @@ module stp_engine_feature_store
     logic [11:0]      leaf_right_q;
     logic             stage_last_q;
     logic [15:0]      stage_threshold_q;
-    logic             cascade_last_q;
+    logic             cascade_end_q;
 
     assign load_here = load_valid_q & (load_context_q == 1'(c));
 
@@ -328,7 +342,7 @@ module stp_engine_feature_store
       leaf_right_q         <= word.leaf_right;
       stage_last_q         <= word.stage_last;
       stage_threshold_q    <= word.stage_threshold;
-      cascade_last_q       <= word.cascade_last;
+      cascade_end_q       <= cascade_end;
     end
 
     always_ff @(posedge clk_core) begin
@@ -351,7 +365,7 @@ module stp_engine_feature_store
     assign next_leaf_right[c]         = leaf_right_q;
     assign next_stage_last[c]         = stage_last_q;
     assign next_stage_threshold[c]    = stage_threshold_q;
-    assign next_cascade_last[c]       = cascade_last_q;
+    assign next_cascade_end[c]       = cascade_end_q;
   end
 
 endmodule

@@ -29,7 +29,7 @@ module stp_engine_issue
   input  logic [1:0][11:0]       next_leaf_right,
   input  logic [1:0]             next_stage_last,
   input  logic [1:0][15:0]       next_stage_threshold,
-  input  logic [1:0]             next_cascade_last,
+  input  logic [1:0]             next_cascade_end,
 
   // Slot ring of each context
   input  logic [1:0]             slot_free,
@@ -39,7 +39,7 @@ module stp_engine_issue
   output logic                   start_valid,
   output logic                   start_context,
   output logic                   start_window,
-  output logic                   start_stage_last,
+  output logic                   start_decision,
   output logic [1:0]             take,
   output logic [2:0]             allocate_slot,
   output logic [3:0]             allocate_count,
@@ -51,7 +51,7 @@ module stp_engine_issue
   output logic [11:0]            allocate_leaf_right,
   output logic                   allocate_stage_last,
   output logic [15:0]            allocate_stage_threshold,
-  output logic                   allocate_cascade_last,
+  output logic                   allocate_cascade_end,
 
   // Bank array
   input  logic                   bank_credit,
@@ -93,7 +93,9 @@ module stp_engine_issue
     take[start_context] = start_valid & ~start_window;
   end
 
-  assign start_stage_last = ~start_window & next_stage_last[start_context];
+  // A stage's last feature, and the feature that ends the cascade, hold
+  // the context until the evaluator has decided it
+  assign start_decision = ~start_window & (next_stage_last[start_context] | next_cascade_end[start_context]);
 
   // ----------------------------------------------------------------------
   // Slot parameters
@@ -109,7 +111,7 @@ module stp_engine_issue
     allocate_leaf_right         = next_leaf_right[start_context];
     allocate_stage_last         = next_stage_last[start_context];
     allocate_stage_threshold    = next_stage_threshold[start_context];
-    allocate_cascade_last       = next_cascade_last[start_context];
+    allocate_cascade_end       = next_cascade_end[start_context];
     if (start_window) begin
       allocate_shape     = 3'(FEATURE_TYPE_EDGE_X);
       allocate_weight[0] = 5'b0_0001;

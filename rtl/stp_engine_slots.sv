@@ -26,7 +26,7 @@ module stp_engine_slots
   input  logic [11:0]            allocate_leaf_right,
   input  logic                   allocate_stage_last,
   input  logic [15:0]            allocate_stage_threshold,
-  input  logic                   allocate_cascade_last,
+  input  logic                   allocate_cascade_end,
   output logic [1:0]             slot_free,
   output logic [1:0][1:0]        slot_next,
 
@@ -62,7 +62,7 @@ module stp_engine_slots
   input  logic [2:0]             decision_slot,
   output logic [15:0]            decision_stage_threshold,
   output logic                   decision_stage_last,
-  output logic                   decision_cascade_last,
+  output logic                   decision_cascade_end,
 
   // Release after the last lane is decided
   input  logic                   release_valid,
@@ -116,7 +116,7 @@ module stp_engine_slots
     logic [11:0]     leaf_right;
     logic            stage_last;
     logic [15:0]     stage_threshold;
-    logic            cascade_last;
+    logic            cascade_end;
   } slot_parameters_t;
 
   slot_parameters_t                               allocate_parameters;
@@ -133,7 +133,7 @@ module stp_engine_slots
   assign allocate_parameters.leaf_right         = allocate_leaf_right;
   assign allocate_parameters.stage_last         = allocate_stage_last;
   assign allocate_parameters.stage_threshold    = allocate_stage_threshold;
-  assign allocate_parameters.cascade_last       = allocate_cascade_last;
+  assign allocate_parameters.cascade_end       = allocate_cascade_end;
 
   // Shared accumulator: the one response of a cycle updates one slot
   logic [LANES-1:0][INTEGRAL_BITS-1:0]            sum_next;
@@ -228,6 +228,6 @@ module stp_engine_slots
 
   assign decision_stage_threshold   = parameters[decision_slot].stage_threshold;
   assign decision_stage_last        = parameters[decision_slot].stage_last;
-  assign decision_cascade_last      = parameters[decision_slot].cascade_last;
+  assign decision_cascade_end      = parameters[decision_slot].cascade_end;
 
 endmodule
