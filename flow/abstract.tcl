@@ -10,6 +10,7 @@ set corner $::env(CORNER)
 read_db $build/place.odb
 read_libraries $corner
 read_constraints
+check_constraints
 estimate_parasitics -placement
 
 # The top drives clk_core from its own tree, so the port's driving cell

@@ -59,13 +59,34 @@ proc save_stage {stage} {
 }
 
 # scan_free leaves scan_en open in the functional SDC, so that repair also
-# sees the shift paths; sign-off holds it low instead.
+# sees the shift paths; sign-off holds it low instead. A name that matches
+# nothing stops the stage.
 proc read_constraints {} {
     global root level kit
     set ::scan_free 1
+    sta::redirect_string_begin
     read_sdc $root/constraints/${level}_func.sdc
     read_sdc $root/constraints/$level.sdc
+    set findings [string trim [sta::redirect_string_end]]
+    if {$findings ne ""} {
+        puts $findings
+        error "the constraints of $level name objects that do not exist"
+    }
     source $kit/setRC.tcl
+}
+
+# An unconstrained endpoint or any other finding of check_setup stops the
+# stage. Scan inputs are open until the chains are stitched, so this runs
+# after that.
+proc check_constraints {} {
+    global level
+    sta::redirect_string_begin
+    check_setup -verbose
+    set findings [string trim [sta::redirect_string_end]]
+    if {$findings ne ""} {
+        puts $findings
+        error "check_setup finds the constraints of $level incomplete"
+    }
 }
 
 # Cells that the platform keeps from synthesis, and DFFHQx4, which has no

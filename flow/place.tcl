@@ -31,6 +31,7 @@ if {$level eq "stp_top"} {
 } else {
     stitch_chains $::env(SCAN_CHAINS)
 }
+check_constraints
 
 # Electrical repair and legal placement
 estimate_parasitics -placement
