@@ -1,0 +1,335 @@
+.. ----------------------------------------------------------------------
+.. flow.rst    Kit, constraints, floorplan and placement flow
+.. ----------------------------------------------------------------------
+
+==================================================================
+luneville-stp Skin-Tone Protection Block: Implementation Flow
+==================================================================
+
+1 Design
+========
+
+Both levels are built by the same flow. Synthesis is the ORFS Yosys flow, and
+every later stage is a Tcl script of the project, run in OpenROAD, that finds
+its objects by query and saves a database under ``build/flow/LEVEL/``. The
+partition (``stp_engine``) is built first. Its placed database gives the
+abstract (LEF and one Liberty file a corner) with which the top (``stp_top``)
+is linked, floorplanned and placed.
+
+All stages use the run-time platform ``build/kit/asap7``, which
+scripts/kit_setup.sh copies from the ORFS ASAP7 platform without any view of
+fakeram_256x128 (LEF, Liberty, Verilog, GDS, and any list that names it).
+scripts/test_kit_setup.sh shows that an instance of fakeram_256x128 then
+fails in Yosys ``hierarchy`` and in OpenROAD ``link_design``, while an
+instance of fakeram_256x64 links.
+
+2 Stages
+========
+
+The stages of one level are listed below in order. Each reads the database
+of the stage before it, and ``make -C flow LEVEL_STAGE`` runs a stage and
+every stage before it that is out of date.
+
+=============  ==========================  ==========================================================
+Stage          Script                      Content
+=============  ==========================  ==========================================================
+``synth``      ORFS, flow/LEVEL/config.mk  netlist ``synth.v`` at the WC corner
+``scan``       flow/scan.tcl               link, every flop swapped for its scan twin
+``floorplan``  flow/LEVEL/floorplan.tcl    outline and rows
+``macros``     flow/LEVEL/macros.tcl       SRAMs, and at the top the partitions
+``taps``       flow/taps.tcl               well taps and end caps, rows cut around macros
+``pdn``        flow/LEVEL/pdn.tcl          power grid
+``pins``       flow/LEVEL/pins.tcl         pin plan
+``place``      flow/place.tcl              global placement, scan chains, repair, legal placement
+``abstract``   flow/abstract.tcl           partition LEF and Liberty (SS, TT, FF), one corner a session
+=============  ==========================  ==========================================================
+
+Synthesis maps at the WC corner with ``ASAP7_USE_VT = LVT RVT SLVT`` (LVT
+first, so flops and clock buffers are LVT), an empty ``ADDER_MAP_FILE`` and
+``SYNTH_ARGS = -noabc``, because the stock adder map and a single flavour
+leave multi-bit adders too slow for 952 ps. ``ABC_AREA`` stays 0, since its
+delay script takes the share of SLVT cells past the 35% limit at this size.
+Synthesis is hierarchical, so that modules above the platform's keep size
+are not merged across lanes. The make command line adds ``DFFHQx4_ASAP7*`` to
+the platform's ``DONT_USE_CELLS`` (``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``),
+because DFFHQx4 has no scan twin and the platform's config.mk would overwrite
+a value set in the design's config. At the top, ``stp_engine`` is a black box
+of synthesis.
+
+Placement is timed at the SS corner with the functional SDC, its 5% derates
+and its setup uncertainty, and the wire parasitics of the platform's
+setRC.tcl. The flow's sessions leave ``scan_en`` free (see section 6.3), so
+the scan enable tree is built and repaired with the rest. The place stage
+fails when the SDC names an object that does not exist, and when
+``check_setup`` reports anything once the chains are stitched.
+
+3 Partition floorplan
+=====================
+
+3.1 Outline
+-----------
+
+The core is a 2:3 rectangle (width to height) at 54% utilization, counted as
+the area of the synthesized cells, after the scan swap, and of the four
+SRAMs over the core area. The width is rounded up to a multiple of 0.432 um,
+which holds whole sites (0.054 um) and M5 tracks (0.048 um), and the height
+to an even number of rows (0.54 um). The die adds a margin of 1.08 um on
+every side, which keeps the M5 supply straps clear of the pins.
+
+The derivation from the current synthesis is given below.
+
+=====================================  =============
+Quantity                               Value
+=====================================  =============
+cells after the scan swap              24,242
+cell area                              3,293.7 um^2
+SRAM area (4 x 16.72 x 42.0 um)        2,809.0 um^2
+core area at 54%                       11,302 um^2
+core                                   86.832 x 130.680 um
+die                                    88.992 x 132.840 um
+utilization of the outline             53.8%
+=====================================  =============
+
+3.2 SRAMs
+---------
+
+The four fakeram_256x64 macros hold the two halves (``u_store_high``,
+``u_store_low``) of each of the two depth halves of the feature store. The
+two macros of one depth half share address and enable, so they form a pair:
+the west macro is mirrored (MY) and the east one is not (R0), and both pin
+edges face one channel of 8.64 um, where the shared nets fan out and the
+hold buffers of the SRAM inputs are placed. A pair is 2 x 16.72 + 8.64 =
+42.08 um wide.
+
+Both pairs stand in a row against the north edge when the core is at least
+84.16 um wide, one flush with the west edge and one with the east edge. On a
+narrower core they are stacked in the north-west corner. The current core
+(86.832 um) takes the row, with 2.67 um between the pairs. Macros start on a
+multiple of 0.048 um in y, which puts their M4 pins on tracks.
+
+Rows are cut 1.08 um from every macro edge (the keep-out), so the channel
+keeps 6.48 um of rows for buffers. Taps stand 25 um apart in each row, on
+alternate positions in neighbouring rows, and an end cap closes every row
+segment.
+
+3.3 Pins
+--------
+
+All 383 signal pins lie on the south edge on M5, on tracks, 0.144 um apart
+and centred on the core. They are grouped as listed below, from west to
+east, with 1.92 um between groups, so that each group faces the logic it
+feeds and the top's band lies directly south of them.
+
+==========  =========================================================================  ====
+Group       Ports                                                                      Pins
+==========  =========================================================================  ====
+load        ``feat_wr_valid``, ``feat_wr_addr``, ``feat_wr_data``                       138
+dispatch    ``grp_*``, ``done_*``, ``hit_mask``, ``perf_feature_step``                  30
+control     ``clk_core``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``            11
+bank        ``bank_req_*``, ``bank_credit``, ``bank_rsp_*``                            204
+==========  =========================================================================  ====
+
+4 Top floorplan
+===============
+
+4.1 Outline
+-----------
+
+The partition row sets the width: four partitions with three channels of
+10.8 um between them, so that the channels stay under the 12 um limit. The
+core is then a 3:2 rectangle, rounded as for the partition, and the die adds
+2.16 um on every side for the pins. With the current partition (88.992 x
+132.840 um) the core is 4 x 88.992 + 3 x 10.8 = 388.368 um wide and
+259.2 um high.
+
+4.2 Partitions and banks
+------------------------
+
+``u_engine0`` to ``u_engine3`` stand from west to east against the north
+edge in orientation R0, so their pins face south. The sixteen banks form a
+row 21.6 um below the partitions, in eight mirrored pairs with 8.64 um pin
+channels, two pairs under each partition, flush with its west and east
+edges, in the order of their bank numbers. The band between the two rows
+holds the request queues, the allocator and the crossbar registers, so that
+request and return wires stay short. The tile fetch, the integral builder,
+the skin model and the mask datapath are placed south of the bank row.
+
+4.3 Pins
+--------
+
+The top's pins are placed as listed below. The west pins use M4 and the
+others M5, all on tracks.
+
+===================================================  =======================================================
+Ports                                                Place
+===================================================  =======================================================
+``pix_in_*``, ``pix_out_*``                          west edge, midway between the south edge and the banks
+``reg_*``, ``clk_reg``, ``rst_reg_n``                north edge, over the middle channel of the partitions
+``axi_*``                                            south edge, centred
+``clk_core``, ``rst_core_n``, ``scan_en``            south edge, west of the AXI group
+``scan_in[k]``, ``scan_out[k]``                      south edge, under the k-th of sixteen strips of the core
+===================================================  =======================================================
+
+5 Power grid
+============
+
+5.1 Partition
+-------------
+
+The partition's grid is listed below. The M5 straps are its supply pins. The
+top feeds them only where its M8 straps cross, at most 20 um apart, so the
+partition's own IR run is fed at those points.
+
+=========  ===================================  ===========================
+Layer      Shape                                Connects to
+=========  ===================================  ===========================
+M1, M2     rails 0.018 um on every row          each other, M5
+M4         the SRAMs' supply bars               M5 where a strap crosses
+M5         straps 0.12 um, pairs 4.32 um apart  supply pins of the partition
+=========  ===================================  ===========================
+
+5.2 Top
+-------
+
+The top's grid is listed below. M6 and M7 carry no supply, so that the top
+can route its signals over the partitions on them.
+
+=========  =========================================  ======================================
+Layer      Shape                                      Connects to
+=========  =========================================  ======================================
+M1, M2     rails 0.018 um on every row                each other, M5
+M4         the banks' supply bars                     M5
+M5         straps 0.12 um, pairs 10.8 um apart        M8
+M5         the partitions' supply pins                M8 where it crosses them
+M8         straps 1.6 um, pairs 19.44 um apart        M9, with a cut pitch of 0.114 um
+M9         straps 1.6 um, pairs 38.88 um apart        supply pins of the top
+=========  =========================================  ======================================
+
+6 Clocks and constraints
+========================
+
+6.1 Clocks
+----------
+
+Times are in ps and loads in fF, as in the ASAP7 Liberty files. The clocks of
+each mode are listed below.
+
+=============  ===============  ==============  ===================  ==================
+Clock          func period      shift period    setup uncertainty    hold uncertainty
+=============  ===============  ==============  ===================  ==================
+``clk_core``   952              10,000          30                   8
+``clk_reg``    5,000 (top)      10,000 (top)    150                  8
+=============  ===============  ==============  ===================  ==================
+
+Clocks are ideal up to placement. Register banks with a common enable are
+clocked through ``stp_clock_gate`` (ICGx1, test enable on ``scan_en``). In
+shift mode both clocks come from the tester in phase, so they are timed
+together and a chain may pass from one domain to the other.
+
+Every input is driven by BUFx2_ASAP7_75t_L and every output has 5 fF. Cells
+and nets are derated by 0.95 early and 1.05 late, and fakeram_256x64, which
+has only a typical view, by 0.90 and 1.10.
+
+6.2 Port budgets
+----------------
+
+Budgets count from the mean clock arrival at the port registers
+(``at_mean_arrival`` of /opt/signoff/sdc.tcl), and every minimum delay is 0.
+The top's budgets are listed below.
+
+========================================  ========  ==========  ===========
+Ports                                     Clock     Input max   Output max
+========================================  ========  ==========  ===========
+``pix_in_*``, ``pix_out_*``               clk_core  620         620
+``axi_*``                                 clk_core  430         430
+``reg_*``                                 clk_reg   2,500       2,500
+``scan_en``, ``scan_in``, ``scan_out``    clk_core  50%         50%
+========================================  ========  ==========  ===========
+
+The partition's budgets follow the round trip of a corner read, and are
+given as shares of the ``clk_core`` period so that they hold in both modes.
+
+====================================================================  ===========  ============
+Ports                                                                 Input max    Output max
+====================================================================  ===========  ============
+``bank_rsp_*``, ``bank_credit``                                       60%
+``bank_req_*``                                                                     65%
+``grp_*``, ``feat_wr_*``, ``rst_n``, ``scan_en``, ``scan_in``         50%
+``grp_ready``, ``done_*``, ``hit_mask``, ``perf_*``, ``scan_out``                  50%
+====================================================================  ===========  ============
+
+``bank_rsp_*`` and ``bank_credit`` leave a register of the top (the crossbar
+and the grant) and cross the top on a wire before the engine's return flop,
+so 60% of the cycle is spent outside and the engine registers them near the
+pins. ``bank_req_*`` leave from flops of the engine, and the top spends the
+rest of the cycle on the wire and the per-bank word addresses ahead of its
+queue head register.
+
+6.3 Exceptions
+--------------
+
+Every exception of the constraints is listed below with its reason.
+
+===============================================  =====  ==================================================================
+Exception                                        Mode   Reason
+===============================================  =====  ==================================================================
+case analysis ``scan_en`` = 0                    func   the scan multiplexers pass functional data
+case analysis ``scan_en`` = 1                    shift  every scan flop takes its scan input
+max delay 952 ps, clk_reg to clk_core            func   ends on a synchronizer, or is held data loaded one synchronized
+                                                        level later, so one clk_core period bounds it with a cycle spare
+max delay 952 ps, clk_core to clk_reg            func   as above, for the return levels and the read data
+no hold, clk_reg to clk_core and back            func   hold cannot be met between unrelated edges and is not needed
+max delay one clk_core period from rst_core_n    both   asynchronous pin, reaches only its two-flop reset synchronizer
+max delay one clk_reg period from rst_reg_n      both   as above, in the clk_reg domain
+no hold from rst_core_n and rst_reg_n            both   asynchronous pins
+===============================================  =====  ==================================================================
+
+Every bound is set with ``-ignore_clock_latency``. No clock groups are set,
+since they would remove the bound on the crossings.
+
+The flow's own sessions leave ``scan_en`` free in the functional SDC (the
+variable ``scan_free``), so that placement and repair see the shift paths
+and the scan enable tree.
+
+7 Scan
+======
+
+After linking, every DFFHQNx\ *n* is replaced by the SDFHx\ *n* of the same
+flavour, which keeps its name, its nets and its QN polarity and adds SE
+(on ``scan_en``) and SI. No flop of the design has an asynchronous reset, so
+every flop has a scan twin, and the flow stops on any flop without one.
+
+The chains are stitched by location after global placement. The flops are cut
+into as many vertical strips as there are chains, with equal counts, and each
+chain climbs the west half of its strip and comes back down the east half,
+so both ends lie near the south edge. The two stages of a synchronizer stay
+together, first stage first, so that a first stage feeds only its second
+stage and never ends a chain. The partition has four chains. The top has
+sixteen, and chain k passes through chain k mod 4 of ``u_engine``\ *k/4*
+at the turn of its strip. Chains invert at every SDFH, since it has only QN.
+
+8 Checks
+========
+
+scripts/check_floorplan.tcl holds a placed database and the flow's settings
+to the targets listed below, and fails on any miss or on a database or
+setting it cannot read. scripts/test_check_floorplan.sh runs it on the placed
+partition and on two bad copies (a pin moved to the north edge, and a
+utilization target changed in a copy of the flow's settings), and passes only
+if the first passes and each copy fails on its own item.
+
+=======================  ================================================================
+Item                     Target
+=======================  ================================================================
+settings                 outline at 54%, chain count, top routing layer as in the limits
+outline                  2:3 (partition) or 3:2 (top) within 2%; placed utilization
+keep-out                 no cell or row within 1.08 um of a macro
+pins                     every pin on its planned edge
+macros                   inside the core; SRAM pairs MY and R0 with an 8 to 9 um channel;
+                         partitions R0 against the north edge, channels up to 12 um
+grid                     supply layers up to M5 (partition); M8 straps over every
+                         partition at 20 um or less (top)
+scan                     no flop without scan; every chain from ``scan_in[k]`` to
+                         ``scan_out[k]``, through one partition chain at the top;
+                         every scan flop on a chain
+=======================  ================================================================
