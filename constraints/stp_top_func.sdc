@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------
+# stp_top_func.sdc    Functional mode of the top level
+# ----------------------------------------------------------------------
+
+# Clocks
+set core_period 952
+set reg_period  5000
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_reg  -period $reg_period  [get_ports clk_reg]
+
+# Scan enable
+# The flow's own sessions set scan_free and leave scan_en open, so that
+# placement and repair see the shift paths as well.
+if {![info exists ::scan_free]} {
+    # Functional mode: scan multiplexers select the functional data
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------
+# Register port crossings
+# ----------------------------------------------------------------------
+
+# clk_reg and clk_core are asynchronous. Every path between them ends on
+# the first stage of a two-flop synchronizer, or is held data whose load
+# waits for a synchronized level. One clk_core period keeps held data
+# ahead of that level with a cycle to spare, and still bounds each path.
+set_max_delay $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core] -ignore_clock_latency
+
+# Hold cannot be met between unrelated edges. The synchronizers and the
+# held-data protocol make it unnecessary.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# Return levels and read data into clk_reg, bounded as above
+set_max_delay $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg] -ignore_clock_latency
+
+# No hold check between unrelated edges, as above
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

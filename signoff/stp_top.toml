@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------
+# stp_top.toml    Sign-off configuration of the top level
+# ----------------------------------------------------------------------
+
+include = "signoff/stp_top.limits.toml"
+design  = "designs/stp_top.json"
+
+[files]
+synth = "build/flow/stp_top/synth.v"
+odb   = "build/flow/stp_top/final.odb"
+gds   = "build/flow/stp_top/final.gds"
+
+# Run-time kit without the withdrawn 256x128 SRAM (scripts/kit_setup.sh)
+[platform]
+lef = ["build/kit/asap7/lef/asap7_tech_1x_201209.lef", "build/kit/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+gds = ["build/kit/asap7/gds/asap7sc7p5t_28_*_220121a.gds"]
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/stp_top_func.sdc", "constraints/stp_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/stp_top_shift.sdc", "constraints/stp_top.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The kit's model ORs writes into the old word; the project's own model
+# replaces the word and keeps the X behaviour.
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "build/kit/asap7/lef/fakeram_256x64.lef"
+lib   = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["model/fakeram_256x64.v"]
+
+# The partition, hardened once and placed four times
+[[macro]]
+name = "stp_engine"
+lef  = "build/flow/stp_engine/abstract/stp_engine.lef"
+gds  = "build/flow/stp_engine/final.gds"
+lib  = { slow = "build/flow/stp_engine/abstract/stp_engine_SS.lib", typical = "build/flow/stp_engine/abstract/stp_engine_TT.lib", fast = "build/flow/stp_engine/abstract/stp_engine_FF.lib" }
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_cdc*request_level", "u_register_cdc*flush_level"]
+reason = "register handshake levels from clk_reg, each into a two-flop synchronizer of clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_cdc*ack_level", "u_register_cdc*flush_ack_level"]
+reason = "acknowledge levels from clk_core, each into a two-flop synchronizer of clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_cdc*held_write", "u_register_cdc*held_address", "u_register_cdc*held_wdata"]
+reason = "held access fields, loaded in clk_reg when an access starts and taken into clk_core only after the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_cdc*response_data"]
+reason = "read data, held in clk_core from completion and taken into clk_reg only after the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each retimed for assertion and release by two flops of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "in shift mode the scan multiplexers select the chain, so the reset synchronizers shift scan data"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after synthesis and stitched into sixteen chains by location, each through one partition chain, after global placement"
