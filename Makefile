@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------
+# Makefile    Build, test and sign-off targets of luneville-stp
+# ----------------------------------------------------------------------
+
+ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+THREADS ?= 8
+FLOW     = $(MAKE) -C $(ROOT)/flow THREADS=$(THREADS)
+LEVELS   = stp_engine stp_top
+
+.PHONY: ci test lint checks bench mutants early floorplan_check model kit \
+        synth place abstract signoff clean
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The test command of the repository
+ci: test early floorplan_check
+
+test: kit lint checks bench
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
+	    $(ROOT)/model/fakeram_256x64.v $(ROOT)/model/ICGx1_ASAP7_75t_R.v \
+	    $(shell python3 $(ROOT)/flow/design_files.py $(ROOT)/designs/stp_top.json) --top-module stp_top
+
+checks:
+	python3 $(ROOT)/scripts/pyramid_tables.py --check $(ROOT)/rtl/stp_pkg.sv
+	python3 $(ROOT)/scripts/test_classifier_compiler.py
+	$(ROOT)/scripts/test_kit_setup.sh
+
+bench:
+	for level in $(LEVELS); do \
+	    signoff run $(ROOT)/signoff/$$level.toml --only lock,design,bench --out $(ROOT)/build/signoff/$$level.bench || exit 1; \
+	done
+
+mutants:
+	for level in $(LEVELS); do \
+	    signoff run $(ROOT)/signoff/$$level.toml --only mutants --out $(ROOT)/build/signoff/$$level.mutants || exit 1; \
+	done
+
+early: place
+	signoff run $(ROOT)/signoff/stp_engine.toml --early $(ROOT)/build/flow/stp_engine/place.odb
+	signoff run $(ROOT)/signoff/stp_top.toml --early $(ROOT)/build/flow/stp_top/synth.v
+
+floorplan_check: place
+	$(ROOT)/scripts/test_check_floorplan.sh
+
+# ----------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------
+
+kit:
+	$(FLOW) kit
+
+synth:
+	$(FLOW) stp_engine_synth stp_top_synth
+
+place:
+	$(FLOW) stp_engine_place stp_top_synth
+
+abstract:
+	$(FLOW) stp_engine_abstract
+
+# ----------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------
+
+model:
+	$(ROOT)/scripts/run_models.sh
+
+clean:
+	rm -rf $(ROOT)/build/*
