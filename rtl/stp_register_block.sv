@@ -56,7 +56,7 @@ module stp_register_block
   input  logic               box_overflow,
   input  logic               model_fallback,
   input  logic               model_active,
-  input  logic [4:0]         detected_box_count,
+  input  logic [4:0]         detected_count,
   input  logic [16*48-1:0]   detected_boxes,
   input  logic [9:0]         active_mean_cb,
   input  logic [9:0]         active_mean_cr,
@@ -114,7 +114,7 @@ module stp_register_block
   logic        sw_box_region;
   logic        weight_region;
   logic        box_region;
-  logic [4:0]  misc_index;
+  logic [4:0]  word_index;
   logic        misc_write;
 
   logic        write_ctrl;
@@ -169,15 +169,15 @@ module stp_register_block
   assign sw_box_region = access_address[9:5] == 5'd2;
   assign weight_region = access_address[9:6] == 4'd2;
   assign box_region    = access_address[9:5] == 5'd8;
-  assign misc_index    = access_address[4:0];
+  assign word_index    = access_address[4:0];
   assign misc_write    = write_strobe && misc_region;
 
-  assign write_ctrl          = misc_write && misc_index == REG_CTRL;
-  assign write_status        = misc_write && misc_index == REG_STATUS;
-  assign write_cls_start     = misc_write && misc_index == REG_CLS_START;
-  assign write_cls_data      = misc_write && misc_index == REG_CLS_DATA;
-  assign write_cls_commit    = misc_write && misc_index == REG_CLS_COMMIT;
-  assign write_sw_box_commit = misc_write && misc_index == REG_SW_BOX_COMMIT;
+  assign write_ctrl          = misc_write && word_index == REG_CTRL;
+  assign write_status        = misc_write && word_index == REG_STATUS;
+  assign write_cls_start     = misc_write && word_index == REG_CLS_START;
+  assign write_cls_data      = misc_write && word_index == REG_CLS_DATA;
+  assign write_cls_commit    = misc_write && word_index == REG_CLS_COMMIT;
+  assign write_sw_box_commit = misc_write && word_index == REG_SW_BOX_COMMIT;
   assign write_sw_box        = write_strobe && sw_box_region;
   assign write_weight        = write_strobe && weight_region;
 
@@ -213,7 +213,7 @@ module stp_register_block
       luma_max           <= 10'd940;
       sw_box_count       <= 5'd0;
     end else begin
-      case (misc_index)
+      case (word_index)
         REG_CTRL: begin
           ctrl_pass_enable   <= access_wdata[0];
           ctrl_mask_enable   <= access_wdata[1];
@@ -291,7 +291,7 @@ module stp_register_block
     logic        word_clk;
     logic [23:0] word_value;
 
-    assign word_enable             = (write_sw_box && misc_index == word) || !rst_n;
+    assign word_enable             = (write_sw_box && word_index == word) || !rst_n;
     assign sw_boxes[24*word +: 24] = word_value;
 
     stp_clock_gate u_gate (
@@ -476,7 +476,7 @@ module stp_register_block
 
   // First-level selection per region
   always_comb begin
-    case (misc_index)
+    case (word_index)
       REG_ID:                   misc_value = BLOCK_ID;
       REG_CTRL:                 misc_value = {29'd0, ctrl_sw_box_select, ctrl_mask_enable, ctrl_pass_enable};
       REG_STATUS:               misc_value = {24'd0,
@@ -502,7 +502,7 @@ module stp_register_block
       REG_PERF_LANE_FEATURES:   misc_value = lane_features;
       REG_PASS_COUNT:           misc_value = pass_count;
       REG_AXI_ERRORS:           misc_value = axi_error_count;
-      REG_BOX_COUNT:            misc_value = {27'd0, detected_box_count};
+      REG_BOX_COUNT:            misc_value = {27'd0, detected_count};
       REG_MASK_LUMA:            misc_value = {6'd0, luma_max, 6'd0, luma_min};
       REG_ACTIVE_MEAN:          misc_value = {6'd0, active_mean_cr, 6'd0, active_mean_cb};
       REG_ACTIVE_INV_BB:        misc_value = {16'd0, active_inv_bb};
@@ -516,7 +516,7 @@ module stp_register_block
     sw_box_value = 32'd0;
     box_value    = 32'd0;
     for (int w = 0; w < 32; w++) begin
-      if (misc_index == w[4:0]) begin
+      if (word_index == w[4:0]) begin
         sw_box_value = {4'd0, sw_boxes[24*w+12 +: 12], 4'd0, sw_boxes[24*w +: 12]};
         box_value    = {4'd0, detected_boxes[24*w+12 +: 12], 4'd0, detected_boxes[24*w +: 12]};
       end
