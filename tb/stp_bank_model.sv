@@ -58,6 +58,7 @@ module stp_bank_model
   request_t    stage       [RETURN_STAGES];
   int          credits;
   bit          credit_sent;
+  bit          credit_counted;
   bit          credit_taken;
 
   always @(posedge clk_core) begin
@@ -67,6 +68,7 @@ module stp_bank_model
         stage_valid[s] = 1'b0;
       credits         = BANK_CREDITS;
       credit_sent     = 1'b0;
+      credit_counted  = 1'b0;
       credit_taken    = 1'b0;
       bank_credit    <= 1'b0;
       bank_rsp_valid <= 1'b0;
@@ -107,12 +109,14 @@ module stp_bank_model
       stage[0]       = granted;
       bank_credit   <= grant;
 
-      // A credit granted at edge G is registered by the engine at G+1 and
-      // may stand behind a request sampled here from G+2 on.
+      // A credit granted at edge G pulses in the cycle after G, reaches the
+      // engine's counter at G+1 and carries a request flop loaded from G+2
+      // on, which is sampled here from G+3 on.
       if (credit_taken)
         credits++;
-      credit_taken = credit_sent;
-      credit_sent  = grant;
+      credit_taken   = credit_counted;
+      credit_counted = credit_sent;
+      credit_sent    = grant;
 
       // Request
       if (bank_req_valid) begin
@@ -141,6 +145,7 @@ module stp_bank_model
     bank_rsp_data  = '0;
     credits        = BANK_CREDITS;
     credit_sent    = 1'b0;
+    credit_counted = 1'b0;
     credit_taken   = 1'b0;
     for (int s = 0; s < RETURN_STAGES; s++)
       stage_valid[s] = 1'b0;

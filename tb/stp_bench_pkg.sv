@@ -80,4 +80,45 @@ package stp_bench_pkg;
   localparam logic [31:0] ID_VALUE          = 32'h5354_5001;
   localparam int          CLASSIFIER_WORDS  = 2048;
 
+  // ----------------------------------------------------------------------
+  // Skin model settings as the bench keeps them
+  // ----------------------------------------------------------------------
+
+  // Sizes from the register map. The package stays free of the skin model
+  // package, which the partition bench does not compile; the default model
+  // has the layout of its model_t.
+  localparam int SET_BOXES   = 16;
+  localparam int SET_WEIGHTS = 64;
+  localparam int MODEL_BITS  = 68;
+
+  typedef struct packed {
+    logic [SET_BOXES*48-1:0] boxes;
+    logic [4:0]              count;
+  } box_set_t;
+
+  typedef struct packed {
+    logic                     mask_enable;
+    logic [4:0]               dist_shift;
+    logic [7:0]               hue_scale;
+    logic [7:0]               sat_scale;
+    logic [9:0]               luma_min;
+    logic [9:0]               luma_max;
+    logic [31:0]              det_floor;
+    logic [MODEL_BITS-1:0]    default_model;
+    logic [SET_WEIGHTS*8-1:0] weight_table;
+  } mask_config_t;
+
+  // Register reset values
+  function automatic mask_config_t reset_config();
+    mask_config_t settings = '0;
+    settings.luma_min = 10'd64;
+    settings.luma_max = 10'd940;
+    return settings;
+  endfunction
+
+  // Layout of a box: y1, x1, y0, x0 from the top, 12 bits each
+  function automatic logic [47:0] make_box(input int x0, input int y0, input int x1, input int y1);
+    return {12'(y1), 12'(x1), 12'(y0), 12'(x0)};
+  endfunction
+
 endpackage

@@ -78,6 +78,9 @@ module stp_pixel_source (
   // Frame loop
   // ----------------------------------------------------------------------
 
+  // Inputs change on the falling edge, half a cycle away from the edge at
+  // which the block samples them.
+
   task automatic idle_cycles(input int unsigned count);
     repeat (count) begin
       pix_in_valid <= 1'b0;
@@ -87,7 +90,7 @@ module stp_pixel_source (
       pix_in_y     <= 10'($urandom_range(1023, 0));
       pix_in_cb    <= 10'($urandom_range(1023, 0));
       pix_in_cr    <= 10'($urandom_range(1023, 0));
-      @(posedge clk_core);
+      @(negedge clk_core);
     end
   endtask
 
@@ -109,7 +112,7 @@ module stp_pixel_source (
         pix_in_y     <= value[29:20];
         pix_in_cb    <= value[19:10];
         pix_in_cr    <= value[9:0];
-        @(posedge clk_core);
+        @(negedge clk_core);
       end
       if (abort_frame)
         break;
@@ -128,8 +131,8 @@ module stp_pixel_source (
     pix_in_y     = '0;
     pix_in_cb    = '0;
     pix_in_cr    = '0;
+    @(negedge clk_core);
     forever begin
-      @(posedge clk_core);
       if (enable && !abort_frame) begin
         send_frame();
         idle_cycles(frame_blank);

@@ -1,0 +1,452 @@
+// ----------------------------------------------------------------------
+// stp_engine_tb.sv    Partition bench of one cascade engine
+// ----------------------------------------------------------------------
+
+module stp_engine_tb;
+
+  import stp_pkg::*;
+  import stp_bench_pkg::*;
+  import stp_model_pkg::*;
+
+  localparam string PYRAMID_FILE    = "tests/cases/reference_pyramid.hex";
+  localparam string CLASSIFIER_FILE = "tests/cases/reference_classifier.hex";
+
+  // ----------------------------------------------------------------------
+  // Clock, reset and watchdog
+  // ----------------------------------------------------------------------
+
+  real         period_ns;
+  string       test_name;
+  logic        clk_core;
+  logic        rst_n;
+  longint      cycle;
+  longint      watchdog_cycles;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.952;
+    clk_core = 1'b0;
+    forever #(period_ns / 2.0) clk_core = !clk_core;
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still busy after %0d cycles", test_name, cycle));
+      $finish;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Partition and bank model
+  // ----------------------------------------------------------------------
+
+  logic                        grp_valid;
+  logic                        grp_ready;
+  logic                        grp_half;
+  logic [3:0]                  grp_row;
+  logic [3:0]                  grp_col;
+  logic [LANES-1:0]            grp_mask;
+  logic                        done_valid;
+  logic                        done_half;
+  logic [3:0]                  done_row;
+  logic [3:0]                  done_col;
+  logic [LANES-1:0]            hit_mask;
+  logic                        bank_req_valid;
+  logic                        bank_req_half;
+  logic [5:0]                  bank_req_x;
+  logic [5:0]                  bank_req_y;
+  logic [5:0]                  bank_req_tag;
+  logic                        bank_credit;
+  logic                        bank_rsp_valid;
+  logic [5:0]                  bank_rsp_tag;
+  logic [LANES*ENTRY_BITS-1:0] bank_rsp_data;
+  logic                        feat_wr_valid;
+  logic [8:0]                  feat_wr_addr;
+  logic [FEATURE_BITS-1:0]     feat_wr_data;
+  logic                        perf_feature_step;
+  logic [3:0]                  scan_out;
+
+  stp_engine dut (
+    .clk_core          (clk_core),
+    .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .scan_in           (4'd0),
+    .scan_out          (scan_out),
+    .grp_valid         (grp_valid),
+    .grp_ready         (grp_ready),
+    .grp_half          (grp_half),
+    .grp_row           (grp_row),
+    .grp_col           (grp_col),
+    .grp_mask          (grp_mask),
+    .done_valid        (done_valid),
+    .done_half         (done_half),
+    .done_row          (done_row),
+    .done_col          (done_col),
+    .hit_mask          (hit_mask),
+    .bank_req_valid    (bank_req_valid),
+    .bank_req_half     (bank_req_half),
+    .bank_req_x        (bank_req_x),
+    .bank_req_y        (bank_req_y),
+    .bank_req_tag      (bank_req_tag),
+    .bank_credit       (bank_credit),
+    .bank_rsp_valid    (bank_rsp_valid),
+    .bank_rsp_tag      (bank_rsp_tag),
+    .bank_rsp_data     (bank_rsp_data),
+    .feat_wr_valid     (feat_wr_valid),
+    .feat_wr_addr      (feat_wr_addr),
+    .feat_wr_data      (feat_wr_data),
+    .perf_feature_step (perf_feature_step)
+  );
+
+  stp_bank_model u_banks (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .bank_req_valid (bank_req_valid),
+    .bank_req_half  (bank_req_half),
+    .bank_req_x     (bank_req_x),
+    .bank_req_y     (bank_req_y),
+    .bank_req_tag   (bank_req_tag),
+    .bank_credit    (bank_credit),
+    .bank_rsp_valid (bank_rsp_valid),
+    .bank_rsp_tag   (bank_rsp_tag),
+    .bank_rsp_data  (bank_rsp_data)
+  );
+
+  // ----------------------------------------------------------------------
+  // Reference data
+  // ----------------------------------------------------------------------
+
+  // Face tiles: face 0 at level 1, window (27, 27); face 3 at level 10,
+  // window (58, 39), in a tile cut by the bottom of the level. The edge tile
+  // has one group of valid windows.
+  localparam int TILES       = 4;
+  localparam int FACE_TILE_A = 0;
+  localparam int FACE_TILE_B = 1;
+  localparam int EDGE_TILE   = 2;
+  localparam int PLAIN_TILE  = 3;
+
+  localparam tile_t TILE_LIST [TILES] = '{
+    '{level: 5'd1,  tile_x: 5'd1, tile_y: 4'd1},
+    '{level: 5'd10, tile_x: 5'd3, tile_y: 4'd2},
+    '{level: 5'd21, tile_x: 5'd1, tile_y: 4'd0},
+    '{level: 5'd5,  tile_x: 5'd4, tile_y: 4'd3}
+  };
+
+  pyramid_t         pyramid;
+  classifier_t      classifier;
+  tile_entries_t    entries     [TILES];
+  logic [LANES-1:0] slot_mask   [TILES][64];
+  logic [LANES-1:0] slot_hits   [TILES][64];
+  int               slot_depth  [TILES][64];
+  int               half_tile   [2];
+
+  // Every model call has one call site in a loop with a variable bound,
+  // because Verilator inlines and unrolls model functions into each caller.
+  int tile_count = TILES;
+  int slot_count = 64;
+  int tile_size  = TILE_ENTRIES;
+
+  task automatic read_inputs();
+    int            file;
+    group_result_t result;
+
+    file = $fopen(PYRAMID_FILE, "r");
+    if (file == 0)
+      fail($sformatf("%s cannot be read", PYRAMID_FILE));
+    else
+      $fclose(file);
+    file = $fopen(CLASSIFIER_FILE, "r");
+    if (file == 0)
+      fail($sformatf("%s cannot be read", CLASSIFIER_FILE));
+    else
+      $fclose(file);
+    $readmemh(PYRAMID_FILE, pyramid);
+    $readmemh(CLASSIFIER_FILE, classifier);
+    if (geometry_mismatches() != 0)
+      fail("model geometry differs from the package tables");
+
+    for (int tile = 0; tile < tile_count; tile++) begin
+      tile_entries(pyramid, TILE_LIST[tile], entries[tile]);
+      for (int slot = 0; slot < slot_count; slot++) begin
+        slot_mask[tile][slot] = group_mask(TILE_LIST[tile], slot / 4, LANES * (slot % 4));
+        if (slot_mask[tile][slot] != '0) begin
+          result = group_cascade(classifier, entries[tile], slot / 4, LANES * (slot % 4),
+                                 slot_mask[tile][slot]);
+          slot_hits[tile][slot]  = result.hits;
+          slot_depth[tile][slot] = int'(result.depth);
+        end else begin
+          slot_hits[tile][slot]  = '0;
+          slot_depth[tile][slot] = 0;
+        end
+      end
+    end
+  endtask
+
+  function automatic void place_tile(input int half, input int tile);
+    half_tile[half] = tile;
+    for (int y = 0; y < tile_size; y++)
+      for (int x = 0; x < tile_size; x++)
+        u_banks.load_entry(half, x, y, entries[tile][y][x]);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Scoreboard
+  // ----------------------------------------------------------------------
+
+  typedef struct {
+    bit               half;
+    int               row;
+    int               column;
+    logic [LANES-1:0] mask;
+    logic [LANES-1:0] hits;
+    int               depth;
+  } group_t;
+
+  group_t      in_flight [$];
+  int unsigned groups_sent     = 0;
+  int unsigned groups_done     = 0;
+  longint      expected_steps  = 0;
+  longint      feature_steps   = 0;
+  bit          scoreboard_on   = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      in_flight.delete();
+    end else begin
+      if (perf_feature_step)
+        feature_steps++;
+
+      if (done_valid) begin
+        int found = -1;
+        foreach (in_flight[index])
+          if (in_flight[index].half == done_half && in_flight[index].row == int'(done_row)
+              && in_flight[index].column == int'(done_col))
+            found = index;
+        if (!scoreboard_on || found < 0) begin
+          fail($sformatf("done for half %0d row %0d column %0d, which is not in flight",
+                         done_half, done_row, done_col));
+        end else begin
+          if (hit_mask !== in_flight[found].hits)
+            fail($sformatf("group half %0d row %0d column %0d (tile %0d): hit_mask %b, expected %b",
+                           done_half, done_row, done_col, half_tile[done_half],
+                           hit_mask, in_flight[found].hits));
+          expected_steps += in_flight[found].depth;
+          in_flight.delete(found);
+          groups_done++;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Stimulus
+  // ----------------------------------------------------------------------
+
+  // Inputs change on the falling edge, half a cycle away from the edge at
+  // which the partition samples them, and outputs are read there too.
+  task automatic apply_reset(input int cycles);
+    @(negedge clk_core);
+    rst_n     <= 1'b0;
+    grp_valid <= 1'b0;
+    feat_wr_valid <= 1'b0;
+    repeat (cycles) @(negedge clk_core);
+    rst_n <= 1'b1;
+    @(negedge clk_core);
+  endtask
+
+  task automatic load_classifier(input int gap_permille);
+    for (int index = 0; index < FEATURES; index++) begin
+      while ($urandom_range(999, 0) < gap_permille) begin
+        feat_wr_valid <= 1'b0;
+        feat_wr_addr  <= 9'($urandom_range(511, 0));
+        feat_wr_data  <= {4{$urandom()}};
+        @(negedge clk_core);
+      end
+      feat_wr_valid <= 1'b1;
+      feat_wr_addr  <= 9'(index);
+      feat_wr_data  <= classifier[index];
+      @(negedge clk_core);
+    end
+    feat_wr_valid <= 1'b0;
+    @(negedge clk_core);
+  endtask
+
+  // The dispatcher's handshake: a group is held until the engine takes it
+  function automatic group_t model_group(input bit half, input int row, input int column);
+    group_t group;
+    int     slot = 4 * row + column / LANES;
+    group.half   = half;
+    group.row    = row;
+    group.column = column;
+    group.mask   = slot_mask[half_tile[half]][slot];
+    group.hits   = slot_hits[half_tile[half]][slot];
+    group.depth  = slot_depth[half_tile[half]][slot];
+    return group;
+  endfunction
+
+  task automatic send_group(input bit half, input int row, input int column, input int gap_permille);
+    group_t group;
+
+    while ($urandom_range(999, 0) < gap_permille) begin
+      grp_valid <= 1'b0;
+      @(negedge clk_core);
+    end
+
+    group = model_group(half, row, column);
+
+    grp_valid <= 1'b1;
+    grp_half  <= half;
+    grp_row   <= 4'(row);
+    grp_col   <= 4'(column);
+    grp_mask  <= group.mask;
+    while (!grp_ready)
+      @(negedge clk_core);
+    @(negedge clk_core);
+    in_flight.push_back(group);
+    groups_sent++;
+    grp_valid <= 1'b0;
+    grp_half  <= 1'($urandom_range(1, 0));
+    grp_row   <= 4'($urandom_range(15, 0));
+    grp_col   <= 4'($urandom_range(15, 0));
+    grp_mask  <= LANES'($urandom());
+  endtask
+
+  // Every group of both halves, the two tiles interleaved at random
+  task automatic send_tiles(input int gap_permille);
+    int next [2];
+    int half;
+    next = '{0, 0};
+    while (next[0] < 64 || next[1] < 64) begin
+      half = (next[0] >= 64) ? 1 : (next[1] >= 64) ? 0 : $urandom_range(1, 0);
+      if (slot_mask[half_tile[half]][next[half]] != '0)
+        send_group(1'(half), next[half] / 4, LANES * (next[half] % 4), gap_permille);
+      next[half]++;
+    end
+  endtask
+
+  task automatic drain(input int limit);
+    int waited = 0;
+    while (in_flight.size() != 0 && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (in_flight.size() != 0)
+      fail($sformatf("%0d groups never reported done", in_flight.size()));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------------
+
+  task automatic test_groups();
+    u_banks.grant_permille = 550;
+    u_banks.out_of_order   = 1'b1;
+    place_tile(0, FACE_TILE_A);
+    place_tile(1, FACE_TILE_B);
+    send_tiles(300);
+    drain(20000);
+
+    // Both halves refilled while the engine is idle
+    place_tile(0, EDGE_TILE);
+    place_tile(1, PLAIN_TILE);
+    send_tiles(50);
+    drain(20000);
+  endtask
+
+  // One request a cycle needs six credits over the five-cycle loop
+  task automatic test_throughput();
+    longint start_cycle;
+    longint busy_cycles;
+    int     start_requests;
+    int     requests;
+
+    u_banks.grant_permille = 1000;
+    u_banks.out_of_order   = 1'b0;
+    place_tile(0, FACE_TILE_B);
+    place_tile(1, FACE_TILE_A);
+    start_cycle    = cycle;
+    start_requests = u_banks.requests;
+    send_tiles(0);
+    drain(20000);
+    busy_cycles = cycle - start_cycle;
+    requests    = u_banks.requests - start_requests;
+    $display("throughput: %0d requests in %0d cycles, %0d feature steps, %0d groups",
+             requests, busy_cycles, feature_steps, groups_done);
+    if (longint'(requests) * 100 < busy_cycles * 90)
+      fail($sformatf("engine without contention issued %0d requests in %0d cycles", requests, busy_cycles));
+    if (busy_cycles > 8 * feature_steps + 4 * longint'(groups_done) + 64)
+      fail($sformatf("%0d feature steps took %0d cycles, more than eight a step", feature_steps, busy_cycles));
+  endtask
+
+  // Reset with groups in flight, then a clean group and a full tile
+  task automatic test_reset();
+    u_banks.grant_permille = 700;
+    u_banks.out_of_order   = 1'b1;
+    place_tile(0, FACE_TILE_A);
+    place_tile(1, FACE_TILE_B);
+    for (int index = 0; index < 6; index++)
+      send_group(1'(index % 2), 10 + index / 2, 8, 0);
+    repeat (40) @(negedge clk_core);
+    if (in_flight.size() == 0)
+      fail("no group was in flight at the reset");
+    apply_reset(3);
+    expected_steps = 0;
+    feature_steps  = 0;
+
+    // Nothing from before the reset may come out
+    repeat (200) @(negedge clk_core);
+
+    load_classifier(0);
+    send_group(1'b0, 11, 8, 0);
+    drain(20000);
+    send_tiles(100);
+    drain(20000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------------
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    cycle           = 0;
+    watchdog_cycles = 200000;
+    rst_n           = 1'b0;
+    grp_valid       = 1'b0;
+    grp_half        = 1'b0;
+    grp_row         = '0;
+    grp_col         = '0;
+    grp_mask        = '0;
+    feat_wr_valid   = 1'b0;
+    feat_wr_addr    = '0;
+    feat_wr_data    = '0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "groups";
+
+    read_inputs();
+    apply_reset(8);
+    scoreboard_on = 1'b1;
+    load_classifier(200);
+
+    case (test_name)
+      "groups":     test_groups();
+      "throughput": test_throughput();
+      "reset":      test_reset();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(negedge clk_core);
+    if (feature_steps != expected_steps)
+      fail($sformatf("perf_feature_step pulsed %0d times, the groups have %0d steps",
+                     feature_steps, expected_steps));
+    $display("run %s: %0d groups sent, %0d done, %0d feature steps, %0d cycles",
+             test_name, groups_sent, groups_done, feature_steps, cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
