@@ -18,22 +18,30 @@ and a saturation-gain cap from its Mahalanobis distance to that model. Frame N
 is masked with the model gathered in frame N-1.
 
 The block is built for the ASAP7 kit at 1.05 GHz. Every memory is a
-fakeram_256x64 macro (256 words of 64 bits, one read/write port). The kit
-set-up script builds the run-time platform without any fakeram_256x128 view,
-so an instance of the withdrawn macro fails to link.
+fakeram_256x64 macro (256 words of 64 bits, one read/write port, pins on the
+west edge on M4, typical view only). The kit set-up script builds the run-time
+platform without any fakeram_256x128 view, so an instance of the withdrawn
+macro fails to link. The kit's Verilog model of the macro ORs each write into
+the old word, so every simulation uses the project's own model, in which a
+write replaces the word and the X output after a cycle without a read is
+kept. The design captures read data only in the cycle after a read.
 
 The block has two levels. The top (``stp_top``) holds the bank array and its
 crossbar, the tile fetch and integral builder, the dispatcher, the skin model,
 the mask datapath and the register block. The partition (``stp_engine``) is
 one cascade engine, hardened once and placed four times (``u_engine0`` to
-``u_engine3``).
+``u_engine3``). Its parameter LANES is 4, may lie between 2 and 4, and is set
+by its default and never overridden.
 
 The detection method follows *A fast face detection architecture for
 auto-focus in smart-phones and digital cameras* (Ouyang et al., Sci China Inf
 Sci 59, 2016), section 2 (integral image, squared integral image and lighting
 compensation) and section 4.1 (block-based integral image computation).
 
-2 Clocks, resets and modes
+What is seen at the ports and registers is given in the Interface
+specification, and the integration rules in the Integration Notes.
+
+2 Clocks, Resets and Modes
 ==========================
 
 2.1 Clocks
@@ -54,9 +62,12 @@ per second, and the pixel port carries one pixel per clock. One frame is
 therefore 1.05 GHz / 120 = 8.75 million cycles, which is the time budget of
 one detection pass.
 
-The setup uncertainty is 30 ps on ``clk_core`` and 150 ps on ``clk_reg``. The
-hold uncertainty is 8 ps on both. Timing is signed off at the SS corner
+The setup uncertainty is 30 ps on ``clk_core`` and 150 ps on ``clk_reg``, and
+the hold uncertainty is 8 ps on both. Timing is signed off at the SS corner
 (0.63 V, 100 C) with 5% on-chip variation, and hold also at the FF corner.
+The only paths between the clocks are those of the register port crossing,
+each ending on a two-flop synchronizer or on data held until a synchronized
+level has risen (Registers datasheet, section 4).
 
 2.2 Resets
 ----------
@@ -64,58 +75,63 @@ hold uncertainty is 8 ps on both. Timing is signed off at the SS corner
 ``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted and
 released at any time. Each passes through two ordinary flops of its own clock
 domain, for assertion as well as release, before it reaches any register or
-clock-gate enable. All registers use synchronous reset. A reset therefore
-takes effect on the second rising clock edge after the pin falls and ends on
-the second edge after the pin rises. The partition receives ``rst_n`` already
-synchronous to ``clk_core``.
+clock-gate enable. A reset edge close to a clock edge therefore can never
+reach only part of a multi-bit register, and every register uses synchronous
+reset, so every flop has a scan twin (ASAP7 has no scan flop with an
+asynchronous reset). The partition receives ``rst_n`` already synchronous to
+``clk_core``.
 
 Every clock gate is open while its domain is in reset, so that gated
-registers see the reset.
+registers see the reset. The few flops of the register port crossing that
+the other domain may still read keep their value through a reset of their own
+domain (Registers datasheet, section 4.3).
 
-The effect of each reset alone is given in the Interface Specification,
-section 5.
+The timing of a reset at the pins and the effect of each reset alone are
+given in the Interface specification, sections 3.1 and 3.2.
 
 2.3 Modes
 ---------
 
 The block has two modes. In the functional mode (``func``) both clocks run at
-their rated frequency. In the scan-shift mode (``shift``) ``scan_en`` is
-asserted and both clocks run at 100 MHz (10 ns). Full scan covers both levels,
-with 16 chains at the top, each passing through one partition chain (four
-chains in each partition).
+their rated frequency and ``scan_en`` is 0. In the scan-shift mode
+(``shift``) ``scan_en`` is 1 and both clocks run in phase at 100 MHz (10 ns).
+Full scan covers both levels, with 16 chains at the top, each passing through
+one of the four chains of a partition. Clock gates take ``scan_en`` as test
+enable.
 
-3 Data flow
+3 Data Flow
 ===========
 
 3.1 Pyramid and tiles
 ---------------------
 
 The ISP scaler writes a luma pyramid of 22 levels, from 320 x 180 down to
-43 x 24, a factor of 1.1 apart. Level l is floor(320 / 1.1^l) pixels wide and
-floor(180 / 1.1^l) pixels high, with one byte per pixel. The levels are packed
-in order from one base address (``PYR_BASE``, 16-byte aligned), each with a
-stride of its width rounded up to 16 bytes, so the whole pyramid takes
-336,912 bytes and only its base is a register.
+43 x 24, a factor of 1.1 apart, with one byte a pixel. Level l is
+W = floor(320 / 1.1^l) pixels wide and H = floor(180 / 1.1^l) high. Its
+stride S is W rounded up to a multiple of 16 bytes. The levels are packed in
+order from one 16-byte aligned base address, level 0 at offset 0 and level
+l + 1 at the offset of level l plus S H, so the whole pyramid takes 336,912
+bytes and only its base is a register. The tables of all levels are typed
+into ``stp_pkg`` and checked against these formulas by
+scripts/pyramid_tables.py.
 
 A tile is 40 x 40 integral entries whose first row and column are the zero
 border, so it covers 39 x 39 pixels and 16 x 16 window positions of 24 x 24
-pixels. Tiles step 16 pixels. A level has ceil((W-23)/16) x ceil((H-23)/16)
-tiles, which gives 976 tiles and 225,739 windows for the whole pyramid.
+pixels. Tiles step 16 pixels, giving ceil((W - 23) / 16) x
+ceil((H - 23) / 16) tiles a level, 976 tiles and 225,739 windows a pass.
 Pixels beyond the level enter the integral as zero, and windows that do not
-fit inside the level are not evaluated.
-
-A pass visits the levels from ``LEVEL_FIRST`` to ``LEVEL_LAST`` in increasing
-order, and the tiles of a level in row-major order.
+fit inside the level are not evaluated. A pass visits the tiles in level
+order and row-major order within a level.
 
 3.2 Tile fetch and integral builder
 -----------------------------------
 
-A tile row is one 3-beat AXI4 burst of 16-byte beats (39 bytes used), split in
-two where it would cross a 4 KB boundary. Rows and beats beyond the level are
-not fetched. All bursts of a tile use one AXI ID, the tile's sequence number
-modulo 16, and the fetch never has bursts of two tiles outstanding. A read
-with an error response, or a response whose ID does not match, marks the
-tile: its windows give no hits, and a status bit and a counter are set.
+A tile row is one AXI4 burst of up to three 16-byte beats, split where it
+would cross a 4 KB boundary, and rows and beats beyond the level are not
+fetched. All bursts of a tile carry one ID, and the fetch never has bursts of
+two tiles outstanding, so the data returns in order. The burst rules and the
+handling of error responses are given in the Interface specification,
+section 5.
 
 The integral builder computes the integral of 8-bit luma modulo 2^18 and the
 squared integral modulo 2^26, which is exact for any rectangle inside a
@@ -126,8 +142,8 @@ four entries into the idle half of the bank array.
 --------------
 
 Sixteen banks of 256 x 64 bits hold entry (x, y) of a tile in bank
-4(y mod 4) + (x mod 4) at word 128h + 10 floor(y/4) + floor(x/4), where h is
-the buffer half. Bits 17:0 hold the integral and bits 43:18 the squared
+4 (y mod 4) + (x mod 4) at word 128 h + 10 floor(y / 4) + floor(x / 4), where
+h is the buffer half. Bits 17:0 hold the integral and bits 43:18 the squared
 integral. A tile uses 100 words of each bank, and the two halves make the
 array double-buffered. The four banks of one value of y mod 4 form a row
 group. A corner read of LANES adjacent columns touches LANES banks of one row
@@ -137,99 +153,134 @@ cycle.
 Each cycle an allocator grants at most one request per engine and one per row
 group, choosing among all queued requests with rotating priority, so a
 request behind a blocked one can still go. The builder takes a row group that
-no engine was granted, and takes priority when its write buffer is full. Each
-engine has six request credits, and its queue at the top has six entries.
+no engine was granted, and takes priority when its write buffer is full.
+Responses carry the engine's tag and may return out of order within an
+engine.
 
-3.4 Round trip
---------------
+3.4 Round trip and credits
+--------------------------
 
 A corner read takes five cycles from the engine's request flop to its return
-flop without contention, against a limit of six. The registers of the round
-trip are listed below.
+flop without contention, against a limit of six. The sixth permitted cycle is
+a spare stage, used only if placed timing calls for it, either to register the
+grant or for the longest return wires. The registers of the round trip are
+listed below.
 
 ====  ==========================================  ==========================================
 Edge  Register                                    Work in the cycle before it
 ====  ==========================================  ==========================================
 0     engine request flop                         corner address from feature and window
-1     request queue at the top, one per engine    partition-to-top wire
+1     request queue at the top, one per engine    partition-to-top wire, per-bank addresses
 2     SRAM address and enable                     allocation per row group, address select
-3     bank read register beside each macro        SRAM clock-to-output
+3     bank read register beside each macro        SRAM clock-to-output (218 ps typical,
+                                                  +10% derate)
 4     crossbar register per engine                row-group select, rotation to lane order
 5     engine return flop                          top-to-partition wire
 ====  ==========================================  ==========================================
 
-The credit loop is five cycles long (grant, registered credit at the top,
-registered credit in the partition, request flop, queue register), so six
-credits let an engine issue one request every cycle.
+Each engine starts with six credits and its queue at the top has six entries.
+A credit comes back as a registered pulse when a request is granted, and the
+engine's credit counter, not the pulse, decides a request (Cascade Engine
+datasheet, section 6.3). Six credits cover the credit loop, so an engine
+without contention sends one request every cycle.
 
 3.5 Buffer halves and dispatch
 ------------------------------
 
-Each half is FREE, FILLING, READY or ACTIVE. The builder fills a FREE half.
-The dispatcher hands out the groups of READY halves in tile order. A group is
-LANES windows on adjacent columns of one window row. A half returns to FREE
-when every group of its tile has reported done and its hit map has been
-handed to the box merge. An engine that finishes tile t may start tile t+1
-while another engine still works on tile t.
+Each half is FREE, FILLING, READY or ACTIVE. The builder fills a FREE half in
+tile order. The dispatcher offers the groups of the READY or ACTIVE half in
+tile order, one group to one engine at a time, rotating among the engines
+that are ready. A group is LANES windows on adjacent columns of one window
+row, and groups without a valid lane are not dispatched. A half returns to
+FREE when every group of its tile has reported done and its 256-bit hit map
+has been handed to the box merge. An engine that finishes tile t may start
+tile t+1 while another engine still works on tile t, so the tail of one tile
+overlaps the next.
 
 3.6 Cascade engine
 ------------------
 
 A feature is an upright Haar prototype with at most eight distinct corners
-(two-rectangle edge, three-rectangle line, centre-surround), coded in 128
-bits. An engine holds 512 features in four macros (two wide, two deep). Each
-group first reads its four window corners for S (sum) and Q (squared sum) of
-every lane, giving V = 576Q - S^2. The feature test compares f|f| with
-t|t|V, so no square root is taken. Lanes run in lock step, and a group ends
-when every lane has exited or passed stage 20. Two group contexts per engine,
-issued feature by feature in turn, hide the stage-decision latency. The
-feature format and the arithmetic are given in the Cascade Engine datasheet.
+(two-rectangle edge, three-rectangle line, centre-surround), coded in one
+128-bit word (Cascade Engine datasheet, section 3.1). An engine holds 512
+features in four macros, two wide and two deep. The arithmetic is summarized
+below and given in full in the Cascade Engine datasheet, section 3.
+
+- A feature value f is the sum of its corner entries times integer
+  coefficients, modulo 2^18 and read as signed. The classifier compiler
+  refuses a feature unless 255 times its weighted area in disjoint form is
+  below 2^17, so f is exact.
+- Each window first reads its four corners for S (sum) and Q (squared sum),
+  giving V = 576 Q - S^2 as an unsigned 35-bit value.
+- A lane goes left exactly when (f |f|) 2^16 < (t |t|) V, with the threshold
+  t in 1/256 of the standard deviation, so no square root is taken.
+- Each lane adds the leaf to a 16-bit stage sum, and on a stage's last
+  feature stays alive when the sum is at least the stage threshold. The
+  compiler keeps every stage sum within 16 bits.
+- A group ends when no lane is alive, after the last stage, or after
+  feature 511. The lanes still alive are its hits.
+
+The lanes of a group run in lock step. Corner reads are ordered so that
+consecutive reads step the row, and thus alternate row groups unless the
+unit height is a multiple of four. Two group contexts, each with four slots
+for its work in flight, take units in turn, and one evaluator with one
+squarer and one 35 x 23 multiplier serves all lanes. A stage decision
+leaves a context without requests for 16 + LANES cycles, which the other
+context fills (Cascade Engine datasheet, section 9).
 
 3.7 Skin model and mask
 -----------------------
 
-Hits are converted to full-resolution boxes and merged into a table of 16
-boxes, tile by tile in tile order and window by window in window order, so
-the boxes do not depend on the order in which engines finish. The box set is
-committed when its pass ends. The chroma accumulation of a frame uses the set
-committed before that frame's ``pix_in_sof``, or the software set when it is
-selected. At ``pix_in_eof`` a sequential unit computes the mean and the
-inverse covariance, which become active at the next ``pix_in_sof``. The mask
-datapath computes the Mahalanobis distance of each pixel to the active model,
-looks up the weight in a 64-entry table and scales the two limits from it,
-with a fixed latency at the pins. The formats and fallbacks are given in the
-Skin Model and Mask datasheet.
+Hits are converted to full-resolution boxes (scale 12 x 1.1^level) and merged
+into a table of 16 boxes, tile by tile in tile order and window by window in
+window order, so the boxes do not depend on the order in which engines
+finish. The box set is committed when its pass ends. The chroma accumulation
+of a frame uses the set committed before that frame's ``pix_in_sof``, or the
+committed software set when it is selected. At ``pix_in_eof`` a sequential
+unit computes the mean and the inverse covariance, which become active at the
+next ``pix_in_sof``. With no pixel in the boxes, a determinant below a floor
+scaled by N^2, an inverse entry out of range, or an inversion not finished by
+the next frame start, the default model is used and a status bit is set.
 
-4 Throughput and latency
+The mask datapath computes the Mahalanobis distance of each pixel to the
+active model, looks up the weight in a 64-entry table and scales the two
+limits from it. The formats, the fallback rules and the cycle count of the
+inversion are given in the Skin Model and Mask datasheet.
+
+4 Throughput and Latency
 ========================
 
 4.1 Detection throughput
 ------------------------
 
 An engine advances all its lanes by one feature in at most eight granted
-cycles. At LANES = 4 the four engines evaluate 4 x 4 / 8 = 2 lane-features per
-cycle without contention. A lane-feature is one lane advanced by one feature.
-Lanes left idle by early exit still count, because the lanes of a group run in
-lock step. The floor is 1.0 lane-feature per cycle on the reference-tile
-workload, so conflicts, variance reads, builder writes and pipeline bubbles
-may cost at most half of the peak. LANES = 3 peaks at 1.5 and LANES = 2 at
-1.0, which leaves little or no margin, so LANES = 4 is the design point.
+cycles, since a feature has at most eight corners. At LANES = 4 the four
+engines evaluate 4 x 4 / 8 = 2 lane-features per cycle without contention. A
+lane-feature is one lane advanced by one feature, and lanes left idle by
+early exit still count, because the lanes of a group run in lock step. The
+floor is 1.0 lane-feature per cycle on the reference-tile workload, so
+conflicts, variance reads, builder writes and pipeline bubbles may cost at
+most half of the peak. LANES = 3 peaks at 1.5 and LANES = 2 at 1.0, which
+leaves little or no margin, so LANES = 4 is the design point.
 
 The pass time follows from the group depths of the reference content. The
-Reference Pass datasheet gives the figures from the reference model, and the
-workload run of the testbench gives the measured rate.
+Reference Pass datasheet, section 4, gives it from the reference model at the
+design estimate of 1.45 lane-features per cycle, which uses about a quarter
+of the frame budget. The workload run of the testbench measures the rate and
+the share of engine cycles lost to bank conflicts from the performance
+counters.
 
 4.2 Pixel latency
 -----------------
 
-The mask path has a fixed latency of at most 12 cycles at the pins, counted
-from the cycle in which a pixel is presented on ``pix_in_*`` to the cycle in
-which its result is presented on ``pix_out_*``. This allows at most 11
-register stages from the input register to the output register. The color
-pipeline drives and samples the pixel port through unregistered matrix and
-blend logic (620 ps of the 952 ps period), which leaves about 330 ps inside
-the block at each end, so pixel inputs are registered at the pin and pixel
-outputs leave from flops.
+The mask path has a fixed latency, counted at the pins from the cycle in
+which a pixel is presented on ``pix_in_*`` to the cycle in which its result
+is presented on ``pix_out_*``. The limit of 12 cycles allows at most 11
+register stages from the input register to the output register, and the
+latency as built is given in the Interface specification, section 4.2. The
+color pipeline drives and samples the pixel port through unregistered matrix
+and blend logic, which leaves about 330 ps inside the block at each end, so
+pixel inputs are registered at the pin and pixel outputs leave from flops.
 
 5 Floorplan
 ===========
@@ -238,16 +289,19 @@ outputs leave from flops.
 -------------
 
 The partition is a 2:3 rectangle at 54% utilization, routed on M1 to M5, with
-its supply pins on M5 so that the top can route over it on M6 and M7. At
-24,000 cells of 0.12 um^2 and four macros of 16.72 x 42.0 um the cell and
-macro area is 2,880 + 2,809 = 5,689 um^2, so the core is about
-5,689 / 0.54 = 10,535 um^2, or 84 x 126 um. The outline is set from the
-cell area of the first synthesis.
+its supply pins on M5 so that the top can route over it on M6 and M7. At the
+planned 24,000 cells of 0.12 um^2 and four macros of 16.72 x 42.0 um, the
+cell and macro area is 2,880 + 2,809 = 5,689 um^2, so the core is about
+5,689 / 0.54 = 10,535 um^2, or 84 x 126 um. The outline is set from the cell
+area of the synthesis by the rule of the Implementation Flow datasheet,
+section 3.1, which also gives the current figures.
 
 The four macros form two mirrored pairs, each pair sharing one pin channel of
-8 to 9 um for their pin edges and their hold buffers. The pairs stand in a
-north corner, and the lanes sit at the south edge, where the bank, group, hit
-and load pins are.
+8 to 9 um for their pin edges and the hold buffers of their inputs. Four
+macros in a row with their pin edges need about 83 um, so the pairs stand in
+a row against the north edge when the core is wide enough and are stacked in
+a north corner otherwise. The lanes sit at the south edge, where all signal
+pins are, facing the top's band.
 
 5.2 Top
 -------
@@ -271,9 +325,10 @@ The channels between partitions are at most 12 um wide. Sixteen banks in
 eight mirrored pairs with a 9 um pin channel each take
 8 x (2 x 16.72 + 9) = 340 um, and four partitions of about 84 um with three
 channels of 12 um take about 372 um, which sets the die width at about 390 um
-and the height at about 260 um.
+and the height at about 260 um. The placement of the macros and pins as
+built is given in the Implementation Flow datasheet, section 4.
 
-6 Power and test
+6 Power and Test
 ================
 
 Static IR drop is shared as 2.0% of the supply for the top and 1.0% for a
@@ -286,16 +341,78 @@ sign-off run, its four macros included.
 
 Clock gates (the kit's ICG cell behind a wrapper, test enable on ``scan_en``)
 cover every register bank with an enable. SLVT cells are at most 35% of all
-cells.
+cells. The scan chains are stitched by location after placement
+(Implementation Flow datasheet, section 7).
 
-7 Verification
+7 Protocol Models
+=================
+
+7.1 Scope
+---------
+
+The buffer-half ownership and the allocator pipeline are the two protocols
+whose order decides whether a tile's data is read by the right groups. Each
+has a Murphi model in model/murphi, written before its RTL, at the smallest
+size at which requests collide. ``make model`` runs both outside CI. Each
+design rule that a model confirms is a constant of the model, and setting it
+to the simpler rule reproduces the counterexample that led to it.
+
+7.2 Buffer halves
+-----------------
+
+model/murphi/halves.m is a message model of the tile fetch, the AXI slave,
+the integral builder, the dispatcher, the engines, the hit-map hand-over and
+the stop, with two halves, two engines, four tiles a pass, three groups and
+two rows a tile, and up to four bursts in flight. It checks that the builder
+writes only a FILLING half with rows of its own tile in order, that groups
+are handed out and hit maps handed over in tile order, that an engine reads
+only a half that holds its tile, that no AXI response arrives unexpected, and
+that no work is left when a pass ends. It leaves out cycle timing, bank
+addresses, data values and burst splitting.
+
+The design rules it confirms are listed below.
+
+=============================  =================================================================
+Rule                           Reason
+=============================  =================================================================
+release after last dispatch    a half freed when its dispatched groups are done, before the
+                               dispatcher has closed the tile, loses the rest of the tile
+merge in tile order            hit maps handed over as halves finish reach the box merge out of
+                               tile order
+stop waits for groups          a half freed at a stop while groups still read it is refilled
+                               under them
+stop flushes builder           a row buffered at the stop is written into a half that is no
+                               longer FILLING
+end waits for AXI drain        a response of the stopped pass arrives during the next one
+=============================  =================================================================
+
+7.3 Allocator pipeline
+----------------------
+
+model/murphi/allocator.m is a cycle model of the bank array pipeline, one
+rule firing a clock edge, with the request queues, credits, tags, the
+rotating allocator, the SRAM and read-register stages, the crossbar, the
+builder writes and the half states. It runs with two engines, two row
+groups, two halves and two credits, the fewest with which a returned credit
+is spent while an older request of the same engine still waits. Fields of an
+idle register are undefined, so reading one is reported as an X. It checks
+that credits are conserved, that every tag is in flight exactly once, that
+every response carries the word of its own request, row group and half, that
+no read and write meet on one row group, that no write lands under a queued
+read, and that every half returns to the builder. It leaves out the
+contents of the entries, the lanes and the evaluator.
+
+The design rules it confirms are that a group is done only after its reads
+have drained, and that the builder takes only a row group that no engine was
+granted, unless its buffer is full.
+
+8 Verification
 ==============
 
-The buffer-half ownership and the allocator pipeline are model-checked with
-Murphi (``make model``). The self-checking testbench of the top is written
-from this specification and the interface specification and compares the
-design with the SystemVerilog reference model. Its workload run streams the
-reference tiles for about 40,000 cycles with pixels flowing and reports the
-lane-feature rate, the share of engine cycles lost to bank conflicts and the
-pixel latency. The partition has a bench of its own. The test plan is given in
-the Testbench datasheet.
+The self-checking testbench of the top is written from this specification
+and the Interface specification and compares the design with the
+SystemVerilog reference model. Its workload run streams reference tiles with
+pixels flowing and prints ``FIGURE lane_features_per_kcycle``,
+``FIGURE bank_conflict_permille`` and ``FIGURE pixel_latency_cycles``, the
+first two from the performance counters. The partition has a bench of its
+own for mutants and coverage.
