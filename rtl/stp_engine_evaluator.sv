@@ -74,7 +74,6 @@ module stp_engine_evaluator
   logic                   window_q;
   logic [LANE_BITS-1:0]   lane_q;
   logic                   lane_last;
-  logic                   evaluate_last_q;
 
   for (genvar c = 0; c < 2; c++) begin : g_ready
     assign ready[c] = head_ready[c] & (head_window[c] | variance_ready_q[c]);
@@ -82,7 +81,7 @@ module stp_engine_evaluator
 
   assign lane_last        = (lane_q == LANE_BITS'(LANES - 1));
   assign evaluate_take    = (~busy_q | lane_last) & (|ready);
-  assign evaluate_context = ready[1] & (~ready[0] | ~evaluate_last_q);
+  assign evaluate_context = ready[1] & (~ready[0] | ~context_q);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -91,7 +90,6 @@ module stp_engine_evaluator
       slot_q          <= '0;
       window_q        <= 1'b0;
       lane_q          <= '0;
-      evaluate_last_q <= 1'b0;
     end else begin
       if (evaluate_take) begin
         busy_q          <= 1'b1;
@@ -99,7 +97,6 @@ module stp_engine_evaluator
         slot_q          <= head_slot[evaluate_context];
         window_q        <= head_window[evaluate_context];
         lane_q          <= '0;
-        evaluate_last_q <= evaluate_context;
       end else if (lane_last) begin
         busy_q <= 1'b0;
       end else if (busy_q) begin
@@ -115,6 +112,7 @@ module stp_engine_evaluator
   // A variance item computes 576 * Q - S * S and a test item compares
   // |f| * |f| * 2^16 with t * t * V, on the same two multipliers.
   logic [1:0][LANES-1:0][VARIANCE_BITS-1:0] variance_register;
+  logic [LANES-1:0][VARIANCE_BITS-1:0] context_variance;
   logic [VARIANCE_BITS-1:0]   variance;
   logic [INTEGRAL_BITS-1:0]   magnitude;
   logic [VARIANCE_BITS-1:0]   multiplicand;
@@ -122,7 +120,8 @@ module stp_engine_evaluator
 
   assign operand_slot = {context_q, slot_q};
   assign operand_lane = lane_q;
-  assign variance     = variance_register[context_q][lane_q];
+  assign context_variance = variance_register[context_q];
+  assign variance         = context_variance[lane_q];
 
   always_comb begin
     if (window_q) begin
@@ -325,12 +324,15 @@ module stp_engine_evaluator
   // Variance registers: squared sum first, then V
   // ----------------------------------------------------------------------
 
-  logic [LANES-1:0][SQUARED_BITS-1:0] square_sum;
+  logic [LANES-1:0][VARIANCE_BITS-1:0] square_context_variance;
+  logic [LANES-1:0][SQUARED_BITS-1:0]  square_sum;
+
+  assign square_context_variance = variance_register[square_context];
 
   for (genvar k = 0; k < LANES; k++) begin : g_square_sum
     logic [SQUARED_BITS-1:0] square_before;
 
-    assign square_before = variance_register[square_context][k][SQUARED_BITS-1:0];
+    assign square_before = square_context_variance[k][SQUARED_BITS-1:0];
     assign square_sum[k] = square_negate ? square_before - square_value[k] : square_before + square_value[k];
   end
 
@@ -370,13 +372,15 @@ module stp_engine_evaluator
   // ----------------------------------------------------------------------
 
   logic [1:0][LANES-1:0][15:0] stage_sum;
+  logic [LANES-1:0][15:0]      context_stage_sum;
   logic [11:0]                 leaf;
   logic [15:0]                 sum;
   logic                        sum_write;
 
-  assign leaf_slot = {e4_context_q, e4_slot_q};
-  assign leaf      = e4_left_q ? leaf_left : leaf_right;
-  assign sum       = stage_sum[e4_context_q][e4_lane_q] + {{4{leaf[11]}}, leaf};
+  assign leaf_slot         = {e4_context_q, e4_slot_q};
+  assign leaf              = e4_left_q ? leaf_left : leaf_right;
+  assign context_stage_sum = stage_sum[e4_context_q];
+  assign sum               = context_stage_sum[e4_lane_q] + {{4{leaf[11]}}, leaf};
   assign sum_write = e4_valid_q & ~e4_window_q;
 
   for (genvar c = 0; c < 2; c++) begin : g_stage_context
@@ -447,7 +451,7 @@ module stp_engine_evaluator
 
   always_comb begin
     alive_after            = alive_q[e5_context_q];
-    alive_after[e5_lane_q] = alive_q[e5_context_q][e5_lane_q] & pass;
+    alive_after[e5_lane_q] = alive_after[e5_lane_q] & pass;
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_alive

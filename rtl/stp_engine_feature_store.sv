@@ -50,7 +50,6 @@ module stp_engine_feature_store
   logic             fetch_context;
   logic             fetch_valid_q;
   logic             fetch_context_q;
-  logic             fetch_last_q;
   logic [8:0]       fetch_address_q;
   logic [1:0][8:0]  fetch_index_q;
   logic [1:0]       fetch_pending_q;
@@ -66,19 +65,17 @@ module stp_engine_feature_store
   end
 
   assign fetch_grant   = (|fetch_want) & ~fetch_valid_q;
-  assign fetch_context = fetch_want[1] & (~fetch_want[0] | ~fetch_last_q);
+  assign fetch_context = fetch_want[1] & (~fetch_want[0] | ~fetch_context_q);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       fetch_valid_q   <= 1'b0;
       fetch_context_q <= 1'b0;
-      fetch_last_q    <= 1'b0;
       fetch_address_q <= '0;
     end else begin
       fetch_valid_q <= fetch_grant;
       if (fetch_grant) begin
         fetch_context_q <= fetch_context;
-        fetch_last_q    <= fetch_context;
         fetch_address_q <= fetch_index_q[fetch_context];
       end
     end
@@ -169,6 +166,8 @@ module stp_engine_feature_store
   logic             capture_context_q;
   logic             capture_deep_q;
   logic             capture_end_q;
+  logic [63:0]      read_low;
+  logic [USED_BITS-65:0] read_high;
   logic             raw_clk;
 
   // Read data is valid only in the cycle after the read, so the raw word
@@ -194,11 +193,14 @@ module stp_engine_feature_store
     .gated_clk   (raw_clk)
   );
 
+  assign read_low  = low_data[capture_deep_q];
+  assign read_high = (USED_BITS - 64)'(high_data[capture_deep_q]);
+
   always_ff @(posedge raw_clk) begin
     if (feat_wr_valid) begin
       raw_q <= feat_wr_data[USED_BITS-1:0];
     end else begin
-      raw_q <= {high_data[capture_deep_q][USED_BITS-65:0], low_data[capture_deep_q]};
+      raw_q <= {read_high, read_low};
     end
   end
 

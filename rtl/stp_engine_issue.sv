@@ -70,12 +70,12 @@ module stp_engine_issue
   // feature (six or eight corners). The contexts take units in turn.
   logic [1:0]       eligible;
   logic             unit_active_q;
+  logic             unit_context_q;
   logic [2:0]       corner_q;
   logic [2:0]       unit_last_q;
   logic [2:0]       credit_q;
   logic             send;
   logic             send_last;
-  logic             issue_last_q;
   logic [2:0]       start_last;
 
   for (genvar c = 0; c < 2; c++) begin : g_eligible
@@ -85,7 +85,7 @@ module stp_engine_issue
   assign send          = unit_active_q & (credit_q != 3'd0);
   assign send_last     = send & (corner_q == unit_last_q);
   assign start_valid   = (~unit_active_q | send_last) & (|eligible);
-  assign start_context = eligible[1] & (~eligible[0] | ~issue_last_q);
+  assign start_context = eligible[1] & (~eligible[0] | ~unit_context_q);
   assign start_window  = window_pending[start_context];
 
   always_comb begin
@@ -141,7 +141,6 @@ module stp_engine_issue
   // ----------------------------------------------------------------------
 
   logic             unit_clk;
-  logic             unit_context_q;
   logic [1:0]       unit_slot_q;
   logic [2:0]       unit_shape_q;
   logic             unit_half_q;
@@ -157,8 +156,16 @@ module stp_engine_issue
     .gated_clk   (unit_clk)
   );
 
+  // The unit's context also decides the turn, so it alone is reset
   always_ff @(posedge unit_clk) begin
-    unit_context_q <= start_context;
+    if (!rst_n) begin
+      unit_context_q <= 1'b0;
+    end else begin
+      unit_context_q <= start_context;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
     unit_slot_q    <= slot_next[start_context];
     unit_shape_q   <= allocate_shape;
     unit_last_q    <= start_last;
@@ -178,12 +185,10 @@ module stp_engine_issue
     if (!rst_n) begin
       unit_active_q <= 1'b0;
       corner_q      <= '0;
-      issue_last_q  <= 1'b0;
     end else begin
       if (start_valid) begin
         unit_active_q <= 1'b1;
         corner_q      <= '0;
-        issue_last_q  <= start_context;
       end else if (send_last) begin
         unit_active_q <= 1'b0;
       end else if (send) begin

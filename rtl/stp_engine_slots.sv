@@ -136,11 +136,14 @@ module stp_engine_slots
   assign allocate_parameters.cascade_end       = allocate_cascade_end;
 
   // Shared accumulator: the one response of a cycle updates one slot
+  logic [LANES-1:0][INTEGRAL_BITS-1:0]            sum_before;
   logic [LANES-1:0][INTEGRAL_BITS-1:0]            sum_next;
   logic [3:0]                                     remaining_next;
 
+  assign sum_before = sum[accumulate_slot];
+
   for (genvar k = 0; k < LANES; k++) begin : g_sum
-    assign sum_next[k] = accumulate_negate ? sum[accumulate_slot][k] - accumulate_term[k] : sum[accumulate_slot][k] + accumulate_term[k];
+    assign sum_next[k] = accumulate_negate ? sum_before[k] - accumulate_term[k] : sum_before[k] + accumulate_term[k];
   end
 
   assign remaining_next = remaining[accumulate_slot] - 4'd1;
@@ -206,6 +209,8 @@ module stp_engine_slots
   // Lookups
   // ----------------------------------------------------------------------
 
+  logic [LANES-1:0][INTEGRAL_BITS-1:0] operand_sum;
+
   for (genvar c = 0; c < 2; c++) begin : g_head
     logic [2:0] slot;
 
@@ -218,7 +223,8 @@ module stp_engine_slots
   assign response_weight            = parameters[response_slot].weight;
   assign response_window            = parameters[response_slot].window;
 
-  assign operand_value              = sum[operand_slot][operand_lane];
+  assign operand_sum                = sum[operand_slot];
+  assign operand_value              = operand_sum[operand_lane];
   assign operand_threshold_square   = parameters[operand_slot].threshold_square;
   assign operand_threshold_negative = parameters[operand_slot].threshold_negative;
 
