@@ -212,7 +212,7 @@ below and given in full in the Cascade Engine datasheet, section 3.
   below 2^17, so f is exact.
 - Each window first reads its four corners for S (sum) and Q (squared sum),
   giving V = 576 Q - S^2 as an unsigned 35-bit value.
-- A lane goes left exactly when (f |f|) 2^16 < (t |t|) V, with the threshold
+- A lane goes left exactly when ``(f |f|) 2^16 < (t |t|) V``, with the threshold
   t in 1/256 of the standard deviation, so no square root is taken.
 - Each lane adds the leaf to a 16-bit stage sum, and on a stage's last
   feature stays alive when the sum is at least the stage threshold. The
