@@ -38,12 +38,18 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Resets
 # ----------------------------------------------------------------------
 
-# rst_core_n is asynchronous at the pin and reaches only the first stage
-# of its two-flop synchronizer, which retimes assertion and release alike.
-# The path is bounded by one period of the synchronizer's clock.
+# The reset pins are asynchronous. Each takes a zero input delay on the
+# clock of its synchronizer only so that check_setup sees the pin
+# constrained, and the bounds below replace the single-cycle check.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_reg  [get_ports rst_reg_n]
+
+# rst_core_n reaches only the first stage of its two-flop synchronizer,
+# which retimes assertion and release alike. The path is bounded by one
+# period of the synchronizer's clock.
 set_max_delay $core_period -from [get_ports rst_core_n] -ignore_clock_latency
 
-# No hold check on an asynchronous pin; the synchronizer absorbs it
+# No hold check on an asynchronous pin, which the synchronizer absorbs
 set_false_path -hold -from [get_ports rst_core_n]
 
 # rst_reg_n likewise, into the clk_reg synchronizer

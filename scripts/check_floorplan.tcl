@@ -264,8 +264,8 @@ if {$level eq "stp_engine"} {
             foreach swire [$net getSWires] {
                 foreach sbox [$swire getWires] {
                     if {[$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne "M8"} continue
-                    lassign [box $sbox] a0 b0 a1 b1
-                    if {$a0 <= $x0 && $a1 >= $x1 && $b0 >= $y0 && $b1 <= $y1} {
+                    lassign [list [um [$sbox xMin]] [um [$sbox yMin]] [um [$sbox xMax]] [um [$sbox yMax]]] a0 b0 a1 b1
+                    if {$a0 < $x1 && $a1 > $x0 && $b0 >= $y0 && $b1 <= $y1} {
                         lappend heights [expr {($b0 + $b1) / 2}]
                     }
                 }

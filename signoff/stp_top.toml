@@ -28,6 +28,41 @@ name = "shift"
 sdc  = ["constraints/stp_top_shift.sdc", "constraints/stp_top.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------
+
+# Scan ports split the functional cycle with the tester's side.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 5
+
+# Clock and reset pins have a driver only. The resets are bounded by
+# set_max_delay as asynchronous inputs.
+[[timing.port]]
+name       = "clk_*"
+modes      = ["func"]
+driver     = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name       = "rst_*"
+modes      = ["func"]
+driver     = "BUFx2_ASAP7_75t_L"
+
+# In shift mode every port keeps its functional delay against the 10 ns
+# clocks, so the shortest of them bounds all.
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_ns   = [0, 0.430]
+output_ns  = [0, 0.430]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 5
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 

@@ -25,8 +25,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the height an even number of rows.
 set utilization 0.54
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {ceil(sqrt($core_area * 2.0 / 3.0) / 0.432) * 0.432}]
-set core_height [expr {ceil($core_width * 1.5 / 0.54) * 0.54}]
+set core_width  [expr {ceil(sqrt($core_area * 2.0 / 3.0) / 0.432 - 1e-6) * 0.432}]
+set core_height [expr {ceil($core_width * 1.5 / 0.54 - 1e-6) * 0.54}]
 set margin      1.08
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]

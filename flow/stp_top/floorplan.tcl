@@ -16,8 +16,8 @@ set partition [$db findMaster stp_engine]
 set partition_width  [expr {double([$partition getWidth]) / $units}]
 set partition_height [expr {double([$partition getHeight]) / $units}]
 set channel     10.8
-set core_width  [expr {ceil((4 * $partition_width + 3 * $channel) / 0.432) * 0.432}]
-set core_height [expr {ceil($core_width / 1.5 / 0.54) * 0.54}]
+set core_width  [expr {ceil((4 * $partition_width + 3 * $channel) / 0.432 - 1e-6) * 0.432}]
+set core_height [expr {ceil($core_width / 1.5 / 0.54 - 1e-6) * 0.54}]
 set margin      2.16
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
