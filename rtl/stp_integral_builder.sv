@@ -176,7 +176,7 @@ module stp_integral_builder
   logic [31:0]  quad_pixels;
   logic [3:0]   byte_valid;
   logic         s1_valid;
-  logic         s1_first;
+  logic         s1_last;
   logic         s1_top;
   logic [7:0]   s1_pixel [4];
   logic         s1_clk;
@@ -198,7 +198,7 @@ module stp_integral_builder
   always_ff @(posedge s1_clk) begin
     for (int k = 0; k < 4; k++)
       s1_pixel[k] <= byte_valid[k] ? quad_pixels[8*k +: 8] : 8'd0;
-    s1_first <= (sweep_quad == 4'd0);
+    s1_last  <= last_quad;
     s1_top   <= (sweep_y == 6'd0);
   end
 
@@ -207,7 +207,7 @@ module stp_integral_builder
   // ----------------------------------------------------------------------
 
   logic        s2_valid;
-  logic        s2_first;
+  logic        s2_last;
   logic        s2_top;
   logic [15:0] s2_square [4];
   logic [9:0]  s2_sum    [4];
@@ -227,19 +227,22 @@ module stp_integral_builder
     s2_sum[1] <= {2'd0, s1_pixel[0]} + {2'd0, s1_pixel[1]};
     s2_sum[2] <= {2'd0, s1_pixel[0]} + {2'd0, s1_pixel[1]} + {2'd0, s1_pixel[2]};
     s2_sum[3] <= {2'd0, s1_pixel[0]} + {2'd0, s1_pixel[1]} + {2'd0, s1_pixel[2]} + {2'd0, s1_pixel[3]};
-    s2_first  <= s1_first;
+    s2_last   <= s1_last;
     s2_top    <= s1_top;
   end
 
   // ----------------------------------------------------------------------
-  // Stage 3: square prefix sums
+  // Stage 3: square pair sums
   // ----------------------------------------------------------------------
 
   logic        s3_valid;
-  logic        s3_first;
+  logic        s3_last;
   logic        s3_top;
-  logic [17:0] s3_square_sum [4];
-  logic [9:0]  s3_sum        [4];
+  logic [15:0] s3_square_0;
+  logic [15:0] s3_square_2;
+  logic [16:0] s3_pair_low;
+  logic [16:0] s3_pair_high;
+  logic [9:0]  s3_sum [4];
   logic        s3_clk;
 
   stp_clock_gate u_s3_gate (
@@ -250,71 +253,119 @@ module stp_integral_builder
   );
 
   always_ff @(posedge s3_clk) begin
-    s3_square_sum[0] <= {2'd0, s2_square[0]};
-    s3_square_sum[1] <= {2'd0, s2_square[0]} + {2'd0, s2_square[1]};
-    s3_square_sum[2] <= {2'd0, s2_square[0]} + {2'd0, s2_square[1]} + {2'd0, s2_square[2]};
-    s3_square_sum[3] <= {2'd0, s2_square[0]} + {2'd0, s2_square[1]} + {2'd0, s2_square[2]}
-                      + {2'd0, s2_square[3]};
-    s3_sum   <= s2_sum;
-    s3_first <= s2_first;
-    s3_top   <= s2_top;
+    s3_square_0  <= s2_square[0];
+    s3_square_2  <= s2_square[2];
+    s3_pair_low  <= {1'b0, s2_square[0]} + {1'b0, s2_square[1]};
+    s3_pair_high <= {1'b0, s2_square[2]} + {1'b0, s2_square[3]};
+    s3_sum       <= s2_sum;
+    s3_last      <= s2_last;
+    s3_top       <= s2_top;
   end
 
   // ----------------------------------------------------------------------
-  // Stage 4: entries into the row buffer
+  // Stage 4: square prefix sums
+  // ----------------------------------------------------------------------
+
+  logic        s4_valid;
+  logic        s4_last;
+  logic        s4_top;
+  logic [17:0] s4_square_sum [4];
+  logic [9:0]  s4_sum        [4];
+  logic        s4_clk;
+
+  stp_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_square_sum[0] <= {2'd0, s3_square_0};
+    s4_square_sum[1] <= {1'b0, s3_pair_low};
+    s4_square_sum[2] <= {1'b0, s3_pair_low} + {2'd0, s3_square_2};
+    s4_square_sum[3] <= {1'b0, s3_pair_low} + {1'b0, s3_pair_high};
+    s4_sum   <= s3_sum;
+    s4_last  <= s3_last;
+    s4_top   <= s3_top;
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 5: pixels left of each entry
+  // ----------------------------------------------------------------------
+
+  // Entry x = 4q + k gets the pixels left of x in its row: the carry of
+  // quads 0 to q - 1 and the first k pixels of quad q. Within one row these
+  // stay below 39 * 255 and 39 * 255^2, so 14 and 22 bits hold them exactly.
+  // The carry is cleared after the last quad of a row rather than muxed at
+  // the first, to keep the mux out of the adders' inputs.
+  localparam int ROW_SUM_BITS    = 14;
+  localparam int ROW_SQUARE_BITS = 22;
+
+  logic                       s5_valid;
+  logic                       s5_top;
+  logic [ROW_SUM_BITS-1:0]    s5_left_sum    [4];
+  logic [ROW_SQUARE_BITS-1:0] s5_left_square [4];
+  logic [ROW_SUM_BITS-1:0]    carry_sum;
+  logic [ROW_SQUARE_BITS-1:0] carry_square;
+  logic                       s5_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || tile_claim) begin
+      carry_sum    <= '0;
+      carry_square <= '0;
+    end else if (s4_valid) begin
+      carry_sum    <= s4_last ? '0 : carry_sum + {4'd0, s4_sum[3]};
+      carry_square <= s4_last ? '0 : carry_square + {4'd0, s4_square_sum[3]};
+    end
+  end
+
+  stp_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5_left_sum[0]    <= carry_sum;
+    s5_left_square[0] <= carry_square;
+    for (int k = 1; k < 4; k++) begin
+      s5_left_sum[k]    <= carry_sum + {4'd0, s4_sum[k-1]};
+      s5_left_square[k] <= carry_square + {4'd0, s4_square_sum[k-1]};
+    end
+    s5_top <= s4_top;
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 6: entries into the row buffer
   // ----------------------------------------------------------------------
 
   // The row buffer holds the last ten quads, so its oldest quad is the same
   // quad of the previous entry row. Its newest quads are the write buffer.
-  logic [QUAD_BITS-1:0]     row_buffer [QUADS];
-  logic [INTEGRAL_BITS-1:0] carry_sum;
-  logic [SQUARED_BITS-1:0]  carry_square;
-  logic [INTEGRAL_BITS-1:0] base_sum;
-  logic [SQUARED_BITS-1:0]  base_square;
-  logic [QUAD_BITS-1:0]     above;
-  logic [QUAD_BITS-1:0]     new_quad;
-  logic                     buffer_clk;
+  logic [QUAD_BITS-1:0] row_buffer [QUADS];
+  logic [QUAD_BITS-1:0] new_quad;
+  logic                 buffer_clk;
 
-  assign base_sum    = s3_first ? '0 : carry_sum;
-  assign base_square = s3_first ? '0 : carry_square;
-  assign above       = s3_top ? '0 : row_buffer[QUADS-1];
-
-  // Entry x = 4q + k is the entry above plus the pixels left of x in this
-  // row: the carry of quads 0 to q - 1 and the first k pixels of quad q.
+  // Row 0 is forced to zero after the adders, where the wide fanout of the
+  // flag runs in parallel with the carry chains.
   for (genvar k = 0; k < 4; k++) begin : g_entry
     logic [INTEGRAL_BITS-1:0] above_sum;
     logic [SQUARED_BITS-1:0]  above_square;
-    logic [INTEGRAL_BITS-1:0] left_sum;
-    logic [SQUARED_BITS-1:0]  left_square;
+    logic [INTEGRAL_BITS-1:0] entry_sum;
+    logic [SQUARED_BITS-1:0]  entry_square;
 
-    assign above_sum    = above[ENTRY_BITS*k +: INTEGRAL_BITS];
-    assign above_square = above[ENTRY_BITS*k + INTEGRAL_BITS +: SQUARED_BITS];
+    assign above_sum    = row_buffer[QUADS-1][ENTRY_BITS*k +: INTEGRAL_BITS];
+    assign above_square = row_buffer[QUADS-1][ENTRY_BITS*k + INTEGRAL_BITS +: SQUARED_BITS];
+    assign entry_sum    = above_sum + {4'd0, s5_left_sum[k]};
+    assign entry_square = above_square + {4'd0, s5_left_square[k]};
 
-    if (k == 0) begin : g_first
-      assign left_sum    = '0;
-      assign left_square = '0;
-    end else begin : g_rest
-      assign left_sum    = {8'd0, s3_sum[k-1]};
-      assign left_square = {8'd0, s3_square_sum[k-1]};
-    end
-
-    assign new_quad[ENTRY_BITS*k +: INTEGRAL_BITS]                = above_sum + base_sum + left_sum;
-    assign new_quad[ENTRY_BITS*k + INTEGRAL_BITS +: SQUARED_BITS] = above_square + base_square + left_square;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      carry_sum    <= '0;
-      carry_square <= '0;
-    end else if (s3_valid) begin
-      carry_sum    <= base_sum + {8'd0, s3_sum[3]};
-      carry_square <= base_square + {8'd0, s3_square_sum[3]};
-    end
+    assign new_quad[ENTRY_BITS*k +: ENTRY_BITS] = s5_top ? '0 : {entry_square, entry_sum};
   end
 
   stp_clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (s3_valid || !rst_n),
+    .enable      (s5_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
@@ -334,14 +385,19 @@ module stp_integral_builder
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
     end else begin
       s1_valid <= issue;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+      s5_valid <= s4_valid;
     end
   end
 
-  assign in_flight = {2'd0, s1_valid} + {2'd0, s2_valid} + {2'd0, s3_valid};
+  assign in_flight = {2'd0, s1_valid} + {2'd0, s2_valid} + {2'd0, s3_valid} + {2'd0, s4_valid}
+                   + {2'd0, s5_valid};
 
   // ----------------------------------------------------------------------
   // Bank writes
@@ -359,7 +415,7 @@ module stp_integral_builder
     if (!rst_n || pass_stopping)
       pending <= '0;
     else
-      pending <= pending + {2'd0, s3_valid} - {2'd0, write_valid && write_accept};
+      pending <= pending + {2'd0, s5_valid} - {2'd0, write_valid && write_accept};
   end
 
   always_ff @(posedge clk) begin

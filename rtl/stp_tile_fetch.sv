@@ -49,37 +49,74 @@ module stp_tile_fetch
   localparam int ROW_SLOTS = 2;
 
   // ----------------------------------------------------------------------
+  // Level tables
+  // ----------------------------------------------------------------------
+
+  // The tables and the next tile addresses are read from registers, so a
+  // new level takes four cycles to settle before its first tile is claimed.
+  logic [4:0]  level;
+  logic [8:0]  level_width;
+  logic [7:0]  level_height;
+  logic [4:0]  level_stride;
+  logic [4:0]  level_tiles_x;
+  logic [3:0]  level_tiles_y;
+  logic [16:0] level_address_low;
+  logic [35:0] level_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level_width       <= '0;
+      level_height      <= '0;
+      level_stride      <= '0;
+      level_tiles_x     <= '0;
+      level_tiles_y     <= '0;
+      level_address_low <= '0;
+      level_address     <= '0;
+    end else begin
+      level_width       <= LEVEL_WIDTH[level];
+      level_height      <= LEVEL_HEIGHT[level];
+      level_stride      <= LEVEL_STRIDE[level][8:4];
+      level_tiles_x     <= LEVEL_TILES_X[level];
+      level_tiles_y     <= LEVEL_TILES_Y[level];
+      level_address_low <= {1'b0, pass_base[19:4]} + {1'b0, LEVEL_OFFSET[level][19:4]};
+      level_address     <= {pass_base[39:20] + {19'd0, level_address_low[16]}, level_address_low[15:0]};
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Tile walk
   // ----------------------------------------------------------------------
 
   logic        walk_active;
-  logic [4:0]  level;
+  logic [2:0]  settle;
   logic [4:0]  tile_x;
   logic [3:0]  tile_y;
   logic [35:0] tile_address;
   logic [35:0] tile_row_address;
   logic [3:0]  tile_sequence;
   logic        tile_busy;
-
-  logic [4:0]  level_stride;
+  logic [35:0] next_tile_address;
   logic [35:0] next_row_address;
-  logic [35:0] next_level_address;
-  logic [35:0] first_level_address;
   logic        more_x;
   logic        more_y;
   logic        more_levels;
 
   // Addresses are kept in 16-byte beat units
-  assign level_stride        = LEVEL_STRIDE[level][8:4];
-  assign next_row_address    = tile_row_address + {27'd0, level_stride, 4'd0};
-  assign next_level_address  = pass_base + {20'd0, LEVEL_OFFSET[level + 5'd1][19:4]};
-  assign first_level_address = pass_base + {20'd0, LEVEL_OFFSET[pass_level_first][19:4]};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_tile_address <= '0;
+      next_row_address  <= '0;
+    end else begin
+      next_tile_address <= tile_address + 36'd1;
+      next_row_address  <= tile_row_address + {27'd0, level_stride, 4'd0};
+    end
+  end
 
-  assign more_x      = (tile_x + 5'd1) < LEVEL_TILES_X[level];
-  assign more_y      = (tile_y + 4'd1) < LEVEL_TILES_Y[level];
+  assign more_x      = (tile_x + 5'd1) < level_tiles_x;
+  assign more_y      = (tile_y + 4'd1) < level_tiles_y;
   assign more_levels = level < pass_level_last;
 
-  assign tile_claim   = walk_active && !tile_busy && fill_free && !pass_stopping;
+  assign tile_claim   = walk_active && (settle == 3'd0) && !tile_busy && fill_free && !pass_stopping;
   assign claim_level  = level;
   assign claim_tile_x = tile_x;
   assign claim_tile_y = tile_y;
@@ -88,6 +125,7 @@ module stp_tile_fetch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_active      <= 1'b0;
+      settle           <= '0;
       level            <= '0;
       tile_x           <= '0;
       tile_y           <= '0;
@@ -95,31 +133,35 @@ module stp_tile_fetch
       tile_row_address <= '0;
       tile_sequence    <= '0;
     end else if (walk_start) begin
-      walk_active      <= 1'b1;
-      level            <= pass_level_first;
-      tile_x           <= '0;
-      tile_y           <= '0;
-      tile_address     <= first_level_address;
-      tile_row_address <= first_level_address;
-      tile_sequence    <= '0;
+      walk_active   <= 1'b1;
+      settle        <= 3'd4;
+      level         <= pass_level_first;
+      tile_x        <= '0;
+      tile_y        <= '0;
+      tile_sequence <= '0;
     end else if (pass_stopping) begin
-      walk_active      <= 1'b0;
+      walk_active <= 1'b0;
+    end else if (settle != 3'd0) begin
+      settle <= settle - 3'd1;
+      if (settle == 3'd2) begin
+        tile_address     <= level_address;
+        tile_row_address <= level_address;
+      end
     end else if (tile_claim) begin
       tile_sequence <= tile_sequence + 4'd1;
       if (more_x) begin
         tile_x       <= tile_x + 5'd1;
-        tile_address <= tile_address + 36'd1;
+        tile_address <= next_tile_address;
       end else if (more_y) begin
         tile_x           <= '0;
         tile_y           <= tile_y + 4'd1;
         tile_address     <= next_row_address;
         tile_row_address <= next_row_address;
       end else if (more_levels) begin
-        level            <= level + 5'd1;
-        tile_x           <= '0;
-        tile_y           <= '0;
-        tile_address     <= next_level_address;
-        tile_row_address <= next_level_address;
+        settle <= 3'd4;
+        level  <= level + 5'd1;
+        tile_x <= '0;
+        tile_y <= '0;
       end else begin
         walk_active <= 1'b0;
       end
@@ -136,8 +178,8 @@ module stp_tile_fetch
   logic [4:0] tile_stride;
   logic [3:0] tile_id;
 
-  assign rows_left  = {1'b0, LEVEL_HEIGHT[level]} - {1'b0, tile_y, 4'd0};
-  assign bytes_left = LEVEL_WIDTH[level] - {tile_x, 4'd0};
+  assign rows_left  = {1'b0, level_height} - {1'b0, tile_y, 4'd0};
+  assign bytes_left = level_width - {tile_x, 4'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,6 +209,9 @@ module stp_tile_fetch
   logic [5:0]  issue_row;
   logic [35:0] issue_address;
   logic        issue_second;
+  logic        issue_wait;
+  logic [35:0] next_issue_address;
+  logic [27:0] next_page;
   logic [1:0]  slots_used;
   logic        ar_valid;
   logic [35:0] ar_address;
@@ -188,8 +233,22 @@ module stp_tile_fetch
 
   assign ar_free      = !ar_valid || axi_arready;
   assign row_start    = !issue_second && (slots_used < 2'(ROW_SLOTS));
-  assign ar_load      = issue_active && !pass_stopping && ar_free && (issue_second || row_start);
+  assign ar_load      = issue_active && !issue_wait && !pass_stopping && ar_free && (issue_second || row_start);
   assign row_complete = ar_load && (issue_second || !page_split);
+
+  // The next row and page addresses come from registers, so a new tile or
+  // a new row waits one cycle for them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_wait         <= 1'b0;
+      next_issue_address <= '0;
+      next_page          <= '0;
+    end else begin
+      issue_wait         <= tile_claim || row_complete;
+      next_issue_address <= issue_address + {31'd0, tile_stride};
+      next_page          <= issue_address[35:8] + 28'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,7 +268,7 @@ module stp_tile_fetch
       issue_second <= !issue_second && page_split;
       if (row_complete) begin
         issue_row     <= issue_row + 6'd1;
-        issue_address <= issue_address + {31'd0, tile_stride};
+        issue_address <= next_issue_address;
         if (issue_row + 6'd1 == tile_rows)
           issue_active <= 1'b0;
       end
@@ -234,7 +293,7 @@ module stp_tile_fetch
     end else if (ar_load) begin
       ar_valid <= 1'b1;
       if (issue_second) begin
-        ar_address <= {issue_address[35:8] + 28'd1, 8'h00};
+        ar_address <= {next_page, 8'h00};
         ar_length  <= second_length;
       end else begin
         ar_address <= issue_address;
