@@ -7,17 +7,17 @@
 -- register are undefined, so that reading one is reported as an X.
 
 -- Two credits are the fewest with which a returned credit is spent while an
--- older request of the same engine still waits in its queue. The bound on
--- outstanding reads is CREDITS + 1 and is reached.
+-- older request of the same engine still waits in its queue. Reads in
+-- flight per engine, counted up to the crossbar register, reach CREDITS + 1,
+-- the size of the tag space here.
 const
   ENGINES          : 2;
   GROUPS           : 2;
   HALVES           : 2;
   CREDITS          : 2;
-  TAGS             : 4;
+  TAGS             : 3;
   BUILDER_ROWS     : 2;
   TILE_GROUPS      : 1;
-  MAX_OUTSTANDING  : 3;
 
   -- Design choices, true as built. Each false setting gives a counterexample.
   DONE_AFTER_DRAIN : true;
@@ -75,12 +75,10 @@ var
   -- Engines
   -- ----------------------------------------------------------------------
   credits      : array [engine_t] of 0..CREDITS;
-  credit_in    : array [engine_t] of boolean;
   request      : array [engine_t] of request_t;
   busy         : array [engine_t] of array [tag_t] of boolean;
   tag_group    : array [engine_t] of array [tag_t] of group_t;
   context      : array [engine_t] of context_t;
-  response     : array [engine_t] of response_t;
 
   -- ----------------------------------------------------------------------
   -- Bank array
@@ -125,7 +123,8 @@ begin
 end;
 
 -- Tags form a scalarset, so taking the first free one loses nothing: every
--- free tag is interchangeable with the others.
+-- free tag is interchangeable with the others. An engine holding a credit
+-- must find a free tag, which checks the bound on outstanding reads.
 function first_free_tag(e : engine_t) : tag_t;
 var chosen : tag_t;
 begin
@@ -151,8 +150,7 @@ begin
   endif;
   return context[e].active
        & context[e].issuing
-       & credits[e] > 0
-       & free_tag_count(e) > 0;
+       & credits[e] > 0;
 end;
 
 function tag_copies(e : engine_t; t : tag_t) : 0..8;
@@ -176,9 +174,6 @@ begin
     count := count + 1;
   endif;
   if crossbar[e].valid & crossbar[e].tag = t then
-    count := count + 1;
-  endif;
-  if response[e].valid & response[e].tag = t then
     count := count + 1;
   endif;
   return count;
@@ -222,14 +217,12 @@ startstate "reset"
 begin
   for e : engine_t do
     credits[e] := CREDITS;
-    credit_in[e] := false;
     clear_request(request[e]);
     for t : tag_t do
       busy[e][t] := false;
       undefine tag_group[e][t];
     endfor;
     clear_context(context[e]);
-    clear_response(response[e]);
     queue_length[e] := 0;
     for s : slot_t do
       clear_request(queue[e][s]);
@@ -267,10 +260,11 @@ end;
 
 -- Engine action: 0 idle, 1 + 2g read of row group g, 2 + 2g the same read
 -- as the last of the group. Builder: 0 no write, 1 write, 2 urgent write.
+-- The builder offers a write in every cycle of a fill.
 -- The ruleset names one action per engine, so ENGINES stays at 2.
 ruleset action0 : action_t; action1 : action_t; builder_action : 0..2 do
 rule "clock"
-  can_issue(0, action0) & can_issue(1, action1) & (builder_action = 0 | builder_busy)
+  can_issue(0, action0) & can_issue(1, action1) & (builder_action = 0) = !builder_busy
 ==>
 var
   action        : array [engine_t] of action_t;
@@ -427,17 +421,17 @@ begin
     endif;
   endfor;
 
-  -- Engine return flop consumed
+  -- Engine return flop takes the crossbar register
   for e : engine_t do
-    if response[e].valid then
-      t := response[e].tag;
+    if crossbar[e].valid then
+      t := crossbar[e].tag;
       assert busy[e][t] "response to a tag not in flight";
       assert context[e].active "response with no group running";
-      assert response[e].data.valid "response data is X";
-      assert response[e].data.engine = e "response from another engine's address";
-      assert response[e].data.tag = t "response from another request's address";
-      assert response[e].data.group = tag_group[e][t] "response from the wrong row group";
-      assert response[e].data.half = context[e].half "response from the wrong half";
+      assert crossbar[e].data.valid "response data is X";
+      assert crossbar[e].data.engine = e "response from another engine's address";
+      assert crossbar[e].data.tag = t "response from another request's address";
+      assert crossbar[e].data.group = tag_group[e][t] "response from the wrong row group";
+      assert crossbar[e].data.half = context[e].half "response from the wrong half";
       assert half_state[context[e].half] = ACTIVE "response from a released half";
       busy[e][t] := false;
       undefine tag_group[e][t];
@@ -446,7 +440,6 @@ begin
 
   -- Pipeline registers
   for e : engine_t do
-    response[e] := crossbar[e];
     crossbar[e] := next_crossbar[e];
     grant_read[e] := grant_sram[e];
     clear_grant(grant_sram[e]);
@@ -480,12 +473,11 @@ begin
     endif;
   endfor;
 
-  -- Credit return path
+  -- Credit return path, the engine counter taking the pulse directly
   for e : engine_t do
-    if credit_in[e] then
+    if credit_out[e] then
       credits[e] := credits[e] + 1;
     endif;
-    credit_in[e] := credit_out[e];
     credit_out[e] := granted[e];
   endfor;
 
@@ -505,7 +497,6 @@ begin
         context[e].issuing := false;
       endif;
     endif;
-    assert outstanding(e) <= MAX_OUTSTANDING "outstanding reads above the bound";
   endfor;
 
   -- Group done
@@ -586,7 +577,6 @@ endruleset;
 invariant "credits conserved"
   forall e : engine_t do
     credits[e]
-    + (credit_in[e] ? 1 : 0)
     + (credit_out[e] ? 1 : 0)
     + (request[e].valid ? 1 : 0)
     + queue_length[e] = CREDITS
