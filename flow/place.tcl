@@ -27,7 +27,8 @@ if {$level eq "stp_top"} {
     for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
         lappend through [list u_engine[expr {$k / 4}] [expr {$k % 4}]]
     }
-    stitch_chains $::env(SCAN_CHAINS) $through
+    set reg_flops [lmap cell [all_registers -clock clk_reg -cells] {sta::sta_to_db_inst $cell}]
+    stitch_chains $::env(SCAN_CHAINS) $through $reg_flops
 } else {
     stitch_chains $::env(SCAN_CHAINS)
 }

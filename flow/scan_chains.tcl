@@ -31,6 +31,33 @@ proc unit_place {unit} {
     return [[lindex $unit 0] getLocation]
 }
 
+# Cut the units, in order of x, into count strips of equal flop counts,
+# or of the counts in shares
+proc cut_strips {units count shares} {
+    if {![llength $shares]} {
+        set flops 0
+        foreach entry $units {
+            incr flops [llength [lindex $entry 1]]
+        }
+        set shares [lrepeat $count [expr {double($flops) / $count}]]
+    }
+    set strips {}
+    set strip {}
+    set filled 0
+    set bound [lindex $shares 0]
+    foreach entry $units {
+        lappend strip [lindex $entry 1]
+        incr filled [llength [lindex $entry 1]]
+        if {$filled >= $bound && [llength $strips] < $count - 1} {
+            lappend strips $strip
+            set strip {}
+            set bound [expr {$bound + [lindex $shares [llength $strips]]}]
+        }
+    }
+    lappend strips $strip
+    return $strips
+}
+
 proc port_net {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -86,27 +113,50 @@ proc join_pin {inst pin net} {
 # equal counts. A chain climbs the west half of its strip and comes back
 # down the east half, so both ends lie near the south edge. Where through
 # names a partition and its chain for chain k, that chain is spliced in at
-# the turn.
-proc stitch_chains {count {through {}}} {
+# the turn. The flops in tail (those of a second clock) close the chain
+# whose strip lies nearest them, so that each chain changes clock domain at
+# most once, from the main clock to the other.
+proc stitch_chains {count {through {}} {tail {}}} {
     set block [ord::get_db_block]
-    set units [lsort -integer -index 0 [lmap unit [scan_units] {list [lindex [unit_place $unit] 0] $unit}]]
-    set flops 0
-    foreach entry $units {
-        incr flops [llength [lindex $entry 1]]
-    }
-
-    set strips {}
-    set strip {}
-    set filled 0
-    foreach entry $units {
-        lappend strip [lindex $entry 1]
-        incr filled [llength [lindex $entry 1]]
-        if {$filled >= $flops * ([llength $strips] + 1) / $count && [llength $strips] < $count - 1} {
-            lappend strips $strip
-            set strip {}
+    set units {}
+    set last {}
+    foreach unit [scan_units] {
+        set entry [list [lindex [unit_place $unit] 0] $unit]
+        if {[lindex $unit 0] in $tail} {
+            lappend last $entry
+        } else {
+            lappend units $entry
         }
     }
-    lappend strips $strip
+    set units [lsort -integer -index 0 $units]
+
+    set strips [cut_strips $units $count {}]
+    set closing -1
+    set shares {}
+    if {[llength $last]} {
+        set centre [expr {[tcl::mathop::+ {*}[lmap entry $last {lindex $entry 0}]] / [llength $last]}]
+        set nearest {}
+        for {set k 0} {$k < $count} {incr k} {
+            set xs [lsort -integer [lmap unit [lindex $strips $k] {lindex [unit_place $unit] 0}]]
+            lappend nearest [list [expr {abs([lindex $xs [expr {[llength $xs] / 2}]] - $centre)}] $k]
+        }
+        set closing [lindex [lsort -integer -index 0 $nearest] 0 1]
+
+        # The closing chain takes fewer of the main flops, so that all
+        # chains keep about the same length.
+        set total 0
+        foreach entry [concat $units $last] {
+            incr total [llength [lindex $entry 1]]
+        }
+        set extra 0
+        foreach entry $last {
+            incr extra [llength [lindex $entry 1]]
+        }
+        for {set k 0} {$k < $count} {incr k} {
+            lappend shares [expr {double($total) / $count - ($k == $closing ? $extra : 0)}]
+        }
+        set strips [cut_strips $units $count $shares]
+    }
 
     set lengths {}
     for {set k 0} {$k < $count} {incr k} {
@@ -116,9 +166,14 @@ proc stitch_chains {count {through {}}} {
         set rising  [lsort -integer -index 1 [lmap entry $placed {if {[lindex $entry 0] < $middle} {set entry} else continue}]]
         set falling [lsort -integer -decreasing -index 1 [lmap entry $placed {if {[lindex $entry 0] >= $middle} {set entry} else continue}]]
 
+        set closed {}
+        if {$k == $closing} {
+            set closed [lsort -integer -decreasing -index 1 [lmap entry $last {concat [unit_place [lindex $entry 1]] [list [lindex $entry 1]]}]]
+        }
+
         set net [port_net "scan_in\[$k\]"]
         set length 0
-        foreach half [list $rising $falling] turn {1 0} {
+        foreach half [list $rising $falling $closed] turn {1 0 0} {
             foreach entry $half {
                 foreach flop [lindex $entry 2] {
                     join_pin $flop SI $net
