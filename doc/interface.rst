@@ -251,6 +251,8 @@ length and ID until ``axi_arready`` is sampled high.
 ``axi_rdata[8b+7:8b]``. The bytes of a beat at or beyond the level width do
 not affect any result, so the stride padding may hold any value. The slave
 must return the beats of every burst with ``axi_rlast`` on the last one.
+Bursts outstanding at a reset of the ``clk_core`` domain are forgotten
+(section 3.2).
 
 A beat whose ``axi_rresp`` is not OKAY (00), or whose ``axi_rid`` differs
 from the tile's ID, marks its tile. The tile is still read to its end, its

@@ -224,9 +224,9 @@ The lanes of a group run in lock step. Corner reads are ordered so that
 consecutive reads step the row, and thus alternate row groups unless the
 unit height is a multiple of four. Two group contexts, each with four slots
 for its work in flight, take units in turn, and one evaluator with one
-squarer and one 35 x 23 multiplier serves all lanes. A stage decision
-leaves a context without requests for 16 + LANES cycles, which the other
-context fills (Cascade Engine datasheet, section 9).
+squarer and one 35 x 23 multiplier serves all lanes. At a stage end a
+context's next request follows its last one by 16 + LANES cycles, and the
+other context fills the gap (Cascade Engine datasheet, section 9).
 
 3.7 Skin model and mask
 -----------------------
@@ -353,9 +353,10 @@ cells. The scan chains are stitched by location after placement
 The buffer-half ownership and the allocator pipeline are the two protocols
 whose order decides whether a tile's data is read by the right groups. Each
 has a Murphi model in model/murphi, written before its RTL, at the smallest
-size at which requests collide. ``make model`` runs both outside CI. Each
-design rule that a model confirms is a constant of the model, and setting it
-to the simpler rule reproduces the counterexample that led to it.
+size at which requests collide, and run with rumur outside CI. Each design
+rule that a model confirms is a constant of the model, and setting it back
+to the simpler rule reproduces the counterexample that led to it. Every
+counterexample has a test case.
 
 7.2 Buffer halves
 -----------------
@@ -363,28 +364,39 @@ to the simpler rule reproduces the counterexample that led to it.
 model/murphi/halves.m is a message model of the tile fetch, the AXI slave,
 the integral builder, the dispatcher, the engines, the hit-map hand-over and
 the stop, with two halves, two engines, four tiles a pass, three groups and
-two rows a tile, and up to four bursts in flight. It checks that the builder
-writes only a FILLING half with rows of its own tile in order, that groups
-are handed out and hit maps handed over in tile order, that an engine reads
-only a half that holds its tile, that no AXI response arrives unexpected, and
-that no work is left when a pass ends. It leaves out cycle timing, bank
-addresses, data values and burst splitting.
+two rows a tile, and up to four bursts in flight. A message that its
+receiver's state does not expect is an error. The model checks that the
+builder writes only a FILLING half with rows of its own tile in order, that
+groups are handed out and hit maps handed over in tile order, that an engine
+reads only a half that holds its tile, that no AXI response arrives
+unexpected, and that no work is left when a pass ends. It leaves out cycle
+timing, bank addresses, data values, row slots and burst splitting.
 
 The design rules it confirms are listed below.
 
 =============================  =================================================================
-Rule                           Reason
+Rule                           Counterexample of the simpler rule
 =============================  =================================================================
 release after last dispatch    a half freed when its dispatched groups are done, before the
-                               dispatcher has closed the tile, loses the rest of the tile
-merge in tile order            hit maps handed over as halves finish reach the box merge out of
-                               tile order
-stop waits for groups          a half freed at a stop while groups still read it is refilled
-                               under them
-stop flushes builder           a row buffered at the stop is written into a half that is no
-                               longer FILLING
-end waits for AXI drain        a response of the stopped pass arrives during the next one
+                               dispatcher has closed the tile, is refilled with a later tile,
+                               which is then offered as the earlier one
+merge in tile order            a marked tile without groups completes first, and its map reaches
+                               the box merge ahead of the tile before it
+stop waits for groups          a half freed at a stop while an engine still reads it is read
+                               after it is FREE
+stop flushes builder           a row taken before the stop is written after it, into a half that
+                               is no longer FILLING
+end waits for AXI drain        a response of a stopped pass reaches the next pass, whose first
+                               tile has the same ID
 =============================  =================================================================
+
+The model also fixed the following choices, which the RTL carries: the fetch
+claims a tile only after the previous one is built, the halves are used
+alternately in tile order, a marked tile has no groups, and the tile
+sequence number restarts with every pass, so the IDs of two passes alias and
+a pass ends only after its bursts have drained. The model's state count, run
+time and the test case of each counterexample are given in the Tile Fetch
+and Build datasheet, section 10.
 
 7.3 Allocator pipeline
 ----------------------
