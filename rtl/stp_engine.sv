@@ -134,7 +134,6 @@ module stp_engine
   logic                              leaf_stage_last;
   logic [2:0]                        decision_slot;
   logic [15:0]                       decision_stage_threshold;
-  logic                              decision_stage_last;
   logic                              decision_cascade_end;
   logic                              release_valid;
   logic [2:0]                        release_slot;
@@ -313,7 +312,6 @@ module stp_engine
     .leaf_stage_last             (leaf_stage_last),
     .decision_slot               (decision_slot),
     .decision_stage_threshold    (decision_stage_threshold),
-    .decision_stage_last         (decision_stage_last),
     .decision_cascade_end       (decision_cascade_end),
     .release_valid               (release_valid),
     .release_slot                (release_slot)
@@ -378,7 +376,6 @@ module stp_engine
     .leaf_stage_last            (leaf_stage_last),
     .decision_slot              (decision_slot),
     .decision_stage_threshold   (decision_stage_threshold),
-    .decision_stage_last        (decision_stage_last),
     .decision_cascade_end      (decision_cascade_end),
     .release_valid              (release_valid),
     .release_slot               (release_slot),

@@ -41,7 +41,6 @@ module stp_engine_evaluator
   input  logic                   leaf_stage_last,
   output logic [2:0]             decision_slot,
   input  logic [15:0]            decision_stage_threshold,
-  input  logic                   decision_stage_last,
   input  logic                   decision_cascade_end,
   output logic                   release_valid,
   output logic [2:0]             release_slot,
@@ -57,7 +56,7 @@ module stp_engine_evaluator
   localparam int VARIANCE_BITS   = 35;
   localparam int SQUARE_BITS     = 2 * INTEGRAL_BITS;
   localparam int SCALED_BITS     = VARIANCE_BITS + 23;
-  localparam int DIFFERENCE_BITS = SCALED_BITS + 1;
+  localparam int DIFFERENCE_BITS = SCALED_BITS + 2;
 
   // ----------------------------------------------------------------------
   // Item selection
@@ -114,6 +113,7 @@ module stp_engine_evaluator
   logic [1:0][LANES-1:0][VARIANCE_BITS-1:0] variance_register;
   logic [LANES-1:0][VARIANCE_BITS-1:0] context_variance;
   logic [VARIANCE_BITS-1:0]   variance;
+  logic                       negative;
   logic [INTEGRAL_BITS-1:0]   magnitude;
   logic [VARIANCE_BITS-1:0]   multiplicand;
   logic [22:0]                multiplier;
@@ -123,13 +123,17 @@ module stp_engine_evaluator
   assign context_variance = variance_register[context_q];
   assign variance         = context_variance[lane_q];
 
+  // A negative f enters the squarer as its ones' complement c = |f| - 1,
+  // and E2 adds the missing 2c + 1, so that no carry chain sits behind the
+  // 32-way operand select.
+  assign negative = ~window_q & operand_value[INTEGRAL_BITS-1];
+  assign magnitude = operand_value ^ {INTEGRAL_BITS{negative}};
+
   always_comb begin
     if (window_q) begin
-      magnitude    = operand_value;
       multiplicand = VARIANCE_BITS'(variance[SQUARED_BITS-1:0]);
       multiplier   = 23'(WINDOW_SIZE * WINDOW_SIZE);
     end else begin
-      magnitude    = operand_value[INTEGRAL_BITS-1] ? INTEGRAL_BITS'(-operand_value) : operand_value;
       multiplicand = variance;
       multiplier   = operand_threshold_square;
     end
@@ -173,7 +177,7 @@ module stp_engine_evaluator
     e1_lane_q               <= lane_q;
     e1_last_q               <= lane_last;
     e1_window_q             <= window_q;
-    e1_negative_q           <= ~window_q & operand_value[INTEGRAL_BITS-1];
+    e1_negative_q           <= negative;
     e1_threshold_negative_q <= operand_threshold_negative;
     e1_magnitude_q          <= magnitude;
     e1_multiplicand_q       <= multiplicand;
@@ -185,34 +189,47 @@ module stp_engine_evaluator
   // ----------------------------------------------------------------------
 
   logic [SQUARE_BITS-1:0]     square;
-  logic [SCALED_BITS-1:0]     scaled;
+  // The square leaves the multiplier resolved, so its carry vector is zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SQUARE_BITS-1:0]     square_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SCALED_BITS-1:0]     scaled_sum;
+  logic [SCALED_BITS-1:0]     scaled_carry;
 
   stp_engine_product #(
     .MULTIPLICAND_BITS (INTEGRAL_BITS),
     .MULTIPLIER_BITS   (INTEGRAL_BITS),
-    .CHUNK_BITS        (6)
+    .CHUNK_BITS        (6),
+    .ADDEND_BITS       (INTEGRAL_BITS + 1),
+    .CARRY_SAVE        (1'b0)
   ) u_square (
-    .clk_core     (clk_core),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .valid        (e1_valid_q),
-    .multiplicand (e1_magnitude_q),
-    .multiplier   (e1_magnitude_q),
-    .product      (square)
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .valid         (e1_valid_q),
+    .multiplicand  (e1_magnitude_q),
+    .multiplier    (e1_magnitude_q),
+    .addend        (e1_negative_q ? {e1_magnitude_q, 1'b1} : '0),
+    .product       (square),
+    .product_carry (square_carry)
   );
 
   stp_engine_product #(
     .MULTIPLICAND_BITS (VARIANCE_BITS),
     .MULTIPLIER_BITS   (23),
-    .CHUNK_BITS        (6)
+    .CHUNK_BITS        (6),
+    .ADDEND_BITS       (1),
+    .CARRY_SAVE        (1'b1)
   ) u_scaled (
-    .clk_core     (clk_core),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .valid        (e1_valid_q),
-    .multiplicand (e1_multiplicand_q),
-    .multiplier   (e1_multiplier_q),
-    .product      (scaled)
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .valid         (e1_valid_q),
+    .multiplicand  (e1_multiplicand_q),
+    .multiplier    (e1_multiplier_q),
+    .addend        ('0),
+    .product       (scaled_sum),
+    .product_carry (scaled_carry)
   );
 
   logic                       e2_valid_q;
@@ -263,33 +280,55 @@ module stp_engine_evaluator
   // E4: variance write or feature test
   // ----------------------------------------------------------------------
 
-  logic [SCALED_BITS-1:0]     compared;
+  logic [DIFFERENCE_BITS-1:0] compared;
+  logic [DIFFERENCE_BITS-1:0] scaled_sum_wide;
+  logic [DIFFERENCE_BITS-1:0] scaled_carry_wide;
+  logic                       swap;
+  logic [DIFFERENCE_BITS-1:0] term_first;
+  logic [DIFFERENCE_BITS-1:0] term_second;
+  logic [DIFFERENCE_BITS-1:0] term_third;
+  logic [DIFFERENCE_BITS-1:0] save_sum;
+  logic [DIFFERENCE_BITS-2:0] save_carry;
   logic [DIFFERENCE_BITS-1:0] difference;
-  logic                       equal;
-  logic                       less;
-  logic                       greater;
+  logic                       below;
   logic                       left;
   logic                       variance_write;
 
-  // For a test, compared = |f|^2 * 2^16 and scaled = t^2 * V. The signs of
-  // f and t then decide: f >= 0, t >= 0 goes left when compared < scaled,
-  // f < 0, t < 0 when compared > scaled, f < 0, t >= 0 always, and
-  // f >= 0, t < 0 never.
-  assign compared       = e3_window_q ? SCALED_BITS'(square) : SCALED_BITS'({square, 16'd0});
-  assign difference     = {1'b0, scaled} - {1'b0, compared};
-  assign equal          = (scaled == compared);
-  assign less           = ~difference[DIFFERENCE_BITS-1] & ~equal;
-  assign greater        = difference[DIFFERENCE_BITS-1];
-  assign left           = e3_negative_q ? (~e3_threshold_negative_q | greater) : (~e3_threshold_negative_q & less);
-  assign variance_write = e3_valid_q & e3_window_q;
+  // For a test, compared = |f|^2 * 2^16 and scaled = t^2 * V, the latter
+  // still as two vectors. f >= 0, t >= 0 goes left when compared < scaled
+  // and f < 0, t < 0 when compared > scaled, so the subtraction is turned
+  // to give that answer in its sign: compared - scaled for the first case,
+  // scaled - compared for the second and for V. f < 0, t >= 0 always goes
+  // left and f >= 0, t < 0 never.
+  assign compared          = e3_window_q ? DIFFERENCE_BITS'(square) : DIFFERENCE_BITS'({square, 16'd0});
+  assign scaled_sum_wide   = DIFFERENCE_BITS'(scaled_sum);
+  assign scaled_carry_wide = DIFFERENCE_BITS'(scaled_carry);
+  assign swap              = ~e3_window_q & ~e3_negative_q;
+  assign term_first        = swap ? compared : scaled_sum_wide;
+  assign term_second       = swap ? ~scaled_sum_wide : scaled_carry_wide;
+  assign term_third        = swap ? ~scaled_carry_wide : ~compared;
+  assign save_sum          = term_first ^ term_second ^ term_third;
+  assign save_carry        = (DIFFERENCE_BITS - 1)'((term_first & term_second) | (term_first & term_third) | (term_second & term_third));
 
+  // The free low bit of the shifted carry and the carry-in add the one or
+  // two that complete the negations.
+  assign difference        = save_sum + {save_carry, 1'b1} + DIFFERENCE_BITS'(swap);
+  assign below             = difference[DIFFERENCE_BITS-1];
+  assign left              = e3_negative_q ? (~e3_threshold_negative_q | below) : (~e3_threshold_negative_q & below);
+  assign variance_write    = e3_valid_q & e3_window_q;
+
+  // The leaves are looked up beside the comparison, and only the chosen
+  // one is registered
   logic                       e4_valid_q;
   logic                       e4_context_q;
   logic [1:0]                 e4_slot_q;
   logic [LANE_BITS-1:0]       e4_lane_q;
   logic                       e4_last_q;
   logic                       e4_window_q;
-  logic                       e4_left_q;
+  logic [11:0]                e4_leaf_q;
+  logic                       e4_stage_last_q;
+
+  assign leaf_slot = {e3_context_q, e3_slot_q};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -300,12 +339,13 @@ module stp_engine_evaluator
   end
 
   always_ff @(posedge clk_core) begin
-    e4_context_q <= e3_context_q;
-    e4_slot_q    <= e3_slot_q;
-    e4_lane_q    <= e3_lane_q;
-    e4_last_q    <= e3_last_q;
-    e4_window_q  <= e3_window_q;
-    e4_left_q    <= left;
+    e4_context_q    <= e3_context_q;
+    e4_slot_q       <= e3_slot_q;
+    e4_lane_q       <= e3_lane_q;
+    e4_last_q       <= e3_last_q;
+    e4_window_q     <= e3_window_q;
+    e4_leaf_q       <= left ? leaf_left : leaf_right;
+    e4_stage_last_q <= leaf_stage_last;
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_variance_ready
@@ -373,15 +413,12 @@ module stp_engine_evaluator
 
   logic [1:0][LANES-1:0][15:0] stage_sum;
   logic [LANES-1:0][15:0]      context_stage_sum;
-  logic [11:0]                 leaf;
   logic [15:0]                 sum;
   logic                        sum_write;
 
-  assign leaf_slot         = {e4_context_q, e4_slot_q};
-  assign leaf              = e4_left_q ? leaf_left : leaf_right;
   assign context_stage_sum = stage_sum[e4_context_q];
-  assign sum               = context_stage_sum[e4_lane_q] + {{4{leaf[11]}}, leaf};
-  assign sum_write = e4_valid_q & ~e4_window_q;
+  assign sum               = context_stage_sum[e4_lane_q] + {{4{e4_leaf_q[11]}}, e4_leaf_q};
+  assign sum_write         = e4_valid_q & ~e4_window_q;
 
   for (genvar c = 0; c < 2; c++) begin : g_stage_context
     for (genvar k = 0; k < LANES; k++) begin : g_stage_lane
@@ -400,7 +437,7 @@ module stp_engine_evaluator
 
       // A stage starts again from zero after its last feature
       always_ff @(posedge stage_clk) begin
-        if (!rst_n || group_start[c] || leaf_stage_last) begin
+        if (!rst_n || group_start[c] || e4_stage_last_q) begin
           lane_sum_q <= '0;
         end else begin
           lane_sum_q <= sum;
@@ -411,6 +448,8 @@ module stp_engine_evaluator
     end
   end
 
+  // The stage threshold and flags are looked up here, so that the
+  // decision starts from flops
   logic                       e5_valid_q;
   logic                       e5_context_q;
   logic [1:0]                 e5_slot_q;
@@ -418,6 +457,11 @@ module stp_engine_evaluator
   logic                       e5_last_q;
   logic                       e5_window_q;
   logic [15:0]                e5_sum_q;
+  logic [15:0]                e5_stage_threshold_q;
+  logic                       e5_stage_last_q;
+  logic                       e5_cascade_end_q;
+
+  assign decision_slot = {e4_context_q, e4_slot_q};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -428,12 +472,15 @@ module stp_engine_evaluator
   end
 
   always_ff @(posedge clk_core) begin
-    e5_context_q <= e4_context_q;
-    e5_slot_q    <= e4_slot_q;
-    e5_lane_q    <= e4_lane_q;
-    e5_last_q    <= e4_last_q;
-    e5_window_q  <= e4_window_q;
-    e5_sum_q     <= sum;
+    e5_context_q         <= e4_context_q;
+    e5_slot_q            <= e4_slot_q;
+    e5_lane_q            <= e4_lane_q;
+    e5_last_q            <= e4_last_q;
+    e5_window_q          <= e4_window_q;
+    e5_sum_q             <= sum;
+    e5_stage_threshold_q <= decision_stage_threshold;
+    e5_stage_last_q      <= e4_stage_last_q;
+    e5_cascade_end_q     <= decision_cascade_end;
   end
 
   // ----------------------------------------------------------------------
@@ -445,9 +492,8 @@ module stp_engine_evaluator
   logic                       pass;
   logic [LANES-1:0]           alive_after;
 
-  assign decision_slot = {e5_context_q, e5_slot_q};
-  assign test          = e5_valid_q & ~e5_window_q;
-  assign pass          = ~decision_stage_last | ($signed(e5_sum_q) >= $signed(decision_stage_threshold));
+  assign test = e5_valid_q & ~e5_window_q;
+  assign pass = ~e5_stage_last_q | ($signed(e5_sum_q) >= $signed(e5_stage_threshold_q));
 
   always_comb begin
     alive_after            = alive_q[e5_context_q];
@@ -467,9 +513,9 @@ module stp_engine_evaluator
   end
 
   assign feature_step     = test & e5_last_q;
-  assign decision_valid   = test & e5_last_q & (decision_stage_last | decision_cascade_end);
+  assign decision_valid   = test & e5_last_q & (e5_stage_last_q | e5_cascade_end_q);
   assign decision_context = e5_context_q;
-  assign decision_end     = decision_cascade_end | ~(|alive_after);
+  assign decision_end     = e5_cascade_end_q | ~(|alive_after);
   assign decision_hits    = alive_after;
   assign release_valid    = e5_valid_q & e5_last_q;
   assign release_slot     = {e5_context_q, e5_slot_q};

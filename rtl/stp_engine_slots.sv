@@ -61,7 +61,6 @@ module stp_engine_slots
   output logic                   leaf_stage_last,
   input  logic [2:0]             decision_slot,
   output logic [15:0]            decision_stage_threshold,
-  output logic                   decision_stage_last,
   output logic                   decision_cascade_end,
 
   // Release after the last lane is decided
@@ -233,7 +232,6 @@ module stp_engine_slots
   assign leaf_stage_last            = parameters[leaf_slot].stage_last;
 
   assign decision_stage_threshold   = parameters[decision_slot].stage_threshold;
-  assign decision_stage_last        = parameters[decision_slot].stage_last;
   assign decision_cascade_end      = parameters[decision_slot].cascade_end;
 
 endmodule

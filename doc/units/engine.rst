@@ -327,16 +327,20 @@ below.
 =====  ================================================================================
 Stage  Work
 =====  ================================================================================
-E0     read the slot sum and the variance register of the lane, form the magnitude of
-       f (or S), and choose the operands t^2 and V for a test or 576 and Q for a variance
+E0     read the slot sum and the variance register of the lane, and choose the
+       operands: the ones' complement c of a negative f (else f itself, or S), with
+       t^2 and V for a test or 576 and Q for a variance
 E1     operand register
 E2     partial products of 18 x 6 bits for the square and of 35 x 6 bits for the
-       product
-E3     square (36 bits) and product (58 bits)
-E4     a variance item writes V = 576 Q - S^2 into the lane's variance register, and a
-       test item compares f^2 2^16 with t^2 V and registers the direction
+       product, and 2c + 1 for a negative f, because (c + 1)^2 = c^2 + 2c + 1
+E3     the square (36 bits), and the product (t^2 V or 576 Q) as two carry-save
+       vectors of 58 bits
+E4     one subtraction: a variance item writes V = 576 Q - S^2 into the lane's
+       variance register, and a test item takes its direction from the sign of
+       f^2 2^16 - t^2 V or of its negation (section 3.4) and registers the chosen
+       leaf
 E5     the leaf is added to the lane's stage sum, which restarts at 0 after a
-       ``stage_last`` feature
+       ``stage_last`` feature, and the stage threshold is looked up
 E6     on ``stage_last`` the lane exits when its sum is below the threshold, and after
        the last lane the item is decided and its slot freed
 =====  ================================================================================
