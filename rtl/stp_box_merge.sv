@@ -91,23 +91,16 @@ module stp_box_merge (
 
   stp_clock_gate u_map_gate (
     .clk         (clk),
-    .enable      (accept | ~rst_n),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (map_clk)
   );
 
   always_ff @(posedge map_clk) begin
-    if (!rst_n) begin
-      map_bits   <= '0;
-      map_scale  <= '0;
-      map_tile_x <= '0;
-      map_tile_y <= '0;
-    end else begin
-      map_bits   <= hitmap_bits;
-      map_scale  <= level_scale;
-      map_tile_x <= hitmap_tile_x;
-      map_tile_y <= hitmap_tile_y;
-    end
+    map_bits   <= hitmap_bits;
+    map_scale  <= level_scale;
+    map_tile_x <= hitmap_tile_x;
+    map_tile_y <= hitmap_tile_y;
   end
 
   // ----------------------------------------------------------------------
@@ -176,22 +169,21 @@ module stp_box_merge (
       entry_data = box;
   end
 
+  // Entries have no reset. Every pass start clears them before its first
+  // map, and no commit comes before a pass start.
   for (genvar g = 0; g < BOXES; g++) begin : g_entry
     logic entry_clk;
     box_t entry;
 
     stp_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_write[g] | ~rst_n),
+      .enable      (entry_write[g]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n)
-        entry <= '0;
-      else
-        entry <= entry_data;
+      entry <= entry_data;
     end
 
     assign entries[g] = entry;
@@ -213,8 +205,8 @@ module stp_box_merge (
   logic [11:0] x_end;
   logic [11:0] y_end;
 
-  // Level coordinate times scale, split at scale bit 6; span = 24 * scale.
-  // Coordinates keep 12 bits, which every valid window fits.
+  // Level coordinate times scale, split at scale bit 6, and span = 24 * scale.
+  // Coordinates keep their low 12 bits, which hold every valid window.
   assign x_start = 12'((20'(px_low) + (20'(px_high) << 6)) >> 4);
   assign y_start = 12'((20'(py_low) + (20'(py_high) << 6)) >> 4);
   assign x_end   = 12'((20'(px_low) + (20'(px_high) << 6) + 20'(span)) >> 4);
@@ -226,15 +218,6 @@ module stp_box_merge (
       row          <= '0;
       row_bits     <= '0;
       count        <= '0;
-      hit_px       <= '0;
-      hit_py       <= '0;
-      px_low       <= '0;
-      px_high      <= '0;
-      py_low       <= '0;
-      py_high      <= '0;
-      span         <= '0;
-      box          <= '0;
-      match        <= '0;
       box_overflow <= 1'b0;
     end else begin
       box_overflow <= 1'b0;
@@ -261,34 +244,19 @@ module stp_box_merge (
           end else begin
             state    <= PRODUCT;
             row_bits <= row_bits & (row_bits - 16'd1);
-            hit_px   <= {map_tile_x, column};
-            hit_py   <= {map_tile_y, row};
           end
         end
 
         PRODUCT: begin
-          state   <= BOX;
-          px_low  <= hit_px * map_scale[5:0];
-          px_high <= hit_px * map_scale[10:6];
-          py_low  <= hit_py * map_scale[5:0];
-          py_high <= hit_py * map_scale[10:6];
-          span    <= (16'(map_scale) << 4) + (16'(map_scale) << 3);
+          state <= BOX;
         end
 
         BOX: begin
-          state  <= MATCH;
-          box.x0 <= x_start;
-          box.y0 <= y_start;
-          box.x1 <= x_end;
-          box.y1 <= y_end;
+          state <= MATCH;
         end
 
         MATCH: begin
           state <= UPDATE;
-          for (int i = 0; i < BOXES; i++)
-            match[i] <= (5'(i) < count)
-                      && entries[i].x0 < box.x1 && box.x0 < entries[i].x1
-                      && entries[i].y0 < box.y1 && box.y0 < entries[i].y1;
         end
 
         UPDATE: begin
@@ -303,6 +271,32 @@ module stp_box_merge (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SCAN) begin
+      hit_px <= {map_tile_x, column};
+      hit_py <= {map_tile_y, row};
+    end
+    if (state == PRODUCT) begin
+      px_low  <= hit_px * map_scale[5:0];
+      px_high <= hit_px * map_scale[10:6];
+      py_low  <= hit_py * map_scale[5:0];
+      py_high <= hit_py * map_scale[10:6];
+      span    <= (16'(map_scale) << 4) + (16'(map_scale) << 3);
+    end
+    if (state == BOX) begin
+      box.x0 <= x_start;
+      box.y0 <= y_start;
+      box.x1 <= x_end;
+      box.y1 <= y_end;
+    end
+    if (state == MATCH) begin
+      for (int i = 0; i < BOXES; i++)
+        match[i] <= (5'(i) < count)
+                  && entries[i].x0 < box.x1 && box.x0 < entries[i].x1
+                  && entries[i].y0 < box.y1 && box.y0 < entries[i].y1;
     end
   end
 

@@ -38,7 +38,7 @@ module stp_mask_datapath (
 );
 
   // ----------------------------------------------------------------------
-  // Markers: valid, sof, eol, eof of stages 1 to 9
+  // Markers of stages 1 to 9 (valid, sof, eol, eof)
   // ----------------------------------------------------------------------
 
   logic [9:1][3:0] markers;
@@ -64,21 +64,12 @@ module stp_mask_datapath (
   logic               s1_luma_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s1_delta_cb <= '0;
-      s1_delta_cr <= '0;
-      s1_inv_bb   <= '0;
-      s1_inv_br   <= '0;
-      s1_inv_rr   <= '0;
-      s1_luma_ok  <= 1'b0;
-    end else begin
-      s1_delta_cb <= $signed({1'b0, pixel_cb}) - $signed({1'b0, active_mean_cb});
-      s1_delta_cr <= $signed({1'b0, pixel_cr}) - $signed({1'b0, active_mean_cr});
-      s1_inv_bb   <= active_inv_bb;
-      s1_inv_br   <= active_inv_br;
-      s1_inv_rr   <= active_inv_rr;
-      s1_luma_ok  <= (pixel_luma >= luma_min) && (pixel_luma <= luma_max);
-    end
+    s1_delta_cb <= $signed({1'b0, pixel_cb}) - $signed({1'b0, active_mean_cb});
+    s1_delta_cr <= $signed({1'b0, pixel_cr}) - $signed({1'b0, active_mean_cr});
+    s1_inv_bb   <= active_inv_bb;
+    s1_inv_br   <= active_inv_br;
+    s1_inv_rr   <= active_inv_rr;
+    s1_luma_ok  <= (pixel_luma >= luma_min) && (pixel_luma <= luma_max);
   end
 
   // ----------------------------------------------------------------------
@@ -112,31 +103,17 @@ module stp_mask_datapath (
   logic               s2_luma_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s2_bb_low     <= '0;
-      s2_bb_high    <= '0;
-      s2_br_cr_low  <= '0;
-      s2_br_cr_high <= '0;
-      s2_br_cb_low  <= '0;
-      s2_br_cb_high <= '0;
-      s2_rr_low     <= '0;
-      s2_rr_high    <= '0;
-      s2_delta_cb   <= '0;
-      s2_delta_cr   <= '0;
-      s2_luma_ok    <= 1'b0;
-    end else begin
-      s2_bb_low     <= s1_inv_bb_signed * s1_cb_low;
-      s2_bb_high    <= s1_inv_bb_signed * s1_cb_high;
-      s2_br_cr_low  <= s1_inv_br * s1_cr_low;
-      s2_br_cr_high <= s1_inv_br * s1_cr_high;
-      s2_br_cb_low  <= s1_inv_br * s1_cb_low;
-      s2_br_cb_high <= s1_inv_br * s1_cb_high;
-      s2_rr_low     <= s1_inv_rr_signed * s1_cr_low;
-      s2_rr_high    <= s1_inv_rr_signed * s1_cr_high;
-      s2_delta_cb   <= s1_delta_cb;
-      s2_delta_cr   <= s1_delta_cr;
-      s2_luma_ok    <= s1_luma_ok;
-    end
+    s2_bb_low     <= s1_inv_bb_signed * s1_cb_low;
+    s2_bb_high    <= s1_inv_bb_signed * s1_cb_high;
+    s2_br_cr_low  <= s1_inv_br * s1_cr_low;
+    s2_br_cr_high <= s1_inv_br * s1_cr_high;
+    s2_br_cb_low  <= s1_inv_br * s1_cb_low;
+    s2_br_cb_high <= s1_inv_br * s1_cb_high;
+    s2_rr_low     <= s1_inv_rr_signed * s1_cr_low;
+    s2_rr_high    <= s1_inv_rr_signed * s1_cr_high;
+    s2_delta_cb   <= s1_delta_cb;
+    s2_delta_cr   <= s1_delta_cr;
+    s2_luma_ok    <= s1_luma_ok;
   end
 
   // ----------------------------------------------------------------------
@@ -152,21 +129,13 @@ module stp_mask_datapath (
   logic               s3_luma_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s3_term_cb  <= '0;
-      s3_term_cr  <= '0;
-      s3_delta_cb <= '0;
-      s3_delta_cr <= '0;
-      s3_luma_ok  <= 1'b0;
-    end else begin
-      s3_term_cb  <= 28'(s2_bb_low) + (28'(s2_bb_high) <<< 6)
-                   + 28'(s2_br_cr_low) + (28'(s2_br_cr_high) <<< 6);
-      s3_term_cr  <= 28'(s2_br_cb_low) + (28'(s2_br_cb_high) <<< 6)
-                   + 28'(s2_rr_low) + (28'(s2_rr_high) <<< 6);
-      s3_delta_cb <= s2_delta_cb;
-      s3_delta_cr <= s2_delta_cr;
-      s3_luma_ok  <= s2_luma_ok;
-    end
+    s3_term_cb  <= 28'(s2_bb_low) + (28'(s2_bb_high) <<< 6)
+                 + 28'(s2_br_cr_low) + (28'(s2_br_cr_high) <<< 6);
+    s3_term_cr  <= 28'(s2_br_cb_low) + (28'(s2_br_cb_high) <<< 6)
+                 + 28'(s2_rr_low) + (28'(s2_rr_high) <<< 6);
+    s3_delta_cb <= s2_delta_cb;
+    s3_delta_cr <= s2_delta_cr;
+    s3_luma_ok  <= s2_luma_ok;
   end
 
   // ----------------------------------------------------------------------
@@ -196,23 +165,13 @@ module stp_mask_datapath (
   logic               s4_luma_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s4_cb_part0 <= '0;
-      s4_cb_part1 <= '0;
-      s4_cb_part2 <= '0;
-      s4_cr_part0 <= '0;
-      s4_cr_part1 <= '0;
-      s4_cr_part2 <= '0;
-      s4_luma_ok  <= 1'b0;
-    end else begin
-      s4_cb_part0 <= s3_term_cb * s3_cb_digit0;
-      s4_cb_part1 <= s3_term_cb * s3_cb_digit1;
-      s4_cb_part2 <= s3_term_cb * s3_cb_digit2;
-      s4_cr_part0 <= s3_term_cr * s3_cr_digit0;
-      s4_cr_part1 <= s3_term_cr * s3_cr_digit1;
-      s4_cr_part2 <= s3_term_cr * s3_cr_digit2;
-      s4_luma_ok  <= s3_luma_ok;
-    end
+    s4_cb_part0 <= s3_term_cb * s3_cb_digit0;
+    s4_cb_part1 <= s3_term_cb * s3_cb_digit1;
+    s4_cb_part2 <= s3_term_cb * s3_cb_digit2;
+    s4_cr_part0 <= s3_term_cr * s3_cr_digit0;
+    s4_cr_part1 <= s3_term_cr * s3_cr_digit1;
+    s4_cr_part2 <= s3_term_cr * s3_cr_digit2;
+    s4_luma_ok  <= s3_luma_ok;
   end
 
   // ----------------------------------------------------------------------
@@ -224,15 +183,9 @@ module stp_mask_datapath (
   logic               s5_luma_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s5_cb      <= '0;
-      s5_cr      <= '0;
-      s5_luma_ok <= 1'b0;
-    end else begin
-      s5_cb      <= 39'(s4_cb_part0) + (39'(s4_cb_part1) <<< 4) + (39'(s4_cb_part2) <<< 8);
-      s5_cr      <= 39'(s4_cr_part0) + (39'(s4_cr_part1) <<< 4) + (39'(s4_cr_part2) <<< 8);
-      s5_luma_ok <= s4_luma_ok;
-    end
+    s5_cb      <= 39'(s4_cb_part0) + (39'(s4_cb_part1) <<< 4) + (39'(s4_cb_part2) <<< 8);
+    s5_cr      <= 39'(s4_cr_part0) + (39'(s4_cr_part1) <<< 4) + (39'(s4_cr_part2) <<< 8);
+    s5_luma_ok <= s4_luma_ok;
   end
 
   // ----------------------------------------------------------------------
@@ -243,13 +196,8 @@ module stp_mask_datapath (
   logic               s6_luma_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s6_distance <= '0;
-      s6_luma_ok  <= 1'b0;
-    end else begin
-      s6_distance <= s5_cb + s5_cr;
-      s6_luma_ok  <= s5_luma_ok;
-    end
+    s6_distance <= s5_cb + s5_cr;
+    s6_luma_ok  <= s5_luma_ok;
   end
 
   // ----------------------------------------------------------------------
@@ -275,11 +223,7 @@ module stp_mask_datapath (
   logic [7:0] s7_weight;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s7_weight  <= '0;
-    end else begin
-      s7_weight  <= (ctrl_mask_enable && s6_luma_ok) ? weight_table[{s6_index, 3'b000} +: 8] : 8'd0;
-    end
+    s7_weight  <= (ctrl_mask_enable && s6_luma_ok) ? weight_table[{s6_index, 3'b000} +: 8] : 8'd0;
   end
 
   // ----------------------------------------------------------------------
@@ -293,19 +237,11 @@ module stp_mask_datapath (
   logic [7:0]  s8_weight;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s8_hue_low  <= '0;
-      s8_hue_high <= '0;
-      s8_sat_low  <= '0;
-      s8_sat_high <= '0;
-      s8_weight   <= '0;
-    end else begin
-      s8_hue_low  <= s7_weight * hue_scale[3:0];
-      s8_hue_high <= s7_weight * hue_scale[7:4];
-      s8_sat_low  <= s7_weight * sat_scale[3:0];
-      s8_sat_high <= s7_weight * sat_scale[7:4];
-      s8_weight   <= s7_weight;
-    end
+    s8_hue_low  <= s7_weight * hue_scale[3:0];
+    s8_hue_high <= s7_weight * hue_scale[7:4];
+    s8_sat_low  <= s7_weight * sat_scale[3:0];
+    s8_sat_high <= s7_weight * sat_scale[7:4];
+    s8_weight   <= s7_weight;
   end
 
   // ----------------------------------------------------------------------
@@ -324,22 +260,18 @@ module stp_mask_datapath (
   logic [7:0] s9_sat_cap;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s9_weight    <= '0;
-      s9_hue_limit <= '0;
-      s9_sat_cap   <= '0;
-    end else begin
-      s9_weight    <= s8_weight;
-      s9_hue_limit <= ~s8_hue_product;
-      s9_sat_cap   <= ~s8_sat_product;
-    end
+    s9_weight    <= s8_weight;
+    s9_hue_limit <= ~s8_hue_product;
+    s9_sat_cap   <= ~s8_sat_product;
   end
 
   // ----------------------------------------------------------------------
   // Stage 10: output registers
   // ----------------------------------------------------------------------
 
-  // Plain copy, so that the registers can sit at the pins.
+  // The data stages have no reset, so the outputs are forced to zero
+  // without a valid pixel. Nothing else lies in front of the output
+  // registers, which sit at the pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pix_out_valid     <= 1'b0;
@@ -354,9 +286,9 @@ module stp_mask_datapath (
       pix_out_sof       <= markers[9][2];
       pix_out_eol       <= markers[9][1];
       pix_out_eof       <= markers[9][0];
-      pix_out_weight    <= s9_weight;
-      pix_out_hue_limit <= s9_hue_limit;
-      pix_out_sat_cap   <= s9_sat_cap;
+      pix_out_weight    <= markers[9][3] ? s9_weight : 8'd0;
+      pix_out_hue_limit <= markers[9][3] ? s9_hue_limit : 8'd0;
+      pix_out_sat_cap   <= markers[9][3] ? s9_sat_cap : 8'd0;
     end
   end
 

@@ -291,7 +291,7 @@ module stp_skin_inverter (
           fail         = acc[47] || (acc == '0) || adder_sum[47];
         end
 
-        // Dividend 2^24 * variance; step 1 is the range check
+        // Dividend 2^24 * variance, range check in step 1
         INV_BB, INV_RR, INV_BR: begin
           if (step == 5'd0) begin
             bits_next = '0;
@@ -327,45 +327,31 @@ module stp_skin_inverter (
   // Datapath registers
   // ----------------------------------------------------------------------
 
+  // Every register is written before it is read in a run, and the results
+  // are used only with result_ready, so the datapath has no reset.
   logic datapath_clk;
 
   stp_clock_gate u_datapath_gate (
     .clk         (clk),
-    .enable      ((phase != IDLE) | ~rst_n),
+    .enable      (phase != IDLE),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
 
   always_ff @(posedge datapath_clk) begin
-    if (!rst_n) begin
-      acc         <= '0;
-      operand     <= '0;
-      bits        <= '0;
-      deviation   <= '0;
-      var_bb      <= '0;
-      var_rr      <= '0;
-      var_br      <= '0;
-      br_negative <= 1'b0;
-      mean_cb     <= '0;
-      mean_cr     <= '0;
-      inv_bb      <= '0;
-      inv_br      <= '0;
-      inv_rr      <= '0;
-    end else begin
-      acc         <= acc_next;
-      operand     <= operand_next;
-      bits        <= bits_next;
-      deviation   <= deviation_next;
-      var_bb      <= var_bb_next;
-      var_rr      <= var_rr_next;
-      var_br      <= var_br_next;
-      br_negative <= br_negative_next;
-      mean_cb     <= mean_cb_next;
-      mean_cr     <= mean_cr_next;
-      inv_bb      <= inv_bb_next;
-      inv_br      <= inv_br_next;
-      inv_rr      <= inv_rr_next;
-    end
+    acc         <= acc_next;
+    operand     <= operand_next;
+    bits        <= bits_next;
+    deviation   <= deviation_next;
+    var_bb      <= var_bb_next;
+    var_rr      <= var_rr_next;
+    var_br      <= var_br_next;
+    br_negative <= br_negative_next;
+    mean_cb     <= mean_cb_next;
+    mean_cr     <= mean_cr_next;
+    inv_bb      <= inv_bb_next;
+    inv_br      <= inv_br_next;
+    inv_rr      <= inv_rr_next;
   end
 
 endmodule

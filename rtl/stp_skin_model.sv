@@ -59,14 +59,16 @@ module stp_skin_model (
     .gated_clk   (software_clk)
   );
 
+  // Boxes beyond the count are never used, so only the count is reset
   always_ff @(posedge software_clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       software_count <= '0;
-      software_boxes <= '0;
-    end else begin
+    else
       software_count <= sw_box_count;
-      software_boxes <= sw_boxes;
-    end
+  end
+
+  always_ff @(posedge software_clk) begin
+    software_boxes <= sw_boxes;
   end
 
   // ----------------------------------------------------------------------
@@ -95,14 +97,15 @@ module stp_skin_model (
 
   // A count above 16 uses all 16 boxes
   always_ff @(posedge frame_clk) begin
-    if (!rst_n) begin
-      active_used  <= '0;
-      active_boxes <= '0;
-    end else begin
+    if (!rst_n)
+      active_used <= '0;
+    else
       for (int i = 0; i < BOXES; i++)
         active_used[i] <= (5'(i) < selected_count);
-      active_boxes <= ctrl_sw_box_select ? software_boxes : detected_boxes;
-    end
+  end
+
+  always_ff @(posedge frame_clk) begin
+    active_boxes <= ctrl_sw_box_select ? software_boxes : detected_boxes;
   end
 
   always_ff @(posedge frame_clk) begin
@@ -185,28 +188,23 @@ module stp_skin_model (
       a1_in_box     <= '0;
       a1_first      <= 1'b0;
       a1_last       <= 1'b0;
-      a1_cb         <= '0;
-      a1_cr         <= '0;
-      a1_cb2_low    <= '0;
-      a1_cb2_high   <= '0;
-      a1_cr2_low    <= '0;
-      a1_cr2_high   <= '0;
-      a1_cbcr_low   <= '0;
-      a1_cbcr_high  <= '0;
     end else begin
       a1_luma_taken <= in_frame && (pixel_luma >= luma_min) && (pixel_luma <= luma_max);
       a1_in_box     <= in_box;
       a1_first      <= pixel_valid & pixel_sof;
       a1_last       <= in_frame & pixel_eof & ~frame_start;
-      a1_cb         <= pixel_cb;
-      a1_cr         <= pixel_cr;
-      a1_cb2_low    <= pixel_cb * pixel_cb[4:0];
-      a1_cb2_high   <= pixel_cb * pixel_cb[9:5];
-      a1_cr2_low    <= pixel_cr * pixel_cr[4:0];
-      a1_cr2_high   <= pixel_cr * pixel_cr[9:5];
-      a1_cbcr_low   <= pixel_cb * pixel_cr[4:0];
-      a1_cbcr_high  <= pixel_cb * pixel_cr[9:5];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    a1_cb        <= pixel_cb;
+    a1_cr        <= pixel_cr;
+    a1_cb2_low   <= pixel_cb * pixel_cb[4:0];
+    a1_cb2_high  <= pixel_cb * pixel_cb[9:5];
+    a1_cr2_low   <= pixel_cr * pixel_cr[4:0];
+    a1_cr2_high  <= pixel_cr * pixel_cr[9:5];
+    a1_cbcr_low  <= pixel_cb * pixel_cr[4:0];
+    a1_cbcr_high <= pixel_cb * pixel_cr[9:5];
   end
 
   // ----------------------------------------------------------------------
@@ -227,21 +225,19 @@ module stp_skin_model (
       a2_take  <= 1'b0;
       a2_first <= 1'b0;
       a2_last  <= 1'b0;
-      a2_cb    <= '0;
-      a2_cr    <= '0;
-      a2_cb2   <= '0;
-      a2_cr2   <= '0;
-      a2_cbcr  <= '0;
     end else begin
       a2_take  <= a1_luma_taken & (a1_in_box != '0);
       a2_first <= a1_first;
       a2_last  <= a1_last & ~frame_start;
-      a2_cb    <= a1_cb;
-      a2_cr    <= a1_cr;
-      a2_cb2   <= 20'(a1_cb2_low) + (20'(a1_cb2_high) << 5);
-      a2_cr2   <= 20'(a1_cr2_low) + (20'(a1_cr2_high) << 5);
-      a2_cbcr  <= 20'(a1_cbcr_low) + (20'(a1_cbcr_high) << 5);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    a2_cb   <= a1_cb;
+    a2_cr   <= a1_cr;
+    a2_cb2  <= 20'(a1_cb2_low) + (20'(a1_cb2_high) << 5);
+    a2_cr2  <= 20'(a1_cr2_low) + (20'(a1_cr2_high) << 5);
+    a2_cbcr <= 20'(a1_cbcr_low) + (20'(a1_cbcr_high) << 5);
   end
 
   // ----------------------------------------------------------------------
@@ -249,7 +245,8 @@ module stp_skin_model (
   // ----------------------------------------------------------------------
 
   // Widths hold 4095 x 4095 pixels of 10-bit chroma, the most that the
-  // saturating coordinates can place inside boxes in one frame.
+  // saturating coordinates can place inside boxes in one frame. The sums
+  // need no reset because every frame start restarts them.
   logic        sums_clk;
   logic [23:0] pixel_count;
   logic [33:0] sum_cb;
@@ -261,27 +258,18 @@ module stp_skin_model (
 
   stp_clock_gate u_sums_gate (
     .clk         (clk),
-    .enable      (a2_take | a2_first | ~rst_n),
+    .enable      (a2_take | a2_first),
     .test_enable (scan_en),
     .gated_clk   (sums_clk)
   );
 
   always_ff @(posedge sums_clk) begin
-    if (!rst_n) begin
-      pixel_count <= '0;
-      sum_cb      <= '0;
-      sum_cr      <= '0;
-      sum_cb2     <= '0;
-      sum_cr2     <= '0;
-      sum_cbcr    <= '0;
-    end else begin
-      pixel_count <= (a2_first ? 24'd0 : pixel_count) + 24'(a2_take);
-      sum_cb      <= (a2_first ? 34'd0 : sum_cb)      + (a2_take ? 34'(a2_cb)   : 34'd0);
-      sum_cr      <= (a2_first ? 34'd0 : sum_cr)      + (a2_take ? 34'(a2_cr)   : 34'd0);
-      sum_cb2     <= (a2_first ? 44'd0 : sum_cb2)     + (a2_take ? 44'(a2_cb2)  : 44'd0);
-      sum_cr2     <= (a2_first ? 44'd0 : sum_cr2)     + (a2_take ? 44'(a2_cr2)  : 44'd0);
-      sum_cbcr    <= (a2_first ? 44'd0 : sum_cbcr)    + (a2_take ? 44'(a2_cbcr) : 44'd0);
-    end
+    pixel_count <= (a2_first ? 24'd0 : pixel_count) + 24'(a2_take);
+    sum_cb      <= (a2_first ? 34'd0 : sum_cb)      + (a2_take ? 34'(a2_cb)   : 34'd0);
+    sum_cr      <= (a2_first ? 34'd0 : sum_cr)      + (a2_take ? 34'(a2_cr)   : 34'd0);
+    sum_cb2     <= (a2_first ? 44'd0 : sum_cb2)     + (a2_take ? 44'(a2_cb2)  : 44'd0);
+    sum_cr2     <= (a2_first ? 44'd0 : sum_cr2)     + (a2_take ? 44'(a2_cr2)  : 44'd0);
+    sum_cbcr    <= (a2_first ? 44'd0 : sum_cbcr)    + (a2_take ? 44'(a2_cbcr) : 44'd0);
   end
 
   always_ff @(posedge clk) begin
