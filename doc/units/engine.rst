@@ -209,9 +209,9 @@ the 128 bits (only bits 88:0 are kept) and two deep for the index. Feature n
 is in the pair n / 256 at word n mod 256.
 
 A classifier write takes one whole word. ``feat_wr_*`` is registered, and the
-macro pair is written in the next cycle. Writes are accepted only while no
-group is in the engine, because a write takes the macro port and the holding
-register from any fetch in progress. Back-to-back writes are allowed.
+macro pair is written in the next cycle. Back-to-back writes are allowed.
+Writes must come only while no group is in the engine, because a write takes
+the macro port and the holding register from any fetch in progress.
 
 Each context has a next-feature buffer. When the buffer is empty, or is
 emptied in the same cycle, the context fetches its next index. A fetch
@@ -288,7 +288,8 @@ The credit counter starts at 6 after reset. A request is sent only when the
 counter is above 0, and each one takes a credit. Each ``bank_credit`` pulse
 returns one, and a pulse in the cycle of a request leaves the counter
 unchanged. The counter, not the ``bank_credit`` input, decides a request, so
-a returned credit can carry a request from the second cycle after its pulse.
+a credit returned by a pulse in cycle n is first used by a request decided in
+cycle n + 1, which appears on ``bank_req_*`` in cycle n + 2.
 All ``bank_req_*`` outputs leave from flops, and ``bank_req_valid`` is high
 for exactly one cycle per request.
 
