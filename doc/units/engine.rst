@@ -220,8 +220,8 @@ the read data in the cycle after that, which is the only cycle in which the
 macro output is valid. The decode then takes two more cycles. The first forms
 the magnitude of t, and the second forms X0 to X3 and Y0 to Y3 (5 bits each),
 the axis weights in sign and magnitude, t^2 (23 bits) and the flag that the
-group ends after this feature, and loads the buffer. Fetches start at most every other cycle.
-The index restarts at 0 with every group and wraps after 511.
+group ends after this feature, and loads the buffer. Fetches start at most
+every other cycle. The index restarts at 0 with every group.
 
 5 Group contexts
 ================
