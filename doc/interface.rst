@@ -170,7 +170,8 @@ between is ignored.
 Every output belongs to the input of exactly 12 ``clk_core`` cycles earlier:
 a pixel presented in cycle n has its result presented in cycle n + 12. The
 four markers are copied through unchanged, also in cycles without
-``pix_in_valid``. The result fields are defined only with ``pix_out_valid``.
+``pix_in_valid``. The result fields are 0 in every cycle without
+``pix_out_valid``.
 
 The result fields are computed as listed below, where i is the distance index
 of the pixel's chroma to the active model.
@@ -187,7 +188,9 @@ Output                   Value
 The index is min(63, d >> dist_shift), where d is the Mahalanobis form of the
 chroma difference to the active mean with the active inverse covariance, and
 a negative form gives index 0. The fixed-point formats of d, the mean and the
-inverse are given in the Skin Model and Mask datasheet. The active model
+inverse are given in the Skin Model and Mask datasheet, sections 7.1 and 9.1,
+and the stage at which each configuration field is read in section 9.2. The
+active model
 changes only at a frame start, so every pixel of a frame, the
 ``pix_in_sof`` pixel included, is masked with the model made active at that
 frame start.
@@ -210,10 +213,11 @@ at once:
 A box holds x0 <= x < x1 and y0 <= y < y1. The inversion of frame N starts
 after its ``pix_in_eof`` and falls back when no pixel was accumulated, when
 the determinant is below the floor set by DET_FLOOR and the pixel count, or
-when an inverse entry is out of range. The rules and the cycle count of the
-inversion are given in the Skin Model and Mask datasheet. A frame start
-cancels an inversion in progress, so a frame whose start comes before the
-inversion has finished runs on the default model.
+when an inverse entry is out of range (Skin Model and Mask datasheet,
+section 7.2). A frame start cancels an inversion in progress, so a frame runs
+on the default model unless its ``pix_in_sof`` comes late enough after the
+previous ``pix_in_eof`` for the inversion to finish. That distance is given
+in the Skin Model and Mask datasheet, section 7.3.
 
 5 AXI4 Read Port
 ================
@@ -331,7 +335,9 @@ Offset    Name                  Access  Reset       Fields
 ========  ====================  ======  ==========  =====================================================
 
 A write to CTRL sets bits 2:0 to the written value, so a stop must be
-written together with the bits to keep. The software boxes are in
+written together with the bits to keep. The means are chroma codes, the
+inverse covariance entries are in units of 2^-20 per code^2 and DET_FLOOR is
+in code^4, as the Skin Model and Mask datasheet, section 7, defines them. The software boxes are in
 full-resolution pixel coordinates, as are the detected boxes. BOX[i] reads 0
 for i at or above BOX_COUNT.
 
@@ -446,20 +452,17 @@ in PASS_COUNT.
 A pass ends when the hit map of its last tile has been handed to the box
 merge, and STATUS.pass_running falls. It then commits: PASS_COUNT counts it,
 and once the box merge has taken in that last map, the working box table
-becomes the committed detected set (BOX_COUNT and BOX[i]). Taking in a map
-costs 1 cycle a window row and 5 cycles a hit, so the commit comes at most
-1,300 ``clk_core`` cycles after the fall of STATUS.pass_running. A frame that
-starts earlier still uses the previous detected set.
+becomes the committed detected set (BOX_COUNT and BOX[i]). A frame that
+starts before the commit still uses the previous detected set. The time the
+box merge takes for a map is given in the Skin Model and Mask datasheet,
+section 5.3.
 
 The working table is cleared at the start of every pass. The hits of a pass
-are merged tile by tile in tile order and within a tile in window order (row
-j, then column i), so the boxes do not depend on the order in which the
-engines finish. A hit becomes a box that first grows the lowest-numbered
-overlapping entry to the union of both, or else takes the next free entry,
-or is dropped with STATUS.box_overflow set when all 16 entries are in use.
-Entries never merge with each other afterwards. The conversion of a hit
-window to a full-resolution box is given in the Skin Model and Mask
-datasheet.
+are merged tile by tile in tile order and within a tile in window order, so
+the boxes do not depend on the order in which the engines finish. A hit that
+finds the table full is dropped and sets STATUS.box_overflow. The box of a
+hit window and the merge rule are given in the Skin Model and Mask
+datasheet, sections 5.1 and 5.2.
 
 7.3 Stop
 --------
