@@ -50,8 +50,10 @@ $(BUILD)/$(1)/synth.v: $(KIT)/config.mk $(FLOW)/$(1)/config.mk $(ROOT)/designs/$
 	tail -n 4 $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt
 endef
 
+ABSTRACT = $(BUILD)/stp_engine/abstract
+
 $(eval $(call synthesis,stp_engine,))
-$(eval $(call synthesis,stp_top,))
+$(eval $(call synthesis,stp_top,$(ABSTRACT)/stp_engine.lef))
 
 # ----------------------------------------------------------------------
 # Stages after synthesis
@@ -86,8 +88,6 @@ $(1)_pins: $(BUILD)/$(1)/pins.odb
 $(1)_place: $(BUILD)/$(1)/place.odb
 endef
 
-ABSTRACT = $(BUILD)/stp_engine/abstract
-
 $(eval $(call level_stages,stp_engine,))
 $(eval $(call level_stages,stp_top,$(ABSTRACT)/stp_engine.lef))
 
@@ -95,7 +95,7 @@ $(eval $(call level_stages,stp_top,$(ABSTRACT)/stp_engine.lef))
 # Partition abstract
 # ----------------------------------------------------------------------
 
-# One session a corner; the SS session also writes the LEF.
+# One session a corner, and the SS session also writes the LEF
 $(ABSTRACT)/stp_engine.lef: $(BUILD)/stp_engine/place.odb $(FLOW)/abstract.tcl $(FLOW)/common.tcl
 	for corner in SS TT FF; do \
 	    (cd $(ROOT) && LEVEL=stp_engine CORNER=$$corner $(OPENROAD) $(FLOW)/abstract.tcl) \

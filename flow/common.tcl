@@ -59,7 +59,7 @@ proc save_stage {stage} {
 }
 
 # scan_free leaves scan_en open in the functional SDC, so that repair also
-# sees the shift paths; sign-off holds it low instead. A name that matches
+# sees the shift paths, where sign-off holds it low. A name that matches
 # nothing stops the stage.
 proc read_constraints {} {
     global root level kit

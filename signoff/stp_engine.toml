@@ -31,6 +31,13 @@ sdc  = ["constraints/stp_engine_shift.sdc", "constraints/stp_engine.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------
 
+# scan_en settles long before a capture edge, so its tree takes the
+# whole cycle.
+[[timing.port]]
+name       = "scan_en"
+input_pct  = [0, 0]
+driver     = "BUFx2_ASAP7_75t_L"
+
 # Dispatcher, load, reset and scan ports split the cycle with the top.
 [[timing.port]]
 name       = "*"
@@ -48,7 +55,7 @@ input_pct  = [0, 60]
 name       = "bank_credit"
 input_pct  = [0, 60]
 
-# Bank requests leave from flops; the top decodes them in the same cycle.
+# Bank requests leave from flops, and the top decodes them in the same cycle.
 [[timing.port]]
 name       = "bank_req_*"
 output_pct = [0, 65]
@@ -57,8 +64,8 @@ output_pct = [0, 65]
 # Macros
 # ----------------------------------------------------------------------
 
-# The kit's model ORs writes into the old word; the project's own model
-# replaces the word and keeps the X behaviour.
+# The kit's model ORs writes into the old word, so the project's own
+# model is used, which replaces the word and keeps the X behaviour.
 [[macro]]
 name  = "fakeram_256x64"
 lef   = "build/kit/asap7/lef/fakeram_256x64.lef"

@@ -31,6 +31,14 @@ sdc  = ["constraints/stp_top_shift.sdc", "constraints/stp_top.sdc"]
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------
 
+# scan_en settles long before a capture edge, so its tree takes the
+# whole cycle.
+[[timing.port]]
+name       = "scan_en"
+modes      = ["func"]
+input_pct  = [0, 0]
+driver     = "BUFx2_ASAP7_75t_L"
+
 # Scan ports split the functional cycle with the tester's side.
 [[timing.port]]
 name       = "scan_*"
@@ -66,8 +74,8 @@ load_ff    = 5
 # Macros
 # ----------------------------------------------------------------------
 
-# The kit's model ORs writes into the old word; the project's own model
-# replaces the word and keeps the X behaviour.
+# The kit's model ORs writes into the old word, so the project's own
+# model is used, which replaces the word and keeps the X behaviour.
 [[macro]]
 name  = "fakeram_256x64"
 lef   = "build/kit/asap7/lef/fakeram_256x64.lef"
