@@ -211,6 +211,7 @@ module stp_engine_tb;
   bit          scoreboard_on   = 1'b0;
 
   always @(posedge clk_core) begin
+    int found;
     if (!rst_n) begin
       in_flight.delete();
     end else begin
@@ -218,7 +219,7 @@ module stp_engine_tb;
         feature_steps++;
 
       if (done_valid) begin
-        int found = -1;
+        found = -1;
         foreach (in_flight[index])
           if (in_flight[index].half == done_half && in_flight[index].row == int'(done_row)
               && in_flight[index].column == int'(done_col))

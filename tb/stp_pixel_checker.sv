@@ -29,9 +29,16 @@ module stp_pixel_checker
   localparam int CANDIDATES = 4;
   localparam int FRAME_RING = 8;
 
-  // Cycles from the capture of pix_in_eof to the capture of the next
-  // pix_in_sof that still gets the computed model
-  int unsigned inversion_cycles = 64;
+  // Why a model is in use: the inversion status codes, then two of the
+  // bench's own
+  localparam int CAUSE_COMPUTED = 0;
+  localparam int CAUSE_LATE     = 4;
+  localparam int CAUSE_NO_RUN   = 5;
+  localparam int CAUSE_RESET    = 6;
+
+  // Cycles from pix_in_eof to the next pix_in_sof at the pins that still
+  // give the computed model
+  int unsigned inversion_cycles = 285;
 
   // ----------------------------------------------------------------------
   // Bench controls
@@ -78,7 +85,7 @@ module stp_pixel_checker
   typedef struct {
     int           count;
     model_t       model    [CANDIDATES];
-    bit           fallback [CANDIDATES];
+    int           cause    [CANDIDATES];
     bit           new_set  [CANDIDATES];
     bit           alive    [CANDIDATES];
   } frame_record_t;
@@ -137,8 +144,8 @@ module stp_pixel_checker
     accumulating      = 1'b0;
     result_ready      = 1'b0;
     current.count     = 1;
-    current.model[0]  = model_t'(config_now.default_model);
-    current.fallback[0] = 1'b1;
+    current.model[0]  = '0;
+    current.cause[0]  = CAUSE_RESET;
     current.new_set[0]  = 1'b0;
     current.alive[0]    = 1'b1;
     frames[frame_in % FRAME_RING] = current;
@@ -155,11 +162,11 @@ module stp_pixel_checker
     boxes_settle_at = 0;
   endfunction
 
-  // Bench call: the commit has happened by now; frames that start more than
-  // a few cycles later use the new set
-  function automatic void boxes_committed();
+  // Bench call: the commit happens within margin cycles from now; frames
+  // that start later use the new set
+  function automatic void boxes_committed(input int margin);
     if (boxes_pending && boxes_settle_at == 0)
-      boxes_settle_at = cycle + 32;
+      boxes_settle_at = cycle + margin;
   endfunction
 
   // Bench call: a box set that takes effect at once (no frame streaming)
@@ -169,14 +176,14 @@ module stp_pixel_checker
   endfunction
 
   // The single candidate left for the frame at the pins, for status checks
-  function automatic bit settled_model(output model_t model, output bit fallback);
+  function automatic bit settled_model(output model_t model, output int cause);
     frame_record_t record = frames[frame_in % FRAME_RING];
     int            alive  = 0;
     for (int c = 0; c < record.count; c++)
       if (record.alive[c]) begin
         alive++;
-        model    = record.model[c];
-        fallback = record.fallback[c];
+        model = record.model[c];
+        cause = record.cause[c];
       end
     return alive == 1;
   endfunction
@@ -185,33 +192,31 @@ module stp_pixel_checker
     frame_record_t record;
     int            gap;
 
-    // Model for this frame
+    // Model for this frame: the result of the frame before if its inversion
+    // finished in time, else the default registers
     record.count = 0;
     if (result_ready) begin
       gap = int'(cycle - result_eof_cycle);
       for (int h = 0; h < result_count; h++) begin
         invert_result_t result;
-        bit             fallback;
-        result   = invert(result_stats[h], config_now.det_floor);
-        fallback = result.status != INVERT_OK;
-        if (gap >= int'(inversion_cycles) - 1) begin
-          record.model[record.count]    = fallback ? model_t'(config_now.default_model) : result.model;
-          record.fallback[record.count] = fallback;
-          record.new_set[record.count]  = result_new[h];
-          record.alive[record.count]    = 1'b1;
-          record.count++;
-        end
-        if (gap <= int'(inversion_cycles) + 1 && !fallback) begin
-          record.model[record.count]    = model_t'(config_now.default_model);
-          record.fallback[record.count] = 1'b1;
-          record.new_set[record.count]  = result_new[h];
-          record.alive[record.count]    = 1'b1;
-          record.count++;
-        end
+        result = invert(result_stats[h], config_now.det_floor);
+        if (gap < int'(inversion_cycles))
+          record.cause[h] = CAUSE_LATE;
+        else
+          record.cause[h] = int'(result.status);
+        record.model[h]   = (record.cause[h] == CAUSE_COMPUTED) ? result.model
+                                                                : model_t'(config_now.default_model);
+        record.new_set[h] = result_new[h];
+        record.alive[h]   = 1'b1;
       end
+      record.count = result_count;
       result_ready = 1'b0;
     end else begin
-      record = frames[frame_in % FRAME_RING];
+      record.count      = 1;
+      record.model[0]   = model_t'(config_now.default_model);
+      record.cause[0]   = CAUSE_NO_RUN;
+      record.new_set[0] = 1'b0;
+      record.alive[0]   = 1'b1;
     end
     frame_in++;
     frames[frame_in % FRAME_RING] = record;
@@ -275,9 +280,12 @@ module stp_pixel_checker
   // ----------------------------------------------------------------------
 
   always @(posedge clk_core) begin
-    bit        reset_edge;
-    expected_t oldest;
-    expected_t entry;
+    bit            reset_edge;
+    bit            matched;
+    expected_t     oldest;
+    expected_t     entry;
+    frame_record_t record;
+    mask_t         result;
 
     reset_edge = !core_sync2;
     core_sync1 <= rst_core_n;
@@ -296,8 +304,8 @@ module stp_pixel_checker
     // Output side
     oldest = pipe[LATENCY-1];
     if (oldest.valid) begin
-      frame_record_t record = frames[oldest.frame % FRAME_RING];
-      bit            matched = 1'b0;
+      record  = frames[oldest.frame % FRAME_RING];
+      matched = 1'b0;
       if (!pix_out_valid)
         fail_pixel("pix_out_valid low where a pixel was due", oldest);
       else if (pix_out_sof !== oldest.sof || pix_out_eol !== oldest.eol || pix_out_eof !== oldest.eof)
@@ -331,6 +339,9 @@ module stp_pixel_checker
         latency_measured = int'(cycle - sof_in_cycle);
     end else if (armed && pix_out_valid) begin
       fail("pix_out_valid high where no pixel was due");
+    end else if (armed && (pix_out_weight != 0 || pix_out_hue_limit != 0 || pix_out_sat_cap != 0)) begin
+      fail($sformatf("result fields %0d %0d %0d without pix_out_valid", pix_out_weight,
+                     pix_out_hue_limit, pix_out_sat_cap));
     end
 
     // Pipeline
@@ -359,8 +370,7 @@ module stp_pixel_checker
       entry.cb    = pix_in_cb;
       entry.cr    = pix_in_cr;
       begin
-        frame_record_t record = frames[frame_in % FRAME_RING];
-        mask_t         result;
+        record = frames[frame_in % FRAME_RING];
         for (int c = 0; c < record.count; c++) begin
           result = mask(record.model[c], pix_in_y, pix_in_cb, pix_in_cr, config_now.mask_enable,
                         config_now.dist_shift, config_now.hue_scale, config_now.sat_scale,
@@ -398,9 +408,9 @@ module stp_pixel_checker
                    expected.weight[0], expected.hue_limit[0], expected.sat_cap[0]));
     if (mismatch_reports++ == 0)
       for (int c = 0; c < record.count; c++)
-        $display("  model %0d: mean %0d %0d inverse %0d %0d %0d fallback %0d", c,
+        $display("  model %0d: mean %0d %0d inverse %0d %0d %0d cause %0d", c,
                  record.model[c].mean_cb, record.model[c].mean_cr, record.model[c].inv_bb,
-                 $signed(record.model[c].inv_br), record.model[c].inv_rr, record.fallback[c]);
+                 $signed(record.model[c].inv_br), record.model[c].inv_rr, record.cause[c]);
   endfunction
 
   initial begin

@@ -22,6 +22,7 @@ module stp_pixel_source (
   localparam int PATTERN_FLAT_CR  = 2;
   localparam int PATTERN_ALIGNED  = 3;
   localparam int PATTERN_DARK     = 4;
+  localparam int PATTERN_SPLIT    = 5;
 
   bit          enable        = 1'b0;
   bit          abort_frame   = 1'b0;
@@ -69,6 +70,13 @@ module stp_pixel_source (
       PATTERN_DARK: begin
         luma = 10'($urandom_range(63, 0));
       end
+      PATTERN_SPLIT: begin
+        // The right half of the frame has another chroma than the left
+        luma   = 10'($urandom_range(900, 100));
+        offset = (x < width / 2) ? 0 : 150;
+        cb     = 10'(skin_cb + offset - skin_spread + $urandom_range(2 * skin_spread, 0));
+        cr     = 10'(skin_cr - offset - skin_spread + $urandom_range(2 * skin_spread, 0));
+      end
       default: ;
     endcase
     return {luma, cb, cr};
@@ -83,6 +91,8 @@ module stp_pixel_source (
 
   task automatic idle_cycles(input int unsigned count);
     repeat (count) begin
+      if (abort_frame)
+        break;
       pix_in_valid <= 1'b0;
       pix_in_sof   <= 1'($urandom_range(1, 0));
       pix_in_eol   <= 1'($urandom_range(1, 0));
@@ -118,8 +128,7 @@ module stp_pixel_source (
         break;
       idle_cycles(line_blank);
     end
-    in_frame    = 1'b0;
-    abort_frame = 1'b0;
+    in_frame = 1'b0;
     frames++;
   endtask
 
@@ -131,11 +140,15 @@ module stp_pixel_source (
     pix_in_y     = '0;
     pix_in_cb    = '0;
     pix_in_cr    = '0;
+    // An aborted frame is followed at once by the next one, so that the
+    // bench can place a frame start on a chosen edge
     @(negedge clk_core);
     forever begin
-      if (enable && !abort_frame) begin
+      if (enable) begin
+        abort_frame = 1'b0;
         send_frame();
-        idle_cycles(frame_blank);
+        if (!abort_frame)
+          idle_cycles(frame_blank);
       end else begin
         abort_frame = 1'b0;
         idle_cycles(1);

@@ -10,7 +10,8 @@ module stp_top_tb;
   import stp_skin_model_pkg::*;
 
   localparam int    PIXEL_LATENCY    = 12;
-  localparam int    INVERSION_CYCLES = 64;
+  localparam int    INVERSION_CYCLES = 285;
+  localparam int    COMMIT_CYCLES    = 1300;
   localparam real   REG_PERIOD_NS    = 5.0;
   localparam string CLASSIFIER_FILE  = "tests/cases/reference_classifier.hex";
   localparam string PYRAMID_FILE     = "tests/cases/reference_pyramid.hex";
@@ -288,6 +289,31 @@ module stp_top_tb;
     end
   endfunction
 
+  // Procedures and their arguments, see the procedure server below
+  typedef enum int {
+    DO_COMMIT_BOXES,
+    DO_SETTINGS,
+    DO_LOAD,
+    DO_START_PASS,
+    DO_WAIT_PASS,
+    DO_CHECK_PASS,
+    DO_RUN_PASS
+  } procedure_t;
+
+  event         procedure_request;
+  event         procedure_done;
+  procedure_t   procedure;
+  box_set_t     procedure_boxes;
+  bit           procedure_flag;
+  mask_config_t procedure_settings;
+  classifier_t  procedure_classifier;
+  string        procedure_what;
+  int           procedure_first;
+  int           procedure_last;
+  logic [39:0]  procedure_base;
+  int           procedure_marked;
+  int           procedure_limit;
+
   // ----------------------------------------------------------------------
   // Register helpers
   // ----------------------------------------------------------------------
@@ -297,17 +323,86 @@ module stp_top_tb;
   int          passes_done;
   longint      axi_errors_expected;
 
+  // Every access goes through one process that works off a queue, so that
+  // the host's handshake task has one call site. Bulk writes only queue;
+  // the tasks below also wait until the queue is empty.
+  typedef struct {
+    bit          write;
+    bit          may_abort;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    string       what;
+  } register_command_t;
+
+  register_command_t register_queue [$];
+  bit                register_busy;
+  logic [31:0]       register_value;
+  bit                register_completed;
+
+  always begin
+    register_command_t command;
+    while (register_queue.size() == 0)
+      @(negedge clk_reg);
+    command       = register_queue.pop_front();
+    register_busy = 1'b1;
+    u_register.access(command.write, command.address, command.data, register_value, register_completed);
+    if (!register_completed && !command.may_abort)
+      fail($sformatf("register access to 0x%03h did not complete", command.address));
+    else if (register_completed && !command.write && (register_value & command.mask) !== (command.data & command.mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     command.what, command.address, register_value, command.data, command.mask));
+    register_busy = 1'b0;
+  end
+
+  // Kept out of line, as it has a call site for nearly every access
+  function automatic void queue_access(ref register_command_t queue [$], input bit write,
+                                       input logic [11:0] address, input logic [31:0] data,
+                                       input logic [31:0] mask, input string what,
+                                       input bit may_abort);
+    /* verilator no_inline_task */
+    register_command_t command;
+    command.write     = write;
+    command.may_abort = may_abort;
+    command.address   = address;
+    command.data      = data;
+    command.mask      = mask;
+    command.what      = what;
+    queue.push_back(command);
+  endfunction
+
+  function automatic void reg_write(input logic [11:0] address, input logic [31:0] data);
+    queue_access(register_queue, 1'b1, address, data, '0, "", 1'b0);
+  endfunction
+
+  task automatic register_sync();
+    while (register_queue.size() != 0 || register_busy)
+      @(negedge clk_reg);
+  endtask
+
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
-    u_register.write(address, data);
+    queue_access(register_queue, 1'b1, address, data, '0, "", 1'b0);
+    register_sync();
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
-    u_register.read(address, data);
+    queue_access(register_queue, 1'b0, address, '0, '0, "", 1'b0);
+    register_sync();
+    data = register_value;
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] mask,
                                  input logic [31:0] value, input string what);
-    u_register.expect_bits(address, mask, value, what);
+    queue_access(register_queue, 1'b0, address, value, mask, what, 1'b0);
+    register_sync();
+  endtask
+
+  // An access that a register reset may cut short
+  task automatic register_access(input bit write, input logic [11:0] address,
+                                 input logic [31:0] data, output bit completed);
+    queue_access(register_queue, write, address, data, '0, "", 1'b1);
+    register_sync();
+    completed = register_completed;
   endtask
 
   task automatic set_ctrl(input int bit_index, input bit value);
@@ -372,10 +467,12 @@ module stp_top_tb;
   // ----------------------------------------------------------------------
 
   mask_config_t settings;
+  int           weight_count = WEIGHTS;
   box_set_t     software_boxes;
   box_set_t     detected_boxes;
 
   function automatic box_set_t box_set(input box_t list [$]);
+    /* verilator no_inline_task */
     box_set_t set_value = '0;
     foreach (list[index])
       set_value.boxes[index*BOX_BITS +: BOX_BITS] = list[index];
@@ -383,14 +480,14 @@ module stp_top_tb;
     return set_value;
   endfunction
 
-  task automatic write_box(input logic [11:0] base, input int index, input box_t box);
-    write_register(base + 12'(8 * index), {4'd0, box.y0, 4'd0, box.x0});
-    write_register(base + 12'(8 * index + 4), {4'd0, box.y1, 4'd0, box.x1});
-  endtask
+  function automatic void write_box(input logic [11:0] base, input int index, input box_t box);
+    reg_write(base + 12'(8 * index), {4'd0, box.y0, 4'd0, box.x0});
+    reg_write(base + 12'(8 * index + 4), {4'd0, box.y1, 4'd0, box.x1});
+  endfunction
 
   // Stage and commit a software box set; the commit becomes active at a
   // frame start that the checker works out from the outputs
-  task automatic commit_software_boxes(input box_set_t boxes, input bit streaming);
+  task automatic commit_software_boxes_body(input box_set_t boxes, input bit streaming);
     for (int index = 0; index < int'(boxes.count) && index < BOXES; index++)
       write_box(REG_SW_BOX, index, box_at(boxes.boxes, index));
     if (ctrl_bits[CTRL_SW_BOX_SELECT] && streaming)
@@ -399,13 +496,13 @@ module stp_top_tb;
     software_boxes = boxes;
     if (ctrl_bits[CTRL_SW_BOX_SELECT]) begin
       if (streaming)
-        u_checker.boxes_committed();
+        u_checker.boxes_committed(8);
       else
         u_checker.set_boxes(boxes);
     end
   endtask
 
-  task automatic write_settings(input mask_config_t value);
+  task automatic write_settings_body(input mask_config_t value);
     model_t fallback_model;
     fallback_model = model_t'(value.default_model);
     write_register(REG_MASK_CFG, {8'd0, value.sat_scale, value.hue_scale, 3'd0, value.dist_shift});
@@ -415,8 +512,8 @@ module stp_top_tb;
     write_register(REG_DEF_INV_BR, {16'd0, fallback_model.inv_br});
     write_register(REG_DEF_INV_RR, {16'd0, fallback_model.inv_rr});
     write_register(REG_MASK_LUMA, {6'd0, value.luma_max, 6'd0, value.luma_min});
-    for (int index = 0; index < WEIGHTS; index++)
-      write_register(REG_WEIGHT + 12'(4 * index), {24'd0, value.weight_table[8*index +: 8]});
+    for (int index = 0; index < weight_count; index++)
+      reg_write(REG_WEIGHT + 12'(4 * index), {24'd0, value.weight_table[8*index +: 8]});
     ctrl_bits[CTRL_MASK_ENABLE] = value.mask_enable;
     write_register(REG_CTRL, ctrl_bits);
     settings = value;
@@ -424,6 +521,7 @@ module stp_top_tb;
   endtask
 
   function automatic mask_config_t random_settings();
+    /* verilator no_inline_task */
     mask_config_t value;
     model_t       fallback_model;
     value.mask_enable = 1'b1;
@@ -471,10 +569,11 @@ module stp_top_tb;
   task automatic write_classifier_words(const ref classifier_t classifier, input int first_word,
                                         input int count);
     for (int word = first_word; word < first_word + count; word++)
-      write_register(REG_CLS_DATA, classifier[word / 4][32 * (word % 4) +: 32]);
+      reg_write(REG_CLS_DATA, classifier[word / 4][32 * (word % 4) +: 32]);
+    register_sync();
   endtask
 
-  task automatic load_classifier(const ref classifier_t classifier);
+  task automatic load_classifier_body(const ref classifier_t classifier);
     write_register(REG_CLS_START, 32'd0);
     expect_register(REG_STATUS, 32'h86, 32'h80, "STATUS after CLS_START");
     write_classifier_words(classifier, 0, CLASSIFIER_WORDS);
@@ -499,8 +598,8 @@ module stp_top_tb;
 
   // The pass starts at the next frame start. pass_enable is cleared as soon
   // as the pass runs, so that no second pass follows.
-  task automatic start_pass(input int first, input int last, input logic [39:0] base,
-                            input bit check_fetch);
+  task automatic start_pass_body(input int first, input int last, input logic [39:0] base,
+                                 input bit check_fetch);
     logic [31:0] status;
     int          polls;
 
@@ -521,7 +620,7 @@ module stp_top_tb;
     set_ctrl(CTRL_PASS_ENABLE, 1'b0);
   endtask
 
-  task automatic wait_pass_end(input int limit_cycles);
+  task automatic wait_pass_end_body(input int limit_cycles);
     logic [31:0] status;
     longint      start = cycle;
     do begin
@@ -534,14 +633,16 @@ module stp_top_tb;
   endtask
 
   // Committed boxes, counters and status against the model
-  task automatic check_pass(input string what, input bit check_lane_features);
+  task automatic check_pass_body(input string what, input bit check_lane_features);
     logic [31:0] value;
     logic [31:0] word0;
     logic [31:0] word1;
     box_t        box;
 
+    // The box merge takes in the last hit map after the pass has ended
     passes_done++;
     expect_register(REG_PASS_COUNT, '1, 32'(passes_done), {what, ": PASS_COUNT"});
+    wait_core_cycles(COMMIT_CYCLES);
     expect_register(REG_BOX_COUNT, 32'h1F, 32'(model_table.count), {what, ": BOX_COUNT"});
     for (int index = 0; index < int'(model_table.count); index++) begin
       box = box_at(model_table.boxes, index);
@@ -572,17 +673,94 @@ module stp_top_tb;
 
   // A whole pass with pixels flowing. The committed detected set reaches
   // the checker at a frame start that it works out from the outputs.
+  task automatic run_pass_body(input string what, input int first, input int last,
+                               input logic [39:0] base, input int marked_tile,
+                               input int limit_cycles);
+    run_model(first, last, marked_tile, procedure_classifier);
+    if (!ctrl_bits[CTRL_SW_BOX_SELECT])
+      u_checker.expect_boxes('{boxes: model_table.boxes, count: model_table.count});
+    start_pass_body(first, last, base, marked_tile < 0);
+    wait_pass_end_body(limit_cycles);
+    if (!ctrl_bits[CTRL_SW_BOX_SELECT])
+      u_checker.boxes_committed(COMMIT_CYCLES + 100);
+    check_pass_body(what, marked_tile < 0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Procedure server
+  // ----------------------------------------------------------------------
+
+  // The larger procedures run in one process and are called through thin
+  // tasks, so that each is compiled once rather than at every call site.
+  always begin
+    @(procedure_request);
+    case (procedure)
+      DO_COMMIT_BOXES: commit_software_boxes_body(procedure_boxes, procedure_flag);
+      DO_SETTINGS:     write_settings_body(procedure_settings);
+      DO_LOAD:         load_classifier_body(procedure_classifier);
+      DO_START_PASS:   start_pass_body(procedure_first, procedure_last, procedure_base, procedure_flag);
+      DO_WAIT_PASS:    wait_pass_end_body(procedure_limit);
+      DO_CHECK_PASS:   check_pass_body(procedure_what, procedure_flag);
+      DO_RUN_PASS:     run_pass_body(procedure_what, procedure_first, procedure_last, procedure_base,
+                                     procedure_marked, procedure_limit);
+      default: ;
+    endcase
+    -> procedure_done;
+  end
+
+  task automatic call_procedure(input procedure_t which);
+    procedure = which;
+    -> procedure_request;
+    @(procedure_done);
+  endtask
+
+  task automatic commit_software_boxes(input box_set_t boxes, input bit streaming);
+    procedure_boxes = boxes;
+    procedure_flag  = streaming;
+    call_procedure(DO_COMMIT_BOXES);
+  endtask
+
+  task automatic write_settings(input mask_config_t value);
+    procedure_settings = value;
+    call_procedure(DO_SETTINGS);
+  endtask
+
+  task automatic load_classifier(const ref classifier_t classifier);
+    procedure_classifier = classifier;
+    call_procedure(DO_LOAD);
+  endtask
+
+  task automatic start_pass(input int first, input int last, input logic [39:0] base,
+                            input bit check_fetch);
+    procedure_first = first;
+    procedure_last  = last;
+    procedure_base  = base;
+    procedure_flag  = check_fetch;
+    call_procedure(DO_START_PASS);
+  endtask
+
+  task automatic wait_pass_end(input int limit_cycles);
+    procedure_limit = limit_cycles;
+    call_procedure(DO_WAIT_PASS);
+  endtask
+
+  task automatic check_pass(input string what, input bit check_lane_features);
+    procedure_what = what;
+    procedure_flag = check_lane_features;
+    call_procedure(DO_CHECK_PASS);
+  endtask
+
   task automatic run_pass(input string what, input int first, input int last,
                           input logic [39:0] base, const ref classifier_t classifier,
                           input int marked_tile, input int limit_cycles);
-    run_model(first, last, marked_tile, classifier);
-    if (!ctrl_bits[CTRL_SW_BOX_SELECT])
-      u_checker.expect_boxes('{boxes: model_table.boxes, count: model_table.count});
-    start_pass(first, last, base, marked_tile < 0);
-    wait_pass_end(limit_cycles);
-    if (!ctrl_bits[CTRL_SW_BOX_SELECT])
-      u_checker.boxes_committed();
-    check_pass(what, marked_tile < 0);
+    procedure_what       = what;
+    procedure_first      = first;
+    procedure_last       = last;
+    procedure_base       = base;
+    procedure_classifier = classifier;
+    procedure_marked     = marked_tile;
+    procedure_limit      = limit_cycles;
+    call_procedure(DO_RUN_PASS);
   endtask
 
   // ----------------------------------------------------------------------
@@ -632,6 +810,518 @@ module stp_top_tb;
                      u_checker.latency_measured, PIXEL_LATENCY));
   endtask
 
+  // Reset of the core alone in mid-pass, with pixels flowing and a register
+  // access waiting, then accesses in the first cycle after the reset and a
+  // complete pass on state that the reset alone set up
+  bit held_write_done;
+
+  task automatic test_reset_core();
+    int unsigned bursts_at_reset;
+
+    watchdog_cycles = 600000;
+    start_frames();
+    load_classifier(reference_classifier);
+    u_memory.latency_max = 24;
+    start_pass(19, 21, PLAIN_BASE, 1'b0);
+    wait_core_cycles(1200);
+
+    // A write raised while the core is in reset must wait for the release
+    #(core_period_ns * 0.37);
+    rst_core_n = 1'b0;
+    wait_core_cycles(6);
+    held_write_done = 1'b0;
+    fork
+      begin
+        write_register(REG_MASK_CFG, 32'h00A5_5A0B);
+        held_write_done = 1'b1;
+      end
+    join_none
+    wait_core_cycles(60);
+    bursts_at_reset = u_memory.bursts;
+
+    // The frame in progress is cut and a new one starts in the first cycle
+    // in which the block is out of reset. The held write is the register
+    // access that the core sees at once.
+    u_source.gap_permille = 0;
+    #(core_period_ns * 0.41);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    @(posedge clk_core);
+    u_source.abort_frame = 1'b1;
+    wait (held_write_done);
+    expect_register(REG_ID, '1, ID_VALUE, "ID after the core reset");
+    ctrl_bits   = '0;
+    passes_done = 0;
+    expect_register(REG_MASK_CFG, '1, 32'h00A5_5A0B, "write held through the core reset");
+    expect_register(REG_STATUS, 32'hFF, 32'h10, "STATUS after the core reset and a frame start");
+    expect_register(REG_PASS_COUNT, '1, '0, "PASS_COUNT after the core reset");
+    expect_register(REG_BOX_COUNT, 32'h1F, '0, "BOX_COUNT after the core reset");
+    expect_register(REG_LEVEL_RANGE, 32'h1F1F, 32'h1500, "LEVEL_RANGE after the core reset");
+    wait_core_cycles(400);
+    if (u_memory.bursts != bursts_at_reset)
+      fail($sformatf("%0d AXI bursts after the core reset with no pass",
+                     u_memory.bursts - bursts_at_reset));
+
+    // No pass may start on the untrusted classifier
+    pause_pixels();
+    set_ctrl(CTRL_PASS_ENABLE, 1'b1);
+    u_source.gap_permille = 60;
+    resume_pixels();
+    wait_core_cycles(1500);
+    expect_status(STATUS_PASS_RUNNING, 1'b0, "pass after the core reset without a classifier");
+    set_ctrl(CTRL_PASS_ENABLE, 1'b0);
+
+    // A complete pass needs every gated register to have seen the reset. The
+    // second classifier differs from the first in every word, so the pass
+    // also shows that the reload replaced the feature stores.
+    pause_pixels();
+    start_frames();
+    load_classifier(other_classifier);
+    run_pass("pass after the core reset", 16, 18, PLAIN_BASE, other_classifier, -1, 60000);
+
+    // Its detected set, which covers the frame, then feeds the skin model
+    select_boxes(1'b0);
+    send_frames(4);
+  endtask
+
+  // Resets of the register domain alone in mid-access, while a pass runs
+  // and pixels flow; each is followed by an access in the first clk_reg
+  // cycle after the release
+  task automatic test_reset_reg();
+    logic [31:0] staged [2*BOXES];
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [11:0] target;
+    bit          completed;
+
+    watchdog_cycles = 500000;
+    start_frames();
+    for (int index = 0; index < 2 * BOXES; index++) begin
+      staged[index] = 32'($urandom()) & 32'h0FFF_0FFF;
+      write_register(REG_SW_BOX + 12'(4 * index), staged[index]);
+    end
+    load_classifier(reference_classifier);
+    run_model(18, 21, -1, reference_classifier);
+    start_pass(18, 21, PLAIN_BASE, 1'b1);
+
+    for (int round = 0; round < 4; round++) begin
+      target  = REG_SW_BOX + 12'(4 * (5 * round + 3));
+      written = 32'($urandom()) & 32'h0FFF_0FFF;
+
+      // The reset falls at a different point of the access each round:
+      // before the core sees it, while it is performed, during reg_ack
+      fork
+        register_access(1'b1, target, written, completed);
+        begin
+          #(1.0 + 7.3 * round);
+          rst_reg_n = 1'b0;
+        end
+      join
+      wait_reg_cycles(5);
+      #(REG_PERIOD_NS * (0.2 + 0.15 * round));
+      rst_reg_n = 1'b1;
+      expect_register(REG_ID, '1, ID_VALUE, "ID read in the first cycle after the register reset");
+
+      // The access was performed with its own fields or not at all
+      read_register(target, value);
+      if (value !== staged[(target - REG_SW_BOX) / 4] && value !== written)
+        fail($sformatf("register reset in mid-access left 0x%08h at 0x%03h, neither 0x%08h nor 0x%08h",
+                       value, target, staged[(target - REG_SW_BOX) / 4], written));
+      staged[(target - REG_SW_BOX) / 4] = value;
+      for (int index = 0; index < 2 * BOXES; index++) begin
+        read_register(REG_SW_BOX + 12'(4 * index), value);
+        if (value !== staged[index])
+          fail($sformatf("SW_BOX word %0d reads 0x%08h after a register reset, expected 0x%08h",
+                         index, value, staged[index]));
+      end
+      expect_status(STATUS_PASS_RUNNING, 1'b1, "pass running through a register reset");
+    end
+
+    wait_pass_end(80000);
+    check_pass("pass through register resets", 1'b1);
+  endtask
+
+  // Rows at 0xFE0 and 0xFF0 of a page, the two level-21 tiles, a slave
+  // error and a wrong read ID
+  localparam logic [39:0] EDGE_BASE = 40'hA5_4321_0F60;
+
+  task automatic test_axi_edges();
+    watchdog_cycles = 400000;
+    start_frames();
+    load_classifier(other_classifier);
+    u_memory.latency_max = 30;
+    run_pass("pass over levels 20 and 21", 20, 21, EDGE_BASE, other_classifier, -1, 40000);
+    if (u_memory.page_tail_fe0 == 0 || u_memory.page_tail_ff0 == 0)
+      fail($sformatf("no burst split at 0xFE0 (%0d) or 0xFF0 (%0d)", u_memory.page_tail_fe0,
+                     u_memory.page_tail_ff0));
+    expect_status(STATUS_AXI_ERROR, 1'b0, "axi_error after a clean pass");
+
+    // SLVERR on the second level-21 tile
+    u_memory.error_armed    = 1'b1;
+    u_memory.error_id       = 4'd1;
+    u_memory.error_wrong_id = 1'b0;
+    axi_errors_expected++;
+    run_pass("pass with a slave error", 21, 21, EDGE_BASE, other_classifier, 1, 40000);
+    if (u_memory.errors_sent != 1)
+      fail("the slave error was not sent");
+    expect_status(STATUS_AXI_ERROR, 1'b1, "axi_error after a slave error");
+    clear_status(STATUS_AXI_ERROR);
+
+    // Wrong rid on the first level-21 tile of a two-level pass
+    u_memory.error_armed    = 1'b1;
+    u_memory.error_id       = 4'd2;
+    u_memory.error_wrong_id = 1'b1;
+    axi_errors_expected++;
+    run_pass("pass with a wrong read ID", 20, 21, EDGE_BASE, other_classifier, 2, 40000);
+    expect_status(STATUS_AXI_ERROR, 1'b1, "axi_error after a wrong read ID");
+    clear_status(STATUS_AXI_ERROR);
+  endtask
+
+  // Covariance fallbacks and the mask settings, frame by frame
+  task automatic send_frames(input int count);
+    int unsigned target = u_source.frames + count;
+    u_source.enable = 1'b1;
+    while (u_source.frames < target)
+      @(posedge clk_core);
+    pause_pixels();
+  endtask
+
+  // The model of the frame last masked, against the status and active
+  // model registers
+  task automatic check_active(input string what, input int expected_cause);
+    model_t model;
+    int     cause;
+
+    if (!u_checker.settled_model(model, cause)) begin
+      fail($sformatf("%s: the outputs leave more than one model", what));
+      return;
+    end
+    if (expected_cause >= 0 && cause != expected_cause)
+      fail($sformatf("%s: the model came from case %0d, the run meant case %0d", what, cause,
+                     expected_cause));
+    expect_status(STATUS_MODEL_ACTIVE, cause == u_checker.CAUSE_COMPUTED, {what, ": model_active"});
+    expect_status(STATUS_MODEL_FALLBACK, cause != u_checker.CAUSE_COMPUTED, {what, ": model_fallback"});
+    expect_register(REG_ACTIVE_MEAN, 32'h03FF03FF, {6'd0, model.mean_cr, 6'd0, model.mean_cb},
+                    {what, ": ACTIVE_MEAN"});
+    expect_register(REG_ACTIVE_INV_BB, 32'hFFFF, {16'd0, model.inv_bb}, {what, ": ACTIVE_INV_BB"});
+    expect_register(REG_ACTIVE_INV_BR, 32'hFFFF, {16'd0, model.inv_br}, {what, ": ACTIVE_INV_BR"});
+    expect_register(REG_ACTIVE_INV_RR, 32'hFFFF, {16'd0, model.inv_rr}, {what, ": ACTIVE_INV_RR"});
+  endtask
+
+  // A frame of one pattern, then a frame masked with its model
+  task automatic skin_case(input string what, input int pattern, input int expected_cause);
+    u_source.pattern = pattern;
+    send_frames(1);
+    u_source.pattern = u_source.PATTERN_RANDOM;
+    send_frames(1);
+    check_active(what, expected_cause);
+  endtask
+
+  localparam logic [11:0] UNMAPPED [8] = '{
+    12'h05C, 12'h070, 12'h0FC, 12'h180, 12'h300, 12'h3FC, 12'h480, 12'hFFC
+  };
+
+  task automatic check_register_map();
+
+    // Read/write fields
+    write_register(REG_PYR_BASE_LO, 32'hFFFF_FFFF);
+    expect_register(REG_PYR_BASE_LO, '1, 32'hFFFF_FFF0, "PYR_BASE_LO fields");
+    write_register(REG_PYR_BASE_HI, 32'hFFFF_FFFF);
+    expect_register(REG_PYR_BASE_HI, '1, 32'h0000_00FF, "PYR_BASE_HI fields");
+    write_register(REG_LEVEL_RANGE, 32'hFFFF_FFFF);
+    expect_register(REG_LEVEL_RANGE, '1, 32'h0000_1F1F, "LEVEL_RANGE fields");
+    write_register(REG_MASK_CFG, 32'hFFFF_FFFF);
+    expect_register(REG_MASK_CFG, '1, 32'h00FF_FF1F, "MASK_CFG fields");
+    write_register(REG_DEF_MEAN, 32'hFFFF_FFFF);
+    expect_register(REG_DEF_MEAN, '1, 32'h03FF_03FF, "DEF_MEAN fields");
+    write_register(REG_DEF_INV_BR, 32'hFFFF_FFFF);
+    expect_register(REG_DEF_INV_BR, '1, 32'h0000_FFFF, "DEF_INV_BR fields");
+    write_register(REG_MASK_LUMA, 32'hFFFF_FFFF);
+    expect_register(REG_MASK_LUMA, '1, 32'h03FF_03FF, "MASK_LUMA fields");
+    write_register(REG_SW_BOX + 12'd120, 32'hFFFF_FFFF);
+    expect_register(REG_SW_BOX + 12'd120, '1, 32'h0FFF_0FFF, "SW_BOX fields");
+    write_register(REG_WEIGHT + 12'd252, 32'hFFFF_FFFF);
+    expect_register(REG_WEIGHT + 12'd252, '1, 32'h0000_00FF, "WEIGHT fields");
+    write_register(REG_DET_FLOOR, 32'h8765_4321);
+    expect_register(REG_DET_FLOOR, '1, 32'h8765_4321, "DET_FLOOR");
+
+    // Byte address bits 1:0 are ignored
+    write_register(REG_DEF_INV_BB + 12'd3, 32'h0000_1357);
+    expect_register(REG_DEF_INV_BB + 12'd1, '1, 32'h0000_1357, "address bits 1:0");
+
+    // Read-only, write-only and unmapped addresses
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, '1, ID_VALUE, "ID after a write");
+    write_register(REG_PASS_COUNT, 32'hFFFF_FFFF);
+    expect_register(REG_PASS_COUNT, '1, '0, "PASS_COUNT after a write");
+    expect_register(REG_CLS_DATA, '1, '0, "CLS_DATA reads 0");
+    expect_register(REG_SW_BOX_COMMIT, '1, '0, "SW_BOX_COMMIT reads 0");
+    foreach (UNMAPPED[index]) begin
+      write_register(UNMAPPED[index], 32'hFFFF_FFFF);
+      expect_register(UNMAPPED[index], '1, '0, $sformatf("unmapped 0x%03h", UNMAPPED[index]));
+    end
+
+    // CTRL.stop reads 0 and a stop with no pass does nothing
+    write_register(REG_CTRL, 32'h0000_000E);
+    expect_register(REG_CTRL, '1, 32'h0000_0006, "CTRL with stop");
+    write_register(REG_CTRL, 32'h0);
+
+    // Load writes without an open load are refused
+    write_register(REG_CLS_DATA, 32'h1234_5678);
+    expect_register(REG_STATUS, 32'h86, 32'h04, "CLS_DATA with no load open");
+    clear_status(STATUS_LOAD_REFUSED);
+    write_register(REG_CLS_COMMIT, 32'h0);
+    expect_register(REG_STATUS, 32'h86, 32'h04, "CLS_COMMIT with no load open");
+    clear_status(STATUS_LOAD_REFUSED);
+    write_register(REG_CLS_START, 32'h0);
+    write_register(REG_CLS_COMMIT, 32'h0);
+    expect_register(REG_STATUS, 32'h86, 32'h04, "CLS_COMMIT with no word written");
+    clear_status(STATUS_LOAD_REFUSED);
+  endtask
+
+  task automatic test_skin_fallback();
+    mask_config_t value;
+
+    watchdog_cycles = 300000;
+    check_reset_values("after reset");
+    check_register_map();
+
+    u_source.width        = 24;
+    u_source.height       = 6;
+    u_source.line_blank   = 3;
+    u_source.frame_blank  = INVERSION_CYCLES + 30;
+    u_source.gap_permille = 80;
+    value = random_settings();
+    value.det_floor = 32'd1000;
+    value.luma_min  = 10'd100;
+    write_settings(value);
+    commit_software_boxes(box_set('{make_box(2, 1, 22, 5)}), 1'b0);
+    select_boxes(1'b1);
+
+    skin_case("skin patch", u_source.PATTERN_SKIN, u_checker.CAUSE_COMPUTED);
+    skin_case("constant Cr", u_source.PATTERN_FLAT_CR, int'(INVERT_SINGULAR));
+    skin_case("Cr following Cb", u_source.PATTERN_ALIGNED, int'(INVERT_SINGULAR));
+    skin_case("dark pixels only", u_source.PATTERN_DARK, int'(INVERT_NO_PIXELS));
+
+    // A tiny spread passes a zero floor but gives inverse entries out of range
+    value.det_floor = 32'd0;
+    write_settings(value);
+    u_source.skin_spread = 2;
+    skin_case("spread of two codes", u_source.PATTERN_SKIN, int'(INVERT_RANGE));
+    u_source.skin_spread = 40;
+    skin_case("skin patch again", u_source.PATTERN_SKIN, u_checker.CAUSE_COMPUTED);
+
+    // A one-pixel software box
+    commit_software_boxes(box_set('{make_box(5, 2, 6, 3)}), 1'b0);
+    skin_case("one-pixel box", u_source.PATTERN_SKIN, int'(INVERT_SINGULAR));
+
+    // No box at all, and a box outside the frame
+    commit_software_boxes(box_set('{}), 1'b0);
+    skin_case("no software box", u_source.PATTERN_SKIN, int'(INVERT_NO_PIXELS));
+    commit_software_boxes(box_set('{make_box(100, 100, 200, 200)}), 1'b0);
+    skin_case("box outside the frame", u_source.PATTERN_SKIN, int'(INVERT_NO_PIXELS));
+
+    // Sixteen boxes on the edges of the frame
+    begin
+      box_t list [$];
+      for (int index = 0; index < BOXES; index++)
+        list.push_back(make_box(index, index % 6, index + 3, index % 6 + 1));
+      commit_software_boxes(box_set(list), 1'b0);
+    end
+    skin_case("sixteen boxes", u_source.PATTERN_SKIN, -1);
+
+    // The next frame starts two cycles after the last pixel: no time to invert
+    commit_software_boxes(box_set('{make_box(0, 0, 24, 6)}), 1'b0);
+    u_source.frame_blank = 1;
+    u_source.pattern     = u_source.PATTERN_SKIN;
+    send_frames(2);
+    check_active("frame two cycles after the frame before", u_checker.CAUSE_LATE);
+    u_source.frame_blank = INVERSION_CYCLES + 30;
+    skin_case("frame after a short gap", u_source.PATTERN_SKIN, u_checker.CAUSE_COMPUTED);
+
+    // Mask off, and a narrow luma window
+    value.mask_enable = 1'b0;
+    write_settings(value);
+    skin_case("mask disabled", u_source.PATTERN_SKIN, u_checker.CAUSE_COMPUTED);
+    value = random_settings();
+    value.luma_min = 10'd400;
+    value.luma_max = 10'd600;
+    write_settings(value);
+    skin_case("narrow luma window", u_source.PATTERN_SKIN, -1);
+  endtask
+
+  // Software box commits racing frame starts: the commit lands at offsets
+  // from a few cycles before to a few cycles after the frame start
+  task automatic test_sw_boxes();
+    box_set_t left_boxes;
+    box_set_t right_boxes;
+    box_set_t next;
+
+    watchdog_cycles = 400000;
+    u_source.width        = 24;
+    u_source.height       = 4;
+    u_source.line_blank   = 2;
+    u_source.frame_blank  = INVERSION_CYCLES + 24;
+    u_source.gap_permille = 0;
+    u_source.pattern      = u_source.PATTERN_SPLIT;
+    write_settings(random_settings());
+    left_boxes  = box_set('{make_box(0, 0, 12, 4)});
+    right_boxes = box_set('{make_box(12, 0, 24, 2), make_box(14, 2, 24, 4)});
+    commit_software_boxes(left_boxes, 1'b0);
+    select_boxes(1'b1);
+
+    for (int round = 0; round < 24; round++) begin
+      int unsigned frame = u_source.frames;
+      next = (round % 2 == 0) ? right_boxes : left_boxes;
+
+      // Staging words change in mid-frame and must not count before a commit
+      while (u_source.frames == frame)
+        @(posedge clk_core);
+      for (int index = 0; index < 3; index++)
+        write_box(REG_SW_BOX, index, make_box(1, 1, 2, 2));
+      register_sync();
+      while (u_source.frames == frame + 1)
+        @(posedge clk_core);
+      for (int index = 0; index < int'(next.count); index++)
+        write_box(REG_SW_BOX, index, box_at(next.boxes, index));
+      register_sync();
+
+      // The commit write is performed about twelve cycles after it starts
+      frame = u_source.frames;
+      while (u_source.frames == frame)
+        @(posedge clk_core);
+      wait_core_cycles(u_source.frame_blank - 12 + round % 12);
+      u_checker.expect_boxes(next);
+      write_register(REG_SW_BOX_COMMIT, 32'(next.count));
+      u_checker.boxes_committed(8);
+      software_boxes = next;
+    end
+    send_frames(3);
+
+    // Counts above 16 are taken as 16
+    pause_pixels();
+    commit_software_boxes(left_boxes, 1'b0);
+    write_register(REG_SW_BOX_COMMIT, 32'd31);
+    next       = left_boxes;
+    next.count = 5'd16;
+    u_checker.set_boxes(next);
+    send_frames(2);
+  endtask
+
+  // A frame start in mid-load, refused load writes around a pass end, and a
+  // pass on the classifier that the refused load left in place
+  task automatic test_load_race();
+    logic [31:0] status;
+
+    watchdog_cycles = 700000;
+    start_frames();
+    set_pass_registers(20, 21, PLAIN_BASE);
+    set_ctrl(CTRL_PASS_ENABLE, 1'b1);
+
+    // Frames start while the load is open. The words reach the feature
+    // stores, so the full load below must replace every one of them.
+    write_register(REG_CLS_START, 32'd0);
+    write_classifier_words(other_classifier, 0, 1000);
+    expect_register(REG_STATUS, 32'h87, 32'h80, "STATUS in mid-load with frames starting");
+    write_classifier_words(other_classifier, 1000, CLASSIFIER_WORDS - 1000);
+
+    // A 2,049th word closes the load, so the commit is refused
+    write_register(REG_CLS_DATA, 32'hDEAD_BEEF);
+    write_register(REG_CLS_COMMIT, 32'd0);
+    expect_register(REG_STATUS, 32'h87, 32'h04, "STATUS after a 2,049th word");
+    clear_status(STATUS_LOAD_REFUSED);
+    wait_core_cycles(1000);
+    expect_status(STATUS_PASS_RUNNING, 1'b0, "pass without a committed classifier");
+    set_ctrl(CTRL_PASS_ENABLE, 1'b0);
+
+    // A full load over the words of the other classifier, then a pass
+    load_classifier(reference_classifier);
+    run_pass("pass after the load", 20, 21, PLAIN_BASE, reference_classifier, -1, 40000);
+
+    // A load of the second classifier straddles the end of a pass: its start
+    // write is refused, so all its words and its commit are refused too
+    run_model(19, 21, -1, reference_classifier);
+    start_pass(19, 21, PLAIN_BASE, 1'b1);
+    write_register(REG_CLS_START, 32'd0);
+    expect_register(REG_STATUS, 32'h87, 32'h07, "STATUS after CLS_START during a pass");
+    for (int word = 0; word < 2 * CLASSIFIER_WORDS; word++) begin
+      write_register(REG_CLS_DATA, other_classifier[word / 4 % FEATURES][32 * (word % 4) +: 32]);
+      if (word % 64 == 63) begin
+        read_register(REG_STATUS, status);
+        if (!status[STATUS_PASS_RUNNING])
+          break;
+      end
+    end
+    wait_pass_end(40000);
+    check_pass("pass under refused load writes", 1'b1);
+    write_classifier_words(other_classifier, 0, 400);
+    write_register(REG_CLS_COMMIT, 32'd0);
+    expect_register(REG_STATUS, 32'h87, 32'h06, "STATUS after the refused load");
+    clear_status(STATUS_LOAD_REFUSED);
+    run_pass("pass on the classifier kept", 19, 21, PLAIN_BASE, reference_classifier, -1, 40000);
+  endtask
+
+  // Stops at three points of a pass, each followed by a pass that must not
+  // see anything of the stopped one
+  task automatic stop_pass(input string what, input int first, input int last, input int delay);
+    logic [31:0] status;
+    logic [31:0] count;
+    int          polls = 0;
+
+    start_pass(first, last, PLAIN_BASE, 1'b0);
+    wait_core_cycles(delay);
+    read_register(REG_PASS_COUNT, count);
+    set_ctrl(CTRL_STOP, 1'b1);
+    ctrl_bits[CTRL_STOP] = 1'b0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (status[STATUS_PASS_RUNNING] && polls < 2000);
+    if (status[STATUS_PASS_RUNNING])
+      fail($sformatf("%s: pass still running after the stop", what));
+    u_memory.end_pass_check();
+    expect_register(REG_PASS_COUNT, '1, count, {what, ": PASS_COUNT"});
+    expect_register(REG_BOX_COUNT, 32'h1F, 32'(detected_boxes.count), {what, ": BOX_COUNT"});
+    for (int index = 0; index < int'(detected_boxes.count); index++) begin
+      box_t box = box_at(detected_boxes.boxes, index);
+      expect_register(REG_BOX + 12'(8 * index), '1, {4'd0, box.y0, 4'd0, box.x0},
+                      $sformatf("%s: BOX[%0d] word 0", what, index));
+    end
+  endtask
+
+  task automatic test_stop_drain();
+    watchdog_cycles = 500000;
+    start_frames();
+    load_classifier(other_classifier);
+    u_memory.latency_max  = 60;
+    u_memory.gap_permille = 300;
+    run_pass("pass before the stops", 19, 21, PLAIN_BASE, other_classifier, -1, 60000);
+    stop_pass("stop in the first fetch", 16, 18, 60);
+    run_pass("pass after a stop in the first fetch", 19, 21, PLAIN_BASE, other_classifier, -1, 60000);
+    stop_pass("stop with groups in flight", 16, 18, 2500);
+    stop_pass("second stop with groups in flight", 19, 21, 1500);
+    u_memory.latency_max  = 8;
+    u_memory.gap_permille = 50;
+    run_pass("pass after stops", 16, 18, PLAIN_BASE, other_classifier, -1, 60000);
+
+    // Base and range written during a pass apply to the next pass only
+    run_model(19, 21, -1, other_classifier);
+    start_pass(19, 21, PLAIN_BASE, 1'b1);
+    set_pass_registers(20, 21, EDGE_BASE);
+    wait_pass_end(60000);
+    check_pass("pass with its registers rewritten", 1'b1);
+    run_model(20, 21, -1, other_classifier);
+    u_memory.base_address = EDGE_BASE;
+    u_memory.begin_pass_check(20, 21);
+    pause_pixels();
+    set_ctrl(CTRL_PASS_ENABLE, 1'b1);
+    resume_pixels();
+    wait_core_cycles(2000);
+    set_ctrl(CTRL_PASS_ENABLE, 1'b0);
+    wait_pass_end(60000);
+    check_pass("pass with the registers written before", 1'b1);
+  endtask
+
   // ----------------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------------
@@ -651,20 +1341,105 @@ module stp_top_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
 
+    u_checker.inversion_cycles = INVERSION_CYCLES;
     read_inputs();
     make_other_classifier();
     reset_all();
 
-    case (test_name)
-      "workload": test_workload();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    -> run_start;
+  end
 
+  // Each run has its own process, so that its code stays a function of its
+  // own for the C++ compiler
+  event run_start;
+  event run_end;
+  bit   run_known = 1'b0;
+
+  initial begin
+    @(run_start);
+    if (test_name == "workload") begin
+      run_known = 1'b1;
+      test_workload();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "reset_core") begin
+      run_known = 1'b1;
+      test_reset_core();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "reset_reg") begin
+      run_known = 1'b1;
+      test_reset_reg();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "axi_edges") begin
+      run_known = 1'b1;
+      test_axi_edges();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "skin_fallback") begin
+      run_known = 1'b1;
+      test_skin_fallback();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "sw_boxes") begin
+      run_known = 1'b1;
+      test_sw_boxes();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "load_race") begin
+      run_known = 1'b1;
+      test_load_race();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "stop_drain") begin
+      run_known = 1'b1;
+      test_stop_drain();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    #1;
+    if (!run_known) begin
+      fail($sformatf("unknown test %s", test_name));
+      $finish;
+    end
+    @(run_end);
     pause_pixels();
     $display("run %s: %0d pixels checked in %0d frames, %0d register accesses, %0d AXI bursts, %0d cycles",
              test_name, u_checker.pixels_checked, u_checker.frames_checked, u_register.accesses,
              u_memory.bursts, cycle);
-    if (u_checker.pixels_checked == 0 && test_name != "none")
+    if (u_checker.pixels_checked == 0)
       fail("no pixel was checked");
     if (failures == 0)
       $display("BENCH PASS");
