@@ -125,8 +125,13 @@ Ports                                     Clock     Input max   Output max
 ``pix_in_*``, ``pix_out_*``               clk_core  620 ps      620 ps
 ``axi_*``                                 clk_core  430 ps      430 ps
 ``reg_*``                                 clk_reg   2.5 ns      2.5 ns
-``scan_en``, ``scan_in``, ``scan_out``    clk_core  50%         50%
+``scan_in``, ``scan_out``                 clk_core  50%         50%
+``scan_en``                               clk_core  0
 ========================================  ========  ==========  ===========
+
+The scan budgets are shares of the ``clk_core`` period of the mode.
+``scan_en`` has the whole cycle inside the block, since it settles long
+before the edge that it prepares and its tree reaches every flop.
 
 The color pipeline drives and samples the pixel port through unregistered
 matrix and blend logic, so 620 ps of the 952 ps period lie outside the block
