@@ -4,9 +4,9 @@
 # ----------------------------------------------------------------------
 #
 # Icarus cannot read the package's unpacked array parameters, so Yosys
-# elaborates the RTL first (read_slang, proc) and Icarus simulates that
-# netlist with the project's SRAM and clock-gate models. Every flop starts
-# at X.
+# elaborates the RTL first (read_slang, proc, mux cells mapped to gates)
+# and Icarus simulates that netlist with the project's SRAM and clock-gate
+# models. Every flop starts at X.
 #
 # A file given as an argument replaces the RTL file of the same name. This
 # is how the check is seen to fail: copy a module to build/, delete the
@@ -15,9 +15,10 @@
 #   sed '/pix_out_valid *<= *1.b0;/d' rtl/stp_mask_datapath.sv > build/reset_xcheck/stp_mask_datapath.sv
 #   scripts/reset_xcheck.sh build/reset_xcheck/stp_mask_datapath.sv
 #
-# which must end in XCHECK FAIL and exit 1.
+# which ends in XCHECK FAIL (pix_out_valid is x while the reset holds) and
+# exit 1, while the unchanged RTL gives XCHECK PASS.
 
-set -euo pipefail
+set -eo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work="$root/build/reset_xcheck/run"
@@ -61,6 +62,9 @@ read_verilog -lib $root/model/fakeram_256x64.v $root/model/ICGx1_ASAP7_75t_R.v
 read_slang ${sources[*]} --top stp_top
 hierarchy -top stp_top
 proc
+bwmuxmap
+bmuxmap
+demuxmap
 opt_clean
 write_verilog -noattr $work/stp_top_elaborated.v
 EOF
