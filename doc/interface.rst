@@ -190,8 +190,7 @@ chroma difference to the active mean with the active inverse covariance, and
 a negative form gives index 0. The fixed-point formats of d, the mean and the
 inverse are given in the Skin Model and Mask datasheet, sections 7.1 and 9.1,
 and the stage at which each configuration field is read in section 9.2. The
-active model
-changes only at a frame start, so every pixel of a frame, the
+active model changes only at a frame start, so every pixel of a frame, the
 ``pix_in_sof`` pixel included, is masked with the model made active at that
 frame start.
 
@@ -233,7 +232,7 @@ offset of level l, and base the shadowed pyramid base, tile (tx, ty) starts
 at pixel X0 = 16 tx, Y0 = 16 ty and is read as follows:
 
 - rows j = 0 to min(39, H - Y0) - 1 are read, one burst a row, in increasing
-  j. Rows at or below H are not read.
+  j. Rows with Y0 + j >= H are not read.
 - the burst of row j starts at base + O + (Y0 + j) S + X0 and has 3 beats
   when W - X0 > 32, otherwise 2 beats.
 - a burst that would cross a 4 KB boundary is issued as two bursts split at
