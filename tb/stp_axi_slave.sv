@@ -34,6 +34,7 @@ module stp_axi_slave
   // ----------------------------------------------------------------------
 
   logic [39:0] base_address   = '0;
+  logic [39:0] previous_base  = '0;
   int unsigned latency_max    = 12;
   int unsigned ready_permille = 700;
   int unsigned gap_permille   = 100;
@@ -82,15 +83,23 @@ module stp_axi_slave
     return 0;
   endfunction
 
+  // A new base leaves the old one valid for the bursts that a stopped pass
+  // still has in flight
+  function automatic void set_base(input logic [39:0] base);
+    previous_base = base_address;
+    base_address  = base;
+  endfunction
+
   // A beat is legal when it starts inside a level row at X < W
-  function automatic bit beat_inside(input logic [39:0] address, output string reason);
+  function automatic bit beat_inside(input logic [39:0] address, input logic [39:0] base,
+                                     output string reason);
     longint      offset;
     int          level;
     int unsigned in_level;
     int unsigned row;
     int unsigned column;
 
-    offset = longint'(address) - longint'(base_address);
+    offset = longint'(address) - longint'(base);
     if (offset < 0 || offset >= PYRAMID_BYTES) begin
       reason = "outside the pyramid";
       return 1'b0;
@@ -123,7 +132,13 @@ module stp_axi_slave
   logic [3:0]  tile_id;
   int unsigned expected_beats [logic [39:0]];
 
-  task automatic begin_pass_check(input int unsigned first, input int unsigned last);
+  // With wait_start the check begins at the first burst of the pass's first
+  // tile, so that a burst of a stopped pass still accepted after the stop
+  // is not taken for one of this pass
+  bit fetch_wait_start = 1'b0;
+
+  task automatic begin_pass_check(input int unsigned first, input int unsigned last,
+                                  input bit wait_start = 1'b0);
     tile_list.delete();
     expected_beats.delete();
     for (int unsigned level = first; level <= last && level < LEVELS; level++)
@@ -134,8 +149,9 @@ module stp_axi_slave
     level_last    = last;
     tile_index    = 0;
     tile_open     = 1'b0;
-    tiles_fetched = 0;
-    fetch_check   = 1'b1;
+    tiles_fetched    = 0;
+    fetch_wait_start = wait_start;
+    fetch_check      = 1'b1;
   endtask
 
   function automatic void open_tile(input int unsigned index);
@@ -180,6 +196,11 @@ module stp_axi_slave
   endfunction
 
   function automatic void check_fetch(input logic [39:0] address, input int unsigned length, input logic [3:0] id);
+    if (fetch_wait_start) begin
+      if (address != base_address + 40'(LEVEL_OFFSET[tile_list[0].level]))
+        return;
+      fetch_wait_start = 1'b0;
+    end
     if (!tile_open || id != tile_id) begin
       if (tile_open)
         close_tile();
@@ -224,6 +245,7 @@ module stp_axi_slave
 
   typedef struct {
     logic [39:0] address;
+    logic [39:0] base;
     int unsigned length;
     logic [3:0]  id;
     bit          slave_error;
@@ -241,8 +263,8 @@ module stp_axi_slave
   logic [3:0]  arid_seen;
   logic        arready_seen;
 
-  function automatic logic [127:0] read_beat(input logic [39:0] address);
-    longint offset = longint'(address) - longint'(base_address);
+  function automatic logic [127:0] read_beat(input logic [39:0] address, input logic [39:0] base);
+    longint offset = longint'(address) - longint'(base);
     if (offset < 0 || offset >= PYRAMID_BYTES)
       return {4{$urandom()}};
     return pyramid[int'(offset / 16)];
@@ -271,8 +293,11 @@ module stp_axi_slave
       page_tail_fe0++;
     if (axi_araddr[11:0] == 12'hFF0 && burst.length == 1)
       page_tail_ff0++;
+    burst.base = base_address;
+    if (!beat_inside(axi_araddr, base_address, reason) && beat_inside(axi_araddr, previous_base, reason))
+      burst.base = previous_base;
     for (int unsigned b = 0; b < burst.length; b++)
-      if (!beat_inside(axi_araddr + 40'(16 * b), reason))
+      if (!beat_inside(axi_araddr + 40'(16 * b), burst.base, reason))
         fail($sformatf("burst at 0x%010h reads beat %0d %s", axi_araddr, b, reason));
 
     if (queue.size() != 0 && axi_arid != outstanding_id)
@@ -345,7 +370,7 @@ module stp_axi_slave
         // hold the beat until it is taken
       end else if (burst_started && wait_cycles == 0 && $urandom_range(999, 0) >= gap_permille) begin
         axi_rvalid <= 1'b1;
-        axi_rdata  <= read_beat(queue[0].address + 40'(16 * beat_index));
+        axi_rdata  <= read_beat(queue[0].address + 40'(16 * beat_index), queue[0].base);
         axi_rresp  <= (queue[0].slave_error && beat_index == 0) ? RESP_SLVERR : RESP_OKAY;
         axi_rlast  <= (beat_index == queue[0].length - 1);
         axi_rid    <= queue[0].wrong_id ? queue[0].id + 4'd1 : queue[0].id;
@@ -374,9 +399,11 @@ module stp_axi_slave
     axi_rlast        = 1'b0;
     axi_rid          = '0;
     outstanding_id   = '0;
-    core_sync1       = 1'b0;
-    core_sync2       = 1'b0;
-    core_reset_acted = 1'b1;
+    // Out of reset at the start, so that nothing is judged before a reset
+    // has surely reached the design's flops
+    core_sync1       = 1'b1;
+    core_sync2       = 1'b1;
+    core_reset_acted = 1'b0;
     arvalid_seen     = 1'b0;
     araddr_seen      = '0;
     arlen_seen       = '0;

@@ -116,6 +116,69 @@ package stp_bench_pkg;
     return settings;
   endfunction
 
+  // ----------------------------------------------------------------------
+  // Helpers of the top bench
+  // ----------------------------------------------------------------------
+
+  // These have a call site in nearly every step of a run, so they are kept
+  // out of line; the simulator would otherwise copy them into each caller.
+
+  typedef struct {
+    bit          write;
+    bit          may_abort;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    string       what;
+  } register_command_t;
+
+  function automatic void queue_access(ref register_command_t queue [$], input bit write,
+                                       input logic [11:0] address, input logic [31:0] data,
+                                       input logic [31:0] mask, input string what,
+                                       input bit may_abort);
+    /*verilator no_inline_task*/
+    register_command_t command;
+    command.write     = write;
+    command.may_abort = may_abort;
+    command.address   = address;
+    command.data      = data;
+    command.mask      = mask;
+    command.what      = what;
+    queue.push_back(command);
+  endfunction
+
+  function automatic box_set_t box_set(input logic [47:0] list [$]);
+    /*verilator no_inline_task*/
+    box_set_t set_value = '0;
+    foreach (list[index])
+      set_value.boxes[index*48 +: 48] = list[index];
+    set_value.count = 5'(list.size());
+    return set_value;
+  endfunction
+
+  // Mask settings with a weight table falling from 255 over the distance
+  // index and a default model near skin chroma
+  function automatic mask_config_t random_settings();
+    /*verilator no_inline_task*/
+    mask_config_t value;
+    value.mask_enable = 1'b1;
+    value.dist_shift  = 5'($urandom_range(14, 6));
+    value.hue_scale   = 8'($urandom_range(255, 0));
+    value.sat_scale   = 8'($urandom_range(255, 0));
+    value.luma_min    = 10'($urandom_range(120, 16));
+    value.luma_max    = 10'($urandom_range(1000, 800));
+    value.det_floor   = 32'($urandom_range(400, 1));
+    // Mean Cb, mean Cr, then the inverse entries Cb-Cb, Cb-Cr and Cr-Cr
+    value.default_model = {10'($urandom_range(560, 380)),
+                           10'($urandom_range(660, 480)),
+                           16'($urandom_range(6000, 200)),
+                           16'($urandom_range(400, 0)) - 16'd200,
+                           16'($urandom_range(6000, 200))};
+    for (int index = 0; index < SET_WEIGHTS; index++)
+      value.weight_table[8*index +: 8] = 8'(255 - 4 * index + $urandom_range(3, 0));
+    return value;
+  endfunction
+
   // Layout of a box: y1, x1, y0, x0 from the top, 12 bits each
   function automatic logic [47:0] make_box(input int x0, input int y0, input int x1, input int y1);
     return {12'(y1), 12'(x1), 12'(y0), 12'(x0)};

@@ -414,8 +414,8 @@ module stp_pixel_checker
   endfunction
 
   initial begin
-    core_sync1   = 1'b0;
-    core_sync2   = 1'b0;
+    core_sync1   = 1'b1;
+    core_sync2   = 1'b1;
     reset_edges  = 0;
     armed        = 1'b0;
     cycle        = 0;

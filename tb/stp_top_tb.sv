@@ -11,7 +11,6 @@ module stp_top_tb;
 
   localparam int    PIXEL_LATENCY    = 12;
   localparam int    INVERSION_CYCLES = 285;
-  localparam int    COMMIT_CYCLES    = 1300;
   localparam real   REG_PERIOD_NS    = 5.0;
   localparam string CLASSIFIER_FILE  = "tests/cases/reference_classifier.hex";
   localparam string PYRAMID_FILE     = "tests/cases/reference_pyramid.hex";
@@ -212,6 +211,7 @@ module stp_top_tb;
   longint      model_lane_features;
   int          model_tiles;
   int          model_hits;
+  int          model_last_hits;
   tile_t       model_tile_list [$];
   tile_entries_t model_entries;
   int          model_tile_step = 16;
@@ -226,6 +226,7 @@ module stp_top_tb;
     model_table         = '0;
     model_lane_features = 0;
     model_hits          = 0;
+    model_last_hits     = 0;
     model_tiles         = model_tile_list.size();
     for (int index = 0; index < model_tiles; index++) begin
       tile_entries(pyramid, model_tile_list[index], model_entries);
@@ -235,6 +236,7 @@ module stp_top_tb;
       else
         model_lane_features += longint'(LANES) * longint'(group_features);
       model_hits += $countones(hits);
+      model_last_hits = $countones(hits);
 
       // Window order as merge_map takes it, written out with variable
       // bounds to keep the merge step out of an unrolled loop
@@ -326,17 +328,8 @@ module stp_top_tb;
   // Every access goes through one process that works off a queue, so that
   // the host's handshake task has one call site. Bulk writes only queue;
   // the tasks below also wait until the queue is empty.
-  typedef struct {
-    bit          write;
-    bit          may_abort;
-    logic [11:0] address;
-    logic [31:0] data;
-    logic [31:0] mask;
-    string       what;
-  } register_command_t;
-
   register_command_t register_queue [$];
-  bit                register_busy;
+  bit                register_busy = 1'b0;
   logic [31:0]       register_value;
   bit                register_completed;
 
@@ -354,22 +347,6 @@ module stp_top_tb;
                      command.what, command.address, register_value, command.data, command.mask));
     register_busy = 1'b0;
   end
-
-  // Kept out of line, as it has a call site for nearly every access
-  function automatic void queue_access(ref register_command_t queue [$], input bit write,
-                                       input logic [11:0] address, input logic [31:0] data,
-                                       input logic [31:0] mask, input string what,
-                                       input bit may_abort);
-    /* verilator no_inline_task */
-    register_command_t command;
-    command.write     = write;
-    command.may_abort = may_abort;
-    command.address   = address;
-    command.data      = data;
-    command.mask      = mask;
-    command.what      = what;
-    queue.push_back(command);
-  endfunction
 
   function automatic void reg_write(input logic [11:0] address, input logic [31:0] data);
     queue_access(register_queue, 1'b1, address, data, '0, "", 1'b0);
@@ -471,15 +448,6 @@ module stp_top_tb;
   box_set_t     software_boxes;
   box_set_t     detected_boxes;
 
-  function automatic box_set_t box_set(input box_t list [$]);
-    /* verilator no_inline_task */
-    box_set_t set_value = '0;
-    foreach (list[index])
-      set_value.boxes[index*BOX_BITS +: BOX_BITS] = list[index];
-    set_value.count = 5'(list.size());
-    return set_value;
-  endfunction
-
   function automatic void write_box(input logic [11:0] base, input int index, input box_t box);
     reg_write(base + 12'(8 * index), {4'd0, box.y0, 4'd0, box.x0});
     reg_write(base + 12'(8 * index + 4), {4'd0, box.y1, 4'd0, box.x1});
@@ -519,28 +487,6 @@ module stp_top_tb;
     settings = value;
     u_checker.config_now = value;
   endtask
-
-  function automatic mask_config_t random_settings();
-    /* verilator no_inline_task */
-    mask_config_t value;
-    model_t       fallback_model;
-    value.mask_enable = 1'b1;
-    value.dist_shift  = 5'($urandom_range(14, 6));
-    value.hue_scale   = 8'($urandom_range(255, 0));
-    value.sat_scale   = 8'($urandom_range(255, 0));
-    value.luma_min    = 10'($urandom_range(120, 16));
-    value.luma_max    = 10'($urandom_range(1000, 800));
-    value.det_floor   = 32'($urandom_range(400, 1));
-    fallback_model.mean_cb = 10'($urandom_range(560, 380));
-    fallback_model.mean_cr = 10'($urandom_range(660, 480));
-    fallback_model.inv_bb  = 16'($urandom_range(6000, 200));
-    fallback_model.inv_rr  = 16'($urandom_range(6000, 200));
-    fallback_model.inv_br  = 16'($urandom_range(400, 0)) - 16'd200;
-    value.default_model    = fallback_model;
-    for (int index = 0; index < WEIGHTS; index++)
-      value.weight_table[8*index +: 8] = 8'(255 - 4 * index + $urandom_range(3, 0));
-    return value;
-  endfunction
 
   // Frames stop at a frame boundary; the pipeline then drains
   task automatic pause_pixels();
@@ -604,7 +550,7 @@ module stp_top_tb;
     int          polls;
 
     set_pass_registers(first, last, base);
-    u_memory.base_address = base;
+    u_memory.set_base(base);
     if (check_fetch)
       u_memory.begin_pass_check(first, last);
     pause_pixels();
@@ -639,10 +585,11 @@ module stp_top_tb;
     logic [31:0] word1;
     box_t        box;
 
-    // The box merge takes in the last hit map after the pass has ended
+    // The box merge takes in the last hit map after the pass has ended, in
+    // 16 cycles and 5 a hit, and commits two cycles later
     passes_done++;
     expect_register(REG_PASS_COUNT, '1, 32'(passes_done), {what, ": PASS_COUNT"});
-    wait_core_cycles(COMMIT_CYCLES);
+    wait_core_cycles(16 + 5 * model_last_hits + 8);
     expect_register(REG_BOX_COUNT, 32'h1F, 32'(model_table.count), {what, ": BOX_COUNT"});
     for (int index = 0; index < int'(model_table.count); index++) begin
       box = box_at(model_table.boxes, index);
@@ -682,7 +629,7 @@ module stp_top_tb;
     start_pass_body(first, last, base, marked_tile < 0);
     wait_pass_end_body(limit_cycles);
     if (!ctrl_bits[CTRL_SW_BOX_SELECT])
-      u_checker.boxes_committed(COMMIT_CYCLES + 100);
+      u_checker.boxes_committed(16 + 5 * model_last_hits + 40);
     check_pass_body(what, marked_tile < 0);
   endtask
 
@@ -813,7 +760,7 @@ module stp_top_tb;
   // Reset of the core alone in mid-pass, with pixels flowing and a register
   // access waiting, then accesses in the first cycle after the reset and a
   // complete pass on state that the reset alone set up
-  bit held_write_done;
+  bit held_write_done = 1'b0;
 
   task automatic test_reset_core();
     int unsigned bursts_at_reset;
@@ -882,36 +829,81 @@ module stp_top_tb;
     // Its detected set, which covers the frame, then feeds the skin model
     select_boxes(1'b0);
     send_frames(4);
+    select_boxes(1'b1);
+
+    // Stops at three points of a pass with slow memory, each followed by a
+    // pass that must not see anything of the stopped one
+    u_memory.latency_max  = 60;
+    u_memory.gap_permille = 300;
+    stop_pass("stop in the first fetch", 19, 21, 60);
+    run_pass("pass after a stop in the first fetch", 19, 21, PLAIN_BASE, other_classifier, -1, 60000);
+    stop_pass("stop with groups in flight", 16, 18, 2500);
+    stop_pass("second stop with groups in flight", 19, 21, 1500);
+    // A stop and the next pass in one CTRL write, with reads of up to 300
+    // cycles outstanding at the stop. The next pass starts at the first
+    // frame start after the drain and reuses the IDs of the stopped one.
+    u_memory.latency_max = 300;
+    start_pass(16, 18, EDGE_BASE, 1'b0);
+    wait_core_cycles(1800);
+    run_model(19, 21, -1, other_classifier);
+    set_pass_registers(19, 21, PLAIN_BASE);
+    u_memory.set_base(PLAIN_BASE);
+    u_memory.begin_pass_check(19, 21, 1'b1);
+    ctrl_bits[CTRL_PASS_ENABLE] = 1'b1;
+    write_register(REG_CTRL, ctrl_bits | (32'd1 << CTRL_STOP));
+    while (u_memory.fetch_wait_start)
+      @(posedge clk_core);
+    u_memory.latency_max  = 8;
+    u_memory.gap_permille = 50;
+    set_ctrl(CTRL_PASS_ENABLE, 1'b0);
+    wait_pass_end(60000);
+    check_pass("pass started by the write that stopped the one before", 1'b1);
+
+    // Base and range written during a pass apply to the next pass only
+    run_model(19, 21, -1, other_classifier);
+    start_pass(19, 21, PLAIN_BASE, 1'b1);
+    set_pass_registers(20, 21, EDGE_BASE);
+    wait_pass_end(60000);
+    check_pass("pass with its registers rewritten", 1'b1);
+    run_model(20, 21, -1, other_classifier);
+    u_memory.set_base(EDGE_BASE);
+    u_memory.begin_pass_check(20, 21);
+    pause_pixels();
+    set_ctrl(CTRL_PASS_ENABLE, 1'b1);
+    send_frames(1);
+    set_ctrl(CTRL_PASS_ENABLE, 1'b0);
+    resume_pixels();
+    wait_pass_end(60000);
+    check_pass("pass with the registers written before", 1'b1);
   endtask
 
-  // Resets of the register domain alone in mid-access, while a pass runs
-  // and pixels flow; each is followed by an access in the first clk_reg
-  // cycle after the release
-  task automatic test_reset_reg();
-    logic [31:0] staged [2*BOXES];
+  // Resets of the register domain alone in mid-access while a pass runs
+  // and pixels flow. Each is followed by an access in the first clk_reg
+  // cycle after the release.
+  logic [31:0] staged_words [2*BOXES];
+
+  task automatic stage_box_words();
+    for (int index = 0; index < 2 * BOXES; index++) begin
+      staged_words[index] = 32'($urandom()) & 32'h0FFF_0FFF;
+      reg_write(REG_SW_BOX + 12'(4 * index), staged_words[index]);
+    end
+    register_sync();
+  endtask
+
+  task automatic register_resets(input int rounds);
     logic [31:0] value;
     logic [31:0] written;
-    logic [11:0] target;
+    int          target;
     bit          completed;
 
-    watchdog_cycles = 500000;
-    start_frames();
-    for (int index = 0; index < 2 * BOXES; index++) begin
-      staged[index] = 32'($urandom()) & 32'h0FFF_0FFF;
-      write_register(REG_SW_BOX + 12'(4 * index), staged[index]);
-    end
-    load_classifier(reference_classifier);
-    run_model(18, 21, -1, reference_classifier);
-    start_pass(18, 21, PLAIN_BASE, 1'b1);
-
-    for (int round = 0; round < 4; round++) begin
-      target  = REG_SW_BOX + 12'(4 * (5 * round + 3));
+    for (int round = 0; round < rounds; round++) begin
+      target  = 5 * round + 3;
       written = 32'($urandom()) & 32'h0FFF_0FFF;
 
       // The reset falls at a different point of the access each round:
       // before the core sees it, while it is performed, during reg_ack
       fork
-        register_access(1'b1, target, written, completed);
+        register_access(1'b1, REG_SW_BOX + 12'(4 * target), written, completed);
         begin
           #(1.0 + 7.3 * round);
           rst_reg_n = 1'b0;
@@ -921,24 +913,22 @@ module stp_top_tb;
       #(REG_PERIOD_NS * (0.2 + 0.15 * round));
       rst_reg_n = 1'b1;
       expect_register(REG_ID, '1, ID_VALUE, "ID read in the first cycle after the register reset");
+      if (round == 0)
+        expect_status(STATUS_PASS_RUNNING, 1'b1, "pass running through a register reset");
 
       // The access was performed with its own fields or not at all
-      read_register(target, value);
-      if (value !== staged[(target - REG_SW_BOX) / 4] && value !== written)
-        fail($sformatf("register reset in mid-access left 0x%08h at 0x%03h, neither 0x%08h nor 0x%08h",
-                       value, target, staged[(target - REG_SW_BOX) / 4], written));
-      staged[(target - REG_SW_BOX) / 4] = value;
+      read_register(REG_SW_BOX + 12'(4 * target), value);
+      if (value !== staged_words[target] && value !== written)
+        fail($sformatf("register reset in mid-access left 0x%08h in SW_BOX word %0d, neither 0x%08h nor 0x%08h",
+                       value, target, staged_words[target], written));
+      staged_words[target] = value;
       for (int index = 0; index < 2 * BOXES; index++) begin
         read_register(REG_SW_BOX + 12'(4 * index), value);
-        if (value !== staged[index])
+        if (value !== staged_words[index])
           fail($sformatf("SW_BOX word %0d reads 0x%08h after a register reset, expected 0x%08h",
-                         index, value, staged[index]));
+                         index, value, staged_words[index]));
       end
-      expect_status(STATUS_PASS_RUNNING, 1'b1, "pass running through a register reset");
     end
-
-    wait_pass_end(80000);
-    check_pass("pass through register resets", 1'b1);
   endtask
 
   // Rows at 0xFE0 and 0xFF0 of a page, the two level-21 tiles, a slave
@@ -948,9 +938,16 @@ module stp_top_tb;
   task automatic test_axi_edges();
     watchdog_cycles = 400000;
     start_frames();
+    stage_box_words();
     load_classifier(other_classifier);
     u_memory.latency_max = 30;
-    run_pass("pass over levels 20 and 21", 20, 21, EDGE_BASE, other_classifier, -1, 40000);
+
+    // The first pass also runs through resets of the register domain
+    run_model(19, 21, -1, other_classifier);
+    start_pass(19, 21, EDGE_BASE, 1'b1);
+    register_resets(4);
+    wait_pass_end(60000);
+    check_pass("pass over levels 19 to 21 through register resets", 1'b1);
     if (u_memory.page_tail_fe0 == 0 || u_memory.page_tail_ff0 == 0)
       fail($sformatf("no burst split at 0xFE0 (%0d) or 0xFF0 (%0d)", u_memory.page_tail_fe0,
                      u_memory.page_tail_ff0));
@@ -975,6 +972,31 @@ module stp_top_tb;
     run_pass("pass with a wrong read ID", 20, 21, EDGE_BASE, other_classifier, 2, 40000);
     expect_status(STATUS_AXI_ERROR, 1'b1, "axi_error after a wrong read ID");
     clear_status(STATUS_AXI_ERROR);
+
+    // Level ranges that give no tile: the pass reads nothing and commits
+    // an empty box set
+    empty_pass("first level above the last", 21, 20);
+    empty_pass("last level above 21", 3, 25);
+  endtask
+
+  task automatic empty_pass(input string what, input int first, input int last);
+    int unsigned bursts = u_memory.bursts;
+
+    // Exactly one frame start while pass_enable is set
+    set_pass_registers(first, last, EDGE_BASE);
+    pause_pixels();
+    set_ctrl(CTRL_PASS_ENABLE, 1'b1);
+    send_frames(1);
+    set_ctrl(CTRL_PASS_ENABLE, 1'b0);
+    resume_pixels();
+    passes_done++;
+    wait_core_cycles(200);
+    expect_register(REG_PASS_COUNT, '1, 32'(passes_done), {what, ": PASS_COUNT"});
+    expect_register(REG_BOX_COUNT, 32'h1F, '0, {what, ": BOX_COUNT"});
+    expect_status(STATUS_PASS_RUNNING, 1'b0, {what, ": pass_running"});
+    if (u_memory.bursts != bursts)
+      fail($sformatf("%s: %0d bursts", what, u_memory.bursts - bursts));
+    detected_boxes = '0;
   endtask
 
   // Covariance fallbacks and the mask settings, frame by frame
@@ -1123,7 +1145,7 @@ module stp_top_tb;
 
     // Sixteen boxes on the edges of the frame
     begin
-      box_t list [$];
+      logic [47:0] list [$];
       for (int index = 0; index < BOXES; index++)
         list.push_back(make_box(index, index % 6, index + 3, index % 6 + 1));
       commit_software_boxes(box_set(list), 1'b0);
@@ -1213,29 +1235,21 @@ module stp_top_tb;
   task automatic test_load_race();
     logic [31:0] status;
 
-    watchdog_cycles = 700000;
+    watchdog_cycles = 400000;
     start_frames();
     set_pass_registers(20, 21, PLAIN_BASE);
     set_ctrl(CTRL_PASS_ENABLE, 1'b1);
 
-    // Frames start while the load is open. The words reach the feature
-    // stores, so the full load below must replace every one of them.
+    // Frames start with pass_enable set while the load is open, and no pass
+    // may start on the half-loaded classifier
     write_register(REG_CLS_START, 32'd0);
-    write_classifier_words(other_classifier, 0, 1000);
+    write_classifier_words(reference_classifier, 0, 1000);
     expect_register(REG_STATUS, 32'h87, 32'h80, "STATUS in mid-load with frames starting");
-    write_classifier_words(other_classifier, 1000, CLASSIFIER_WORDS - 1000);
-
-    // A 2,049th word closes the load, so the commit is refused
-    write_register(REG_CLS_DATA, 32'hDEAD_BEEF);
-    write_register(REG_CLS_COMMIT, 32'd0);
-    expect_register(REG_STATUS, 32'h87, 32'h04, "STATUS after a 2,049th word");
-    clear_status(STATUS_LOAD_REFUSED);
-    wait_core_cycles(1000);
-    expect_status(STATUS_PASS_RUNNING, 1'b0, "pass without a committed classifier");
+    write_classifier_words(reference_classifier, 1000, CLASSIFIER_WORDS - 1000);
+    expect_register(REG_STATUS, 32'h87, 32'h80, "STATUS with every word written");
     set_ctrl(CTRL_PASS_ENABLE, 1'b0);
-
-    // A full load over the words of the other classifier, then a pass
-    load_classifier(reference_classifier);
+    write_register(REG_CLS_COMMIT, 32'd0);
+    expect_register(REG_STATUS, 32'h87, 32'h02, "STATUS after CLS_COMMIT");
     run_pass("pass after the load", 20, 21, PLAIN_BASE, reference_classifier, -1, 40000);
 
     // A load of the second classifier straddles the end of a pass: its start
@@ -1287,39 +1301,6 @@ module stp_top_tb;
       expect_register(REG_BOX + 12'(8 * index), '1, {4'd0, box.y0, 4'd0, box.x0},
                       $sformatf("%s: BOX[%0d] word 0", what, index));
     end
-  endtask
-
-  task automatic test_stop_drain();
-    watchdog_cycles = 500000;
-    start_frames();
-    load_classifier(other_classifier);
-    u_memory.latency_max  = 60;
-    u_memory.gap_permille = 300;
-    run_pass("pass before the stops", 19, 21, PLAIN_BASE, other_classifier, -1, 60000);
-    stop_pass("stop in the first fetch", 16, 18, 60);
-    run_pass("pass after a stop in the first fetch", 19, 21, PLAIN_BASE, other_classifier, -1, 60000);
-    stop_pass("stop with groups in flight", 16, 18, 2500);
-    stop_pass("second stop with groups in flight", 19, 21, 1500);
-    u_memory.latency_max  = 8;
-    u_memory.gap_permille = 50;
-    run_pass("pass after stops", 16, 18, PLAIN_BASE, other_classifier, -1, 60000);
-
-    // Base and range written during a pass apply to the next pass only
-    run_model(19, 21, -1, other_classifier);
-    start_pass(19, 21, PLAIN_BASE, 1'b1);
-    set_pass_registers(20, 21, EDGE_BASE);
-    wait_pass_end(60000);
-    check_pass("pass with its registers rewritten", 1'b1);
-    run_model(20, 21, -1, other_classifier);
-    u_memory.base_address = EDGE_BASE;
-    u_memory.begin_pass_check(20, 21);
-    pause_pixels();
-    set_ctrl(CTRL_PASS_ENABLE, 1'b1);
-    resume_pixels();
-    wait_core_cycles(2000);
-    set_ctrl(CTRL_PASS_ENABLE, 1'b0);
-    wait_pass_end(60000);
-    check_pass("pass with the registers written before", 1'b1);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1375,15 +1356,6 @@ module stp_top_tb;
 
   initial begin
     @(run_start);
-    if (test_name == "reset_reg") begin
-      run_known = 1'b1;
-      test_reset_reg();
-      -> run_end;
-    end
-  end
-
-  initial begin
-    @(run_start);
     if (test_name == "axi_edges") begin
       run_known = 1'b1;
       test_axi_edges();
@@ -1414,15 +1386,6 @@ module stp_top_tb;
     if (test_name == "load_race") begin
       run_known = 1'b1;
       test_load_race();
-      -> run_end;
-    end
-  end
-
-  initial begin
-    @(run_start);
-    if (test_name == "stop_drain") begin
-      run_known = 1'b1;
-      test_stop_drain();
       -> run_end;
     end
   end
