@@ -43,9 +43,9 @@ in the Testbench datasheet.
      - The project's own model of the macro (overwrite, X kept) is used in
        every simulation and named in the sign-off configurations, and read
        data is captured only in the cycle after a read.
-     - top bench ``test=load_race`` (a full classifier load over the words
-       of another) and ``test=workload`` (fifteen tiles through the two
-       halves)
+     - top bench ``test=workload`` (seven or eight tiles through each half)
+       and ``test=reset_core`` (a reload with a classifier that differs in
+       every word)
    * - 3
      - A 48-byte row at an address whose bits 11:4 are 254 or 255 crosses a
        4 KB page. The smallest level's tile reads 15 rows past the level. An
@@ -103,14 +103,16 @@ in the Testbench datasheet.
      - minor
      - Tiles per axis are ceil((W-23)/16), 976 in all.
      - ``make checks`` (the level tables of ``stp_pkg`` against the
-       formulas); every top-bench pass compares PERF_LANE_FEATURES with the
-       reference model, which counts every group of every tile
+       formulas); top bench ``test=workload`` and every other pass, which
+       compare PERF_LANE_FEATURES with the reference model's count over every
+       group of every tile
    * - 10
      - Pixel latency was counted between registers, which gives 13 cycles at
        the pins for 12 between registers.
      - minor
      - The limit is stated at the pins.
-     - top bench ``test=workload`` (latency measured at the pins)
+     - top bench ``test=workload`` (latency measured at the pins, every run
+       checking each pixel 12 cycles after its input)
    * - 11
      - With the credit registered at both ends the credit loop is five
        cycles, so four credits cap an engine at 0.8 requests a cycle.
@@ -161,9 +163,10 @@ is part of the specification.
      - serious
      - Each half keeps a 256-bit hit map, and the hits of a tile are merged
        in window order, tile by tile in tile order.
-     - every top-bench pass (BOX_COUNT and BOX[i] against the reference
-       model, with random AXI latency); the buffer-half model
-       (model/murphi/halves.m)
+     - the buffer-half model (model/murphi/halves.m, merge in tile order);
+       top bench ``test=workload`` compares the boxes with the reference
+       model under random AXI latency, but its hits all merge into one box,
+       so it would not show a merge out of order
    * - 16
      - A reset that falls just before a clock edge reaches some flops of a
        multi-bit register and not others, so a register-port request can
@@ -171,9 +174,9 @@ is part of the specification.
      - serious
      - Reset assertion is synchronized too, through two ordinary flops in its
        own domain, before any register or clock-gate enable.
-     - top bench ``test=reset_reg`` (register reset at four points of an
-       access, then an access in the first cycle after release); the
-       clock-domain crossing check of sign-off
+     - top bench ``test=axi_edges`` (``rst_reg_n`` at four points of a
+       write during a pass, each followed by a read in the first ``clk_reg``
+       cycle after release); the clock-domain crossing check of sign-off
    * - 17
      - The top's IR run has no load for the four partitions, so it can pass
        with half the current missing.
