@@ -1,0 +1,241 @@
+.. ----------------------------------------------------------------------
+.. testbench.rst    Testbenches of the top and the partition
+.. ----------------------------------------------------------------------
+
+===================================================
+luneville-stp Skin-Tone Protection Block: Testbench
+===================================================
+
+1 Design
+========
+
+Two self-checking benches and one reset check verify the block from its
+specification. The top-level bench ``stp_top_tb`` places ``stp_top`` once as
+``dut`` between bench models of its three ports and compares what comes out
+of the pins with the reference model (``stp_model_pkg`` and
+``stp_skin_model_pkg``). The partition bench ``stp_engine_tb`` does the same
+for one ``stp_engine`` at LANES = 4 with its four feature macros. A short
+four-state simulation in Icarus (``scripts/reset_xcheck.sh``) shows that no
+control output of the top is unknown once both resets have acted.
+
+Both benches are built by Verilator with ``--binary --timing`` and the
+project's SRAM and clock-gate models. A run is selected with ``+test=NAME``
+and reads ``+period_ns`` for ``clk_core``. Each run ends with ``BENCH PASS``
+only when no check has failed, and every run has a watchdog on the number of
+core cycles. The benches read the committed inputs in tests/cases with
+``$readmemh`` and fail when a file is missing. They override no parameter,
+reach into no instance of the design, call no DPI and write no file.
+
+Stimulus changes on the falling edge of its clock and outputs are sampled
+by ``always`` blocks on the rising edge, half a cycle away from the edges at
+which the design samples. The model functions are called from one process
+each, because Verilator inlines a function into every caller.
+
+2 Top-Level Bench
+=================
+
+2.1 Port models
+---------------
+
+The bench models listed below drive and check the ports of ``stp_top``.
+
+==========================  ============  ==================================================================
+Module                      Port          Function and checks
+==========================  ============  ==================================================================
+``stp_reg_driver``          register      four-phase host on ``clk_reg`` at 5 ns, started at a phase that
+                                          walks across ``clk_core``; flags an acknowledge without a request,
+                                          an acknowledge that falls under a raised request, read data that
+                                          changes under ``reg_ack``, an acknowledge while ``rst_core_n``
+                                          holds and ``reg_ack`` high during ``rst_reg_n``
+``stp_pixel_source``        pixel in      frames of W x H YCbCr pixels with ``pix_in_sof``, ``pix_in_eol``
+                                          and ``pix_in_eof``, idle gaps inside lines with random markers and
+                                          data, patterns for the skin cases, and a frame start placed on a
+                                          chosen edge
+``stp_pixel_checker``       pixel out     follows every frame at the pins, accumulates the skin sums of each
+                                          frame, inverts them at the frame end, masks each pixel with the
+                                          model of its frame and compares ``pix_out_*`` 12 cycles later; the
+                                          result fields must be 0 without ``pix_out_valid``
+``stp_axi_slave``           AXI4 read     slave over the reference pyramid with random ``axi_arready``, first
+                                          beat latency and beat gaps; flags a burst that crosses 4 KB, a beat
+                                          at or beyond the level's width or height or outside the pyramid,
+                                          unaligned bursts, ``axi_arlen`` above 2, bursts of two IDs
+                                          outstanding, ``axi_rready`` low with a burst outstanding, address
+                                          changes before ``axi_arready`` and ``axi_arvalid`` during reset;
+                                          checks that each tile of a pass fetches exactly its beats under the
+                                          ID of its sequence number; injects SLVERR or a wrong ``axi_rid``
+==========================  ============  ==================================================================
+
+The pixel checker and the AXI slave each keep a two-flop model of the core
+reset synchronizer, so they know the edges at which the design's flops are
+reset. A pixel is expected at the output only when its input edge and the
+eleven edges after it are free of reset.
+
+2.2 Expected results
+--------------------
+
+For a pass the bench builds every tile of the level range from the pyramid
+with ``tile_entries``, runs its groups with ``tile_hit_map``, clears the map
+of a tile marked by an AXI error, and merges the hits in tile and window
+order with ``merge_step``. The pass is then checked through the register
+port against PASS_COUNT, BOX_COUNT, every BOX word, STATUS.box_overflow,
+AXI_ERRORS, and PERF_LANE_FEATURES, which must equal LANES times the sum of
+the group depths of the unmarked tiles. The boxes are read once the commit
+limit of 1,300 cycles after the end of the pass has passed.
+
+The pixel checker takes the model of a frame from the sums of the frame
+before when that frame's ``pix_in_eof`` came 285 or more cycles before the
+frame start, and the default registers otherwise. When a box commit (a
+software commit or the end of a pass) can land on either side of a frame
+start, the checker keeps the sums of both box sets for that frame, masks the
+next frame with both models and drops the model that the outputs
+contradict. A frame whose outputs match neither fails the run.
+
+2.3 Runs
+--------
+
+The runs are listed below. Every run streams checked frames for its whole
+length and polls STATUS over the register port while a pass runs. The six
+runs simulate about 540,000 core cycles, which Verilator runs in about 21 s
+under the sign-off options.
+
+=================  ===============================================================  ==========================
+Run                Sequence and checks                                              Covers
+=================  ===============================================================  ==========================
+``workload``       register reset values; reference classifier loaded through       pass throughput and
+                   CLS_DATA; a pass over level 12 (15 tiles, about 47,000 cycles,   conflict share; review
+                   seven or eight tiles through each half) with AXI latency up to   findings 2, 6, 9, 10, 15
+                   16 cycles; boxes and counters against the model; prints the
+                   three figures and checks the pixel latency at the pins
+``reset_core``     ``rst_core_n`` alone in mid-pass with frames streaming and a     review findings 1 and 2;
+                   register write raised during the reset; the write waits and      interface specification,
+                   completes after the release on the reset register file; a frame  section 5; Tile Fetch and
+                   starts in the first cycle out of reset; STATUS, PASS_COUNT,      Build, section 10 (stop
+                   BOX_COUNT and LEVEL_RANGE at reset values; no burst and no pass  waits for groups, stop
+                   until a classifier is loaded; reload of the second classifier,   flushes the builder, end
+                   which differs in every word, and a complete pass over levels 16  waits for the AXI drain)
+                   to 18, whose detected set then feeds the skin model; CTRL.stop
+                   in the first fetch and twice with groups in flight, with AXI
+                   latency up to 60 cycles, each leaving PASS_COUNT and the
+                   committed boxes unchanged; a stop written together with
+                   pass_enable while reads of up to 300 cycles are outstanding, so
+                   that the next pass starts at the first frame start after the
+                   drain with the same IDs; PYR_BASE and LEVEL_RANGE written
+                   during a pass apply to the next pass only
+``axi_edges``      pyramid base 0xA5_4321_0F60, which puts level-21 rows at 0xFE0   review findings 3 and 16;
+                   and 0xFF0 of a page; a pass over levels 19 to 21 during which    Tile Fetch and Build,
+                   ``rst_reg_n`` falls four times, before the core sees a write,    sections 3 and 7.1;
+                   while it is performed and during ``reg_ack``, each followed by   Registers datasheet,
+                   a read in the first ``clk_reg`` cycle after the release (the     section 5
+                   write is found with its own data or not at all, and the other
+                   31 staging words are unchanged); a pass over level 21 with
+                   SLVERR on tile 1 and one over levels 20 and 21 with a wrong
+                   ``axi_rid`` on tile 2, every split, clipped row and beat
+                   checked by the slave; AXI_ERRORS and STATUS.axi_error (W1C);
+                   two level ranges without a tile, which read nothing and commit
+                   an empty set
+``skin_fallback``  register map: field widths, ignored address bits, read-only,     review finding 4; Skin
+                   write-only and unmapped addresses, refused load writes without   Model and Mask, sections 7
+                   an open load; frame by frame: computed model, constant Cr, Cr    and 8
+                   following Cb under DET_FLOOR, dark pixels only, a spread of two
+                   codes (inverse out of range), a one-pixel box, no box, a box
+                   outside the frame, sixteen boxes, a frame start two cycles
+                   after the frame end, mask disabled and a narrow luma window;
+                   each case checks model_active, model_fallback and ACTIVE_*
+``sw_boxes``       24 software box commits whose write lands from about 12 cycles   review finding 18; Skin
+                   before to 12 cycles after a frame start, with staging writes in  Model and Mask, section 10
+                   the middle of frames; the two box sets give different models,
+                   so the outputs show which frame took the set; a count of 31
+                   taken as 16
+``load_race``      frames starting with pass_enable set while a load is open, then  review findings 5 and 14;
+                   the commit and a pass; a load of the second classifier whose     Registers datasheet,
+                   start write falls in a pass, with data writes until the pass     section 7
+                   has ended and a commit after it, all refused; the next pass
+                   must run on the classifier kept
+=================  ===============================================================  ==========================
+
+2.4 Figures
+-----------
+
+The workload run prints the figures listed below.
+
+============================  ===============================================================
+Figure                        Source
+============================  ===============================================================
+``lane_features_per_kcycle``  1,000 PERF_LANE_FEATURES / PERF_PASS_CYCLES of the level-12 pass
+``bank_conflict_permille``    1,000 PERF_CONFLICT_CYCLES / (4 PERF_PASS_CYCLES)
+``pixel_latency_cycles``      cycles from the first sof at ``pix_in_*`` to its result at
+                              ``pix_out_*``
+============================  ===============================================================
+
+3 Partition Bench
+=================
+
+The partition bench connects ``stp_engine`` to ``stp_bank_model``, which
+holds two tile halves built by ``tile_entries`` and answers each request
+with the entries of LANES columns. A request is queued when the bench samples
+it, may be granted from the next cycle, returns its credit from a flop at the
+grant and its data two cycles later, which is the top's timing without
+contention. Grants pick a queued request at random, so responses return out
+of order. The model fails a request sent without a credit (a credit counts
+from the second cycle after its pulse), a request outside the tile and a
+queue of more than six entries. The classifier is written through
+``feat_wr_*`` with random gaps. Each done must name a group in flight, its
+``hit_mask`` must equal ``group_cascade``, and the number of
+``perf_feature_step`` pulses must equal the sum of the group depths.
+
+The runs are listed below.
+
+===============  ==============================================================================
+Run              Sequence and checks
+===============  ==============================================================================
+``groups``       every group of two face tiles (level 1 and level 10, the latter cut by the
+                 level's bottom) in both halves, interleaved, with grants 55% of cycles and
+                 random fields on the group port between offers; then a level-21 edge tile and
+                 a plain tile written over both halves
+``throughput``   grants in every cycle in request order: the engine must send a request in at
+                 least 90% of its busy cycles and take at most eight cycles a feature step,
+                 which shows that six credits cover the credit loop (review finding 11)
+``reset``        six groups in flight, ``rst_n`` for three cycles with the bank model reset
+                 alongside, no done afterwards for those groups, a reload, a face group and a
+                 full tile
+===============  ==============================================================================
+
+4 Four-State Reset Check
+========================
+
+``scripts/reset_xcheck.sh`` elaborates ``stp_top`` with Yosys (read_slang,
+proc, mux cells mapped to gates), since Icarus cannot read the package's
+unpacked array parameters, and simulates the result in Icarus with the SRAM
+and clock-gate models. Every flop starts at X and the data inputs are held
+at known idle values. From 170 ns into a 200 ns reset of both domains until
+400 ns after the release, ``pix_out_valid``, ``pix_out_sof``,
+``pix_out_eol``, ``pix_out_eof``, ``axi_arvalid`` and ``axi_rready`` are
+sampled on every ``clk_core`` edge and ``reg_ack`` on every ``clk_reg`` edge,
+and the script fails on any X or Z. A file given as argument replaces the
+RTL file of the same name. With the reset of ``pix_out_valid`` deleted from
+a copy of ``stp_mask_datapath.sv`` under build/ the check fails, as the
+script's header shows.
+
+5 Not Tested
+============
+
+The following are not covered by these benches:
+
+- a full table of 16 detected boxes and STATUS.box_overflow at the top.
+  Seventeen separate boxes need hits more than a box width apart, which the
+  reference content gives only on the lowest levels, whose passes do not fit
+  the run budget. Every pass of the top runs merges its hits into one box.
+- register writes to MASK_CFG, MASK_LUMA or WEIGHT in the middle of a frame,
+  which the mask reads at different stages, and DET_FLOOR written during an
+  inversion. The bench changes the mask settings only between frames.
+- CTRL.stop in the cycle in which the last hit map is taken, a CLS_START in
+  the cycle in which a pass starts, and a ``clk_core`` reset during an
+  inversion.
+- a 2,049th CLS_DATA word, which would take a second full load in one run.
+- hit maps handed to the box merge out of tile order. Since every pass
+  merges into one box, the committed set would not show it, and only a
+  hang or a wrong count of lane-features would.
+- ``write_urgent`` of the builder under a known engine load. The workload
+  reaches it only as its traffic happens to fall.
+- scan shift, LANES below 4 and clock ratios other than 952 ps to 5 ns.
+- pixel coordinates near 4095, since test frames are at most 32 pixels wide.
