@@ -474,7 +474,9 @@ groups already in the engines finish. STATUS.pass_running falls when the last
 burst and the last group have finished. A stopped pass commits nothing and is
 not counted in PASS_COUNT. A hit map already offered to the box merge is still
 merged into the working table, so STATUS.box_overflow can still be set. A stop
-while no pass runs, or during a pass that reads nothing, has no effect.
+written together with pass_enable = 1 lets the next pass start at the first
+frame start after the drain. A stop while no pass runs, or during a pass that
+reads nothing, has no effect.
 
 8 Requests That Meet
 ====================

@@ -402,21 +402,27 @@ and Build datasheet, section 10.
 ----------------------
 
 model/murphi/allocator.m is a cycle model of the bank array pipeline, one
-rule firing a clock edge, with the request queues, credits, tags, the
-rotating allocator, the SRAM and read-register stages, the crossbar, the
-builder writes and the half states. It runs with two engines, two row
-groups, two halves and two credits, the fewest with which a returned credit
-is spent while an older request of the same engine still waits. Fields of an
-idle register are undefined, so reading one is reported as an X. It checks
-that credits are conserved, that every tag is in flight exactly once, that
-every response carries the word of its own request, row group and half, that
-no read and write meet on one row group, that no write lands under a queued
-read, and that every half returns to the builder. It leaves out the
-contents of the entries, the lanes and the evaluator.
+rule firing a clock edge, with the engines' request flops and credit
+counters, the request queues, the rotating allocator, the SRAM and
+read-register stages, the crossbar, the builder writes and the half states.
+It runs with two engines, two row groups, two halves, two credits and three
+tags. Two credits are the fewest with which a returned credit is spent while
+an older request of the same engine still waits in its queue. Fields of an
+idle register are undefined, so reading one is reported as an X.
+
+It checks that credits are conserved, that every tag is in flight exactly
+once, that no queue overflows, that every response carries the word of its
+own request, row group and half and is never X, that no read and write meet
+on one row group, that no row group is read before it is written and no
+write lands under a queued read, and that every engine finishes its group,
+the builder its tile and every half is released. It leaves out the entry
+contents, the lanes, the evaluator and the spare sixth round-trip stage.
 
 The design rules it confirms are that a group is done only after its reads
 have drained, and that the builder takes only a row group that no engine was
-granted, unless its buffer is full.
+granted, unless its buffer is full. The model also fixed that the engine's
+credit counter takes the returned pulse directly, with no second register in
+the partition.
 
 8 Verification
 ==============
@@ -427,4 +433,5 @@ SystemVerilog reference model. Its workload run streams reference tiles with
 pixels flowing and prints ``FIGURE lane_features_per_kcycle``,
 ``FIGURE bank_conflict_permille`` and ``FIGURE pixel_latency_cycles``, the
 first two from the performance counters. The partition has a bench of its
-own for mutants and coverage.
+own for mutants and coverage. The runs of both benches, what each checks and
+what they leave out are given in the Testbench datasheet.
