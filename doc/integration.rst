@@ -46,7 +46,7 @@ and list entry of the withdrawn fakeram_256x128, so any leftover instance
 fails to link. The chip's own runs must use the platform that it builds, or
 apply the same removal.
 
-The top-level constraints take the helper ``at_mean_arrival`` from
+The top-level constraints take the procedure ``at_mean_arrival`` from
 /opt/signoff/sdc.tcl, which places the port budgets against the mean clock
 arrival at the port registers. A chip timing run needs that file or an
 equivalent definition. The functional SDC sets ``scan_en`` to 0 unless the

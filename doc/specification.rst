@@ -416,7 +416,7 @@ own request, row group and half and is never X, that no read and write meet
 on one row group, that no row group is read before it is written and no
 write lands under a queued read, and that every engine finishes its group,
 the builder its tile and every half is released. It leaves out the entry
-contents, the lanes, the evaluator and the spare sixth round-trip stage.
+contents, the lanes and the evaluator.
 
 The design rules it confirms are that a group is done only after its reads
 have drained, and that the builder takes only a row group that no engine was
