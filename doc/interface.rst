@@ -88,8 +88,10 @@ domain's clock that sample the pin at its new level:
   and keep them while the pin stays low. Until then the domain works
   normally, so a transfer sampled by the first two edges is still taken.
 - after release, the third edge is the first at which the domain works
-  normally. A pixel, an AXI beat or a register request sampled at that edge
-  is taken.
+  normally. A pixel sampled at that edge is taken, ``axi_rready`` rises at
+  it, and a register request waiting in the core is captured at it. After a
+  ``clk_reg`` reset the register port first completes a flush handshake
+  (section 3.2).
 
 An assertion must be sampled by at least one edge to take effect. A reset of
 one domain leaves the other domain running. At power-on both pins must be held
@@ -507,10 +509,11 @@ SW_BOX_COMMIT against a frame start                by the rule of section 6.2: i
                                                    frame, for the next, or either
 CTRL.sw_box_select against a frame start           as above
 classifier load write while a pass runs            refused (section 6.4)
-CLS_START against a pass start                     either: the start write is accepted and the pass
-                                                   runs on the previous, complete classifier while
-                                                   every data write of the new load is refused, or
-                                                   the start write is refused
+CLS_START against a pass start                     either: the start write is refused, or it is
+                                                   accepted and the pass runs on the previous,
+                                                   complete classifier. In the second case every
+                                                   data or commit write performed while the pass
+                                                   runs is refused and closes the load.
 pass end against a frame start                     a frame start in the cycle in which the pass ends
                                                    starts nothing, and the next pass starts at the
                                                    following frame start. The detected set of the
