@@ -72,6 +72,7 @@ module stp_pixel_checker
   logic   core_sync2;
   longint cycle;
   int     reset_edges;
+  int     quiet_cycles;
   bit     armed;
 
   // ----------------------------------------------------------------------
@@ -342,12 +343,25 @@ module stp_pixel_checker
     end else if (armed && (pix_out_weight != 0 || pix_out_hue_limit != 0 || pix_out_sat_cap != 0)) begin
       fail($sformatf("result fields %0d %0d %0d without pix_out_valid", pix_out_weight,
                      pix_out_hue_limit, pix_out_sat_cap));
+    end else if (armed && quiet_cycles > LATENCY
+                 && (pix_out_sof !== oldest.sof || pix_out_eol !== oldest.eol || pix_out_eof !== oldest.eof)) begin
+      // Markers travel with every cycle, valid or not; the first cycles
+      // after a reset depend on which stages it clears
+      fail($sformatf("markers %b %b %b without pix_out_valid, presented %b %b %b 12 cycles before",
+                     pix_out_sof, pix_out_eol, pix_out_eof, oldest.sof, oldest.eol, oldest.eof));
     end
 
     // Pipeline
     for (int s = LATENCY - 1; s > 0; s--)
       pipe[s] = pipe[s-1];
     entry.valid = 1'b0;
+    entry.sof   = pix_in_sof;
+    entry.eol   = pix_in_eol;
+    entry.eof   = pix_in_eof;
+    if (reset_edge)
+      quiet_cycles = 0;
+    else if (quiet_cycles <= LATENCY)
+      quiet_cycles++;
 
     // Input side
     if (reset_edge) begin
@@ -417,6 +431,7 @@ module stp_pixel_checker
     core_sync1   = 1'b1;
     core_sync2   = 1'b1;
     reset_edges  = 0;
+    quiet_cycles = 0;
     armed        = 1'b0;
     cycle        = 0;
     frame_in     = 0;
