@@ -81,13 +81,13 @@ The derivation from the current synthesis is given below.
 =====================================  =============
 Quantity                               Value
 =====================================  =============
-cells after the scan swap              24,242
-cell area                              3,293.7 um^2
+cells after the scan swap              24,747
+cell area                              3,371.1 um^2
 SRAM area (4 x 16.72 x 42.0 um)        2,809.0 um^2
-core area at 54%                       11,302 um^2
-core                                   86.832 x 130.680 um
-die                                    88.992 x 132.840 um
-utilization of the outline             53.8%
+core area at 54%                       11,445 um^2
+core                                   87.696 x 131.760 um
+die                                    89.856 x 133.920 um
+utilization of the outline             53.5%
 =====================================  =============
 
 3.2 SRAMs
@@ -104,7 +104,7 @@ hold buffers of the SRAM inputs are placed. A pair is 2 x 16.72 + 8.64 =
 Both pairs stand in a row against the north edge when the core is at least
 84.16 um wide, one flush with the west edge and one with the east edge. On a
 narrower core they are stacked in the north-west corner. The current core
-(86.832 um) takes the row, with 2.67 um between the pairs. Macros start on a
+(87.696 um) takes the row, with 3.54 um between the pairs. Macros start on a
 multiple of 0.048 um in y, which puts their M4 pins on tracks.
 
 Rows are cut 1.08 um from every macro edge (the keep-out), so the channel
@@ -138,9 +138,14 @@ bank        ``bank_req_*``, ``bank_credit``, ``bank_rsp_*``                     
 The partition row sets the width: four partitions with three channels of
 10.8 um between them, so that the channels stay under the 12 um limit. The
 core is then a 3:2 rectangle, rounded as for the partition, and the die adds
-2.16 um on every side for the pins. With the current partition (88.992 x
-132.840 um) the core is 4 x 88.992 + 3 x 10.8 = 388.368 um wide and
-259.2 um high.
+2.16 um on every side for the pins. With the current partition (89.856 x
+133.920 um) the core is 4 x 89.856 + 3 x 10.8 = 391.824 um wide and
+261.36 um high, and the die 396.144 x 265.680 um.
+
+The top's own cells (118,141 after the scan swap, 15,104 um^2), the four
+partitions (48,134 um^2) and the sixteen banks (11,236 um^2) fill 72.7% of
+that core. The outline is fixed by the partition row and the 3:2 shape, so
+this figure follows from the synthesis and is not a target.
 
 4.2 Partitions and banks
 ------------------------
