@@ -131,7 +131,9 @@ in the Testbench datasheet.
      - minor
      - The pyramid layout is fixed, so that only its base is a register, and
        the first synthesis corrects the estimate.
-     - not covered yet: no synthesis of the top is recorded in runs/
+     - the top's synthesis in the flow (``make synth``), whose cell count
+       and fill of the outline the Implementation Flow datasheet, section
+       4.1, gives
 
 2 Cases of a Later Reading
 ==========================

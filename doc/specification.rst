@@ -353,7 +353,8 @@ cells. The scan chains are stitched by location after placement
 The buffer-half ownership and the allocator pipeline are the two protocols
 whose order decides whether a tile's data is read by the right groups. Each
 has a Murphi model in model/murphi, written before its RTL, at the smallest
-size at which requests collide, and run with rumur outside CI. Each design
+size at which requests collide. ``make model`` checks both with rumur outside
+CI and fails a model that runs past five minutes. Each design
 rule that a model confirms is a constant of the model, and setting it back
 to the simpler rule reproduces the counterexample that led to it. Every
 counterexample has a test case.
