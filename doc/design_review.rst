@@ -79,8 +79,7 @@ in the Testbench datasheet.
      - The allocator grants from all queued requests, responses are tagged,
        and corner reads alternate row groups.
      - top bench ``test=workload`` (lane-feature rate and conflict share
-       against their locked limits); the allocator model
-       (model/murphi/allocator.m)
+       against their locked limits); the allocator model in ``make model``
    * - 7
      - Four macros in a row with their pin edges need about 83 um against an
        80 um wide outline, and the pin channels must hold the hold buffers.
@@ -165,7 +164,7 @@ is part of the specification.
      - serious
      - Each half keeps a 256-bit hit map, and the hits of a tile are merged
        in window order, tile by tile in tile order.
-     - the buffer-half model (model/murphi/halves.m, merge in tile order);
+     - the buffer-half model in ``make model`` (merge in tile order);
        top bench ``test=workload`` compares the boxes with the reference
        model under random AXI latency, but its hits all merge into one box,
        so it would not show a merge out of order

@@ -55,18 +55,19 @@ variable ``scan_free`` is set, which only the block's own flow does.
 3 Clocks
 ========
 
-The block has two clock inputs, listed below. Neither is divided or
-generated inside the block, and each must reach the block as the same clock,
-or its phase, as the logic on the other side of its ports.
+The block has two clock inputs, listed below with their sources. Neither is
+divided or generated inside the block, and each must reach the block as the
+same clock, or its phase, as the logic on the other side of its ports. Their
+periods and uncertainties are given in the Specification, section 2.1.
 
-=============  =========  =======================================================  ==================
-Clock          Period     Source                                                   Shift mode
-=============  =========  =======================================================  ==================
-``clk_core``   952 ps     the pixel clock of the color pipeline, which also        10 ns, from the
-                          clocks the NoC side of the AXI port                      tester
-``clk_reg``    5 ns       the clock of the register bus, asynchronous to           10 ns, in phase
-                          ``clk_core``                                             with ``clk_core``
-=============  =========  =======================================================  ==================
+=============  =======================================================  =====================
+Clock          Source                                                   Shift mode
+=============  =======================================================  =====================
+``clk_core``   the pixel clock of the color pipeline, which also        tester
+               clocks the NoC side of the AXI port
+``clk_reg``    the clock of the register bus, asynchronous to           tester, in phase with
+               ``clk_core``                                             ``clk_core``
+=============  =======================================================  =====================
 
 The only paths between the two clocks are those of the register port
 crossing, which the SDC bounds by one ``clk_core`` period with no hold check.
@@ -134,10 +135,10 @@ The scan budgets are shares of the ``clk_core`` period of the mode.
 before the edge that it prepares and its tree reaches every flop.
 
 The color pipeline drives and samples the pixel port through unregistered
-matrix and blend logic, so 620 ps of the 952 ps period lie outside the block
-at each end. That leaves about 330 ps inside, in which a pixel input reaches
-its pin register and a pixel output leaves its flop, so no logic stands
-between those flops and the pins. The AXI inputs other than
+matrix and blend logic, so 620 ps of the ``clk_core`` period lie outside the
+block at each end. That leaves about 330 ps inside, in which a pixel input
+reaches its pin register and a pixel output leaves its flop, so no logic
+stands between those flops and the pins. The AXI inputs other than
 ``axi_arready`` are registered at the pin, and ``axi_arready`` takes part in
 the same-cycle decision to load the next burst. The register inputs reach
 the flops of the crossing through a few gates, and ``reg_ack`` and

@@ -94,10 +94,11 @@ given in the Interface specification, sections 3.1 and 3.2.
 
 The block has two modes. In the functional mode (``func``) both clocks run at
 their rated frequency and ``scan_en`` is 0. In the scan-shift mode
-(``shift``) ``scan_en`` is 1 and both clocks run in phase at 100 MHz (10 ns).
-Full scan covers both levels, with 16 chains at the top, each passing through
-one of the four chains of a partition. Clock gates take ``scan_en`` as test
-enable.
+(``shift``) ``scan_en`` is 1 and both clocks come in phase from the tester.
+Full scan covers both levels, and every chain of the top passes through one
+chain of a partition. Clock gates take ``scan_en`` as test enable. The chains,
+the shift period and the test mode are given in the Integration Notes,
+section 8.
 
 3 Data Flow
 ===========
@@ -279,8 +280,9 @@ is presented on ``pix_out_*``. The limit of 12 cycles allows at most 11
 register stages from the input register to the output register, and the
 latency as built is given in the Interface specification, section 4.2. The
 color pipeline drives and samples the pixel port through unregistered matrix
-and blend logic, which leaves about 330 ps inside the block at each end, so
-pixel inputs are registered at the pin and pixel outputs leave from flops.
+and blend logic, which leaves only a third of the cycle inside the block at
+each end (Integration Notes, section 6), so pixel inputs are registered at
+the pin and pixel outputs leave from flops.
 
 5 Floorplan
 ===========
@@ -317,7 +319,7 @@ bank array                          one row of 16 macros under the           eve
                                     partitions, mirrored pairs
 allocator, queues, crossbar         band between partitions and banks        request and return wires stay short
 tile fetch and integral builder     south centre, AXI pins on the south      writes go straight north into the banks
-skin model and mask datapath        south-west, pixel pins on the west       about 330 ps at each end of the mask path
+skin model and mask datapath        south-west, pixel pins on the west       short pixel budget at each end
 register block                      centre of the band, register pins north  200 MHz wires can cross the partition row
 ==================================  =======================================  ==========================================
 
@@ -331,13 +333,14 @@ built is given in the Implementation Flow datasheet, section 4.
 6 Power and Test
 ================
 
-Static IR drop is shared as 2.0% of the supply for the top and 1.0% for a
-partition, since the drops of the two levels add, with 3 mW for every SRAM
-macro. The top's M8 straps cross each partition at a pitch of at most 20 um,
-and the partition's own IR run is fed only at those crossing points, so the
-drop along its M5 straps falls inside its share. The top's IR run loads each
-partition at its M5 supply pins with the partition's total power from its own
-sign-off run, its four macros included.
+The static IR drop limit is shared between the top and a partition, since
+the drops of the two levels add. The top's M8 straps cross each partition at
+a short pitch, and the partition's own IR run is fed only at those crossing
+points, so the drop along its M5 straps falls inside its share. The top's IR
+run loads each partition at its M5 supply pins with the partition's total
+power from its own sign-off run, its four macros included. The shares, the
+strap pitch and the SRAM power are given in the Integration Notes, section
+7.
 
 Clock gates (the kit's ICG cell behind a wrapper, test enable on ``scan_en``)
 cover every register bank with an enable. SLVT cells are at most 35% of all
