@@ -127,12 +127,12 @@ order and row-major order within a level.
 3.2 Tile fetch and integral builder
 -----------------------------------
 
-A tile row is one AXI4 burst of up to three 16-byte beats, split where it
-would cross a 4 KB boundary, and rows and beats beyond the level are not
-fetched. All bursts of a tile carry one ID, and the fetch never has bursts of
-two tiles outstanding, so the data returns in order. The burst rules and the
-handling of error responses are given in the Interface specification,
-section 5.
+A tile row is read as one AXI4 burst, split where it would cross a page,
+and rows and beats beyond the level are not fetched. All bursts of a tile
+carry one ID, and the fetch never has bursts of two tiles outstanding, so the
+data returns in order. The burst rules and the handling of error responses
+are given in the Interface specification, section 5, and the fetch and
+builder pipelines in the Tile Fetch and Build datasheet.
 
 The integral builder computes the integral of 8-bit luma modulo 2^18 and the
 squared integral modulo 2^26, which is exact for any rectangle inside a
