@@ -118,19 +118,21 @@ module stp_engine_tb;
   // ----------------------------------------------------------------------
 
   // Face tiles: face 0 at level 1, window (27, 27); face 3 at level 10,
-  // window (58, 39), in a tile cut by the bottom of the level. The edge tile
-  // has one group of valid windows.
-  localparam int TILES       = 4;
-  localparam int FACE_TILE_A = 0;
-  localparam int FACE_TILE_B = 1;
-  localparam int EDGE_TILE   = 2;
-  localparam int PLAIN_TILE  = 3;
+  // window (58, 39), in a tile cut by the bottom of the level. The two
+  // level-21 tiles have one row of valid windows, four groups and one.
+  localparam int TILES          = 5;
+  localparam int FACE_TILE_A    = 0;
+  localparam int FACE_TILE_B    = 1;
+  localparam int EDGE_TILE      = 2;
+  localparam int PLAIN_TILE     = 3;
+  localparam int EDGE_TILE_LEFT = 4;
 
   localparam tile_t TILE_LIST [TILES] = '{
     '{level: 5'd1,  tile_x: 5'd1, tile_y: 4'd1},
     '{level: 5'd10, tile_x: 5'd3, tile_y: 4'd2},
     '{level: 5'd21, tile_x: 5'd1, tile_y: 4'd0},
-    '{level: 5'd5,  tile_x: 5'd4, tile_y: 4'd3}
+    '{level: 5'd5,  tile_x: 5'd4, tile_y: 4'd3},
+    '{level: 5'd21, tile_x: 5'd0, tile_y: 4'd0}
   };
 
   pyramid_t         pyramid;
@@ -148,8 +150,7 @@ module stp_engine_tb;
   int tile_size  = TILE_ENTRIES;
 
   task automatic read_inputs();
-    int            file;
-    group_result_t result;
+    int file;
 
     file = $fopen(PYRAMID_FILE, "r");
     if (file == 0)
@@ -166,8 +167,16 @@ module stp_engine_tb;
     if (geometry_mismatches() != 0)
       fail("model geometry differs from the package tables");
 
-    for (int tile = 0; tile < tile_count; tile++) begin
+    for (int tile = 0; tile < tile_count; tile++)
       tile_entries(pyramid, TILE_LIST[tile], entries[tile]);
+    prepare_slots();
+  endtask
+
+  // Expected results of every group slot under the classifier now loaded
+  task automatic prepare_slots();
+    group_result_t result;
+
+    for (int tile = 0; tile < tile_count; tile++) begin
       for (int slot = 0; slot < slot_count; slot++) begin
         slot_mask[tile][slot] = group_mask(TILE_LIST[tile], slot / 4, LANES * (slot % 4));
         if (slot_mask[tile][slot] != '0) begin
@@ -405,6 +414,90 @@ module stp_engine_tb;
     drain(20000);
   endtask
 
+  // Random classifiers reach what the reference one leaves out: thresholds
+  // and leaves over their whole range, positive stage thresholds, invalid
+  // types 5 to 7 (value 0) and cascade_last without stage_last (no effect).
+  // Most stages keep every lane, so that some groups go deep; the first
+  // classifier has no cascade end at all, so surviving groups run to
+  // feature 511. Every rectangle stays inside the window.
+  function automatic logic [FEATURE_BITS-1:0] random_feature();
+    feature_t feature = '0;
+    int       across;
+    int       down;
+
+    feature.kind = ($urandom_range(31, 0) == 0) ? 3'($urandom_range(7, 5)) : 3'($urandom_range(4, 0));
+    case (int'(feature.kind))
+      FEATURE_TYPE_EDGE_X: begin across = 2; down = 1; end
+      FEATURE_TYPE_EDGE_Y: begin across = 1; down = 2; end
+      FEATURE_TYPE_LINE_X: begin across = 3; down = 1; end
+      FEATURE_TYPE_LINE_Y: begin across = 1; down = 3; end
+      default:             begin across = 3; down = 3; end
+    endcase
+    feature.unit_width   = 5'($urandom_range(WINDOW_SIZE / across, 1));
+    feature.unit_height  = 5'($urandom_range(WINDOW_SIZE / down, 1));
+    feature.origin_x     = 5'($urandom_range(WINDOW_SIZE - across * int'(feature.unit_width), 0));
+    feature.origin_y     = 5'($urandom_range(WINDOW_SIZE - down * int'(feature.unit_height), 0));
+    feature.weight0      = 4'($urandom());
+    feature.weight1      = 4'($urandom());
+    feature.weight2      = 4'($urandom());
+    feature.threshold    = $urandom_range(1, 0) ? 12'($urandom()) : 12'($urandom_range(200, 0) - 100);
+    feature.leaf_left    = 12'($urandom());
+    feature.leaf_right   = 12'($urandom());
+    feature.cascade_last = ($urandom_range(15, 0) == 0);
+    return FEATURE_BITS'(feature);
+  endfunction
+
+  // A selective stage threshold lies between the lowest and the highest sum
+  // that the stage's leaves can give, so that it drops some lanes; the
+  // others lie below the lowest sum
+  function automatic void random_classifier(input int cascade_end, input int selective_permille);
+    feature_t feature;
+    int       stage_start = 0;
+    int       length      = 0;
+    int       low         = 0;
+    int       high        = 0;
+    int       left;
+    int       right;
+
+    for (int index = 0; index < FEATURES; index++) begin
+      feature = feature_t'(random_feature());
+      if (index == stage_start) begin
+        length = $urandom_range(8, 2);
+        stage_start += length;
+        low  = 0;
+        high = 0;
+      end
+      left  = int'($signed(feature.leaf_left));
+      right = int'($signed(feature.leaf_right));
+      low  += (left < right) ? left : right;
+      high += (left < right) ? right : left;
+      feature.stage_last   = (index == stage_start - 1);
+      feature.cascade_last = feature.stage_last ? (index >= cascade_end) : feature.cascade_last;
+      if (index < length || $urandom_range(999, 0) < selective_permille)
+        feature.stage_threshold = 16'(low + (high - low) * int'($urandom_range(60, 20)) / 100);
+      else
+        feature.stage_threshold = 16'(low - int'($urandom_range(4000, 1)));
+      classifier[index] = FEATURE_BITS'(feature);
+    end
+  endfunction
+
+  task automatic test_random();
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant == 0)
+        random_classifier(FEATURES, 0);
+      else
+        random_classifier($urandom_range(300, 100), 300);
+      prepare_slots();
+      load_classifier(100);
+      u_banks.grant_permille = 800;
+      u_banks.out_of_order   = 1'b1;
+      place_tile(0, variant == 0 ? EDGE_TILE_LEFT : FACE_TILE_B);
+      place_tile(1, variant == 0 ? EDGE_TILE : FACE_TILE_A);
+      send_tiles(100);
+      drain(400000);
+    end
+  endtask
+
   // ----------------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------------
@@ -434,6 +527,7 @@ module stp_engine_tb;
       "groups":     test_groups();
       "throughput": test_throughput();
       "reset":      test_reset();
+      "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
