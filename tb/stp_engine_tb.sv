@@ -481,17 +481,70 @@ module stp_engine_tb;
     end
   endfunction
 
+  // Features whose threshold splits the windows of a tile in half, so that
+  // a small error in f, V or t^2 moves some window across it. Stage sums of
+  // +L or -L against a threshold of 0 carry each flip to a lane's exit.
+  // Every sixth feature has an invalid type with t = 1: its f must be 0, and
+  // any other value sends the lanes the other way.
+  localparam int BOUNDARY_FEATURES = 48;
+
+  function automatic void boundary_classifier(input int tile);
+    feature_t feature;
+    real      ratios [$];
+    longint   value;
+    longint   variance;
+    real      middle;
+    int       leaf;
+
+    random_classifier(200, 0);
+    for (int index = 0; index < boundary_count; index++) begin
+      feature = feature_t'(classifier[index]);
+      leaf    = int'($urandom_range(1500, 300));
+      feature.leaf_left  = 12'(leaf);
+      feature.leaf_right = 12'(-leaf);
+      feature.stage_last = (index % 4 == 3);
+      feature.cascade_last    = 1'b0;
+      feature.stage_threshold = '0;
+      if (index % 6 == 1) begin
+        feature.kind      = 3'($urandom_range(7, 5));
+        feature.threshold = 12'd1;
+      end else begin
+        if (int'(feature.kind) > FEATURE_TYPE_CENTRE)
+          feature.kind = 3'(FEATURE_TYPE_EDGE_X);
+        ratios.delete();
+        for (int slot = 0; slot < slot_count; slot++)
+          for (int lane = 0; lane < LANES; lane++)
+            if (slot_mask[tile][slot][lane]) begin
+              value    = longint'(feature_value(entries[tile], LANES * (slot % 4) + lane, slot / 4,
+                                                FEATURE_BITS'(feature)));
+              variance = window_variance(entries[tile], LANES * (slot % 4) + lane, slot / 4);
+              if (variance > 0)
+                ratios.push_back(real'(value * (value < 0 ? -value : value)) * 65536.0 / real'(variance));
+            end
+        ratios.sort();
+        middle = ratios[ratios.size() / 2];
+        value  = longint'((middle < 0.0 ? -1.0 : 1.0) * $sqrt(middle < 0.0 ? -middle : middle));
+        feature.threshold = 12'(value > 2047 ? 2047 : value < -2048 ? -2048 : value);
+      end
+      classifier[index] = FEATURE_BITS'(feature);
+    end
+  endfunction
+
+  int boundary_count = BOUNDARY_FEATURES;
+
   task automatic test_random();
-    for (int variant = 0; variant < 2; variant++) begin
+    for (int variant = 0; variant < 3; variant++) begin
       if (variant == 0)
         random_classifier(FEATURES, 0);
-      else
+      else if (variant == 1)
         random_classifier($urandom_range(300, 100), 300);
+      else
+        boundary_classifier(FACE_TILE_A);
       prepare_slots();
       load_classifier(100);
       u_banks.grant_permille = 800;
       u_banks.out_of_order   = 1'b1;
-      place_tile(0, variant == 0 ? EDGE_TILE_LEFT : FACE_TILE_B);
+      place_tile(0, variant == 0 ? EDGE_TILE_LEFT : variant == 1 ? FACE_TILE_B : PLAIN_TILE);
       place_tile(1, variant == 0 ? EDGE_TILE : FACE_TILE_A);
       send_tiles(100);
       drain(400000);
