@@ -120,19 +120,23 @@ module stp_engine_tb;
   // Face tiles: face 0 at level 1, window (27, 27); face 3 at level 10,
   // window (58, 39), in a tile cut by the bottom of the level. The two
   // level-21 tiles have one row of valid windows, four groups and one.
-  localparam int TILES          = 5;
+  localparam int TILES          = 7;
   localparam int FACE_TILE_A    = 0;
   localparam int FACE_TILE_B    = 1;
   localparam int EDGE_TILE      = 2;
   localparam int PLAIN_TILE     = 3;
   localparam int EDGE_TILE_LEFT = 4;
+  localparam int FLAT_TILE      = 5;
+  localparam int BRIGHT_TILE    = 6;
 
   localparam tile_t TILE_LIST [TILES] = '{
     '{level: 5'd1,  tile_x: 5'd1, tile_y: 4'd1},
     '{level: 5'd10, tile_x: 5'd3, tile_y: 4'd2},
     '{level: 5'd21, tile_x: 5'd1, tile_y: 4'd0},
     '{level: 5'd5,  tile_x: 5'd4, tile_y: 4'd3},
-    '{level: 5'd21, tile_x: 5'd0, tile_y: 4'd0}
+    '{level: 5'd21, tile_x: 5'd0, tile_y: 4'd0},
+    '{level: 5'd5,  tile_x: 5'd1, tile_y: 4'd0},
+    '{level: 5'd5,  tile_x: 5'd8, tile_y: 4'd4}
   };
 
   pyramid_t         pyramid;
@@ -166,6 +170,7 @@ module stp_engine_tb;
     $readmemh(CLASSIFIER_FILE, classifier);
     if (geometry_mismatches() != 0)
       fail("model geometry differs from the package tables");
+    paint_tiles();
 
     for (int tile = 0; tile < tile_count; tile++)
       tile_entries(pyramid, TILE_LIST[tile], entries[tile]);
@@ -191,6 +196,25 @@ module stp_engine_tb;
       end
     end
   endtask
+
+  // Two level-5 tiles are painted over in the bench's copy of the pyramid.
+  // The flat one has windows with V = 0 and, around one pixel raised by 1,
+  // V = 575; the bright one has window sums of 2^17 and more. Windows like
+  // these show errors of one unit in f^2 or V and in the sign of S, which
+  // the reference content never does.
+  function automatic void paint_pixel(input tile_t tile, input int i, input int j, input logic [7:0] value);
+    int offset = level_offset(int'(tile.level)) + (tile_origin_y(tile) + j) * level_stride(int'(tile.level))
+               + tile_origin_x(tile) + i;
+    pyramid[offset / 16][8 * (offset % 16) +: 8] = value;
+  endfunction
+
+  function automatic void paint_tiles();
+    for (int j = 0; j < 39; j++)
+      for (int i = 0; i < 39; i++) begin
+        paint_pixel(TILE_LIST[FLAT_TILE], i, j, (i == 30 && j == 5) ? 8'd101 : 8'd100);
+        paint_pixel(TILE_LIST[BRIGHT_TILE], i, j, 8'($urandom_range(255, 240)));
+      end
+  endfunction
 
   function automatic void place_tile(input int half, input int tile);
     half_tile[half] = tile;
@@ -533,19 +557,20 @@ module stp_engine_tb;
   int boundary_count = BOUNDARY_FEATURES;
 
   task automatic test_random();
-    for (int variant = 0; variant < 3; variant++) begin
+    for (int variant = 0; variant < 4; variant++) begin
       if (variant == 0)
         random_classifier(FEATURES, 0);
       else if (variant == 1)
         random_classifier($urandom_range(300, 100), 300);
       else
-        boundary_classifier(FACE_TILE_A);
+        boundary_classifier(variant == 2 ? FACE_TILE_A : BRIGHT_TILE);
       prepare_slots();
       load_classifier(100);
       u_banks.grant_permille = 800;
       u_banks.out_of_order   = 1'b1;
-      place_tile(0, variant == 0 ? EDGE_TILE_LEFT : variant == 1 ? FACE_TILE_B : PLAIN_TILE);
-      place_tile(1, variant == 0 ? EDGE_TILE : FACE_TILE_A);
+      place_tile(0, variant == 0 ? EDGE_TILE_LEFT : variant == 1 ? FACE_TILE_B
+                  : variant == 2 ? PLAIN_TILE : FLAT_TILE);
+      place_tile(1, variant == 0 ? EDGE_TILE : variant == 3 ? BRIGHT_TILE : FACE_TILE_A);
       send_tiles(100);
       drain(400000);
     end
