@@ -20,10 +20,11 @@ module stp_reg_driver
   int unsigned timeout_cycles = 4000;
   bit          monitor_enable = 1'b0;
   int unsigned accesses       = 0;
-  int unsigned aborted        = 0;
 
   logic        ack_seen;
   logic        req_seen;
+  logic        wr_seen;
+  int unsigned quiet_cycles;
   logic [31:0] rdata_seen;
   int unsigned core_reset_cycles;
   int unsigned reg_reset_cycles;
@@ -66,7 +67,6 @@ module stp_reg_driver
       waited++;
       if (!rst_reg_n) begin
         reg_req <= 1'b0;
-        aborted++;
         return;
       end
       if (waited > timeout_cycles) begin
@@ -82,10 +82,8 @@ module stp_reg_driver
     do begin
       @(negedge clk_reg);
       waited++;
-      if (!rst_reg_n) begin
-        aborted++;
+      if (!rst_reg_n)
         return;
-      end
       if (waited > timeout_cycles) begin
         fail($sformatf("register access to 0x%03h kept its acknowledge", address));
         return;
@@ -94,32 +92,6 @@ module stp_reg_driver
 
     accesses++;
     completed = 1'b1;
-  endtask
-
-  task automatic write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    bit          completed;
-    access(1'b1, address, data, unused, completed);
-    if (!completed)
-      fail($sformatf("register write to 0x%03h did not complete", address));
-  endtask
-
-  task automatic read(input logic [11:0] address, output logic [31:0] data);
-    bit completed;
-    access(1'b0, address, '0, data, completed);
-    if (!completed)
-      fail($sformatf("register read of 0x%03h did not complete", address));
-  endtask
-
-  task automatic expect_bits(input logic [11:0] address,
-                             input logic [31:0] mask,
-                             input logic [31:0] value,
-                             input string       what);
-    logic [31:0] data;
-    read(address, data);
-    if ((data & mask) !== (value & mask))
-      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
-                     what, address, data, value, mask));
   endtask
 
   // ----------------------------------------------------------------------
@@ -141,7 +113,15 @@ module stp_reg_driver
 
     ack_seen   <= reg_ack;
     req_seen   <= reg_req;
+    wr_seen    <= reg_wr;
     rdata_seen <= reg_rdata;
+
+    // reg_rdata may change only with a rising reg_ack, and is cleared by a
+    // register reset
+    if (!rst_reg_n)
+      quiet_cycles <= 0;
+    else if (quiet_cycles <= 3)
+      quiet_cycles <= quiet_cycles + 1;
 
     // reg_ack changed at the previous edge, so it answers reg_req as it
     // stood then
@@ -150,8 +130,10 @@ module stp_reg_driver
         fail("reg_ack rose without reg_req");
       if (!reg_ack && ack_seen && req_seen)
         fail("reg_ack fell while reg_req was still high");
-      if (reg_ack && ack_seen && reg_req && !reg_wr && reg_rdata !== rdata_seen)
-        fail("reg_rdata changed while reg_ack was high");
+      if (reg_rdata !== rdata_seen && !(reg_ack && !ack_seen) && quiet_cycles > 3)
+        fail("reg_rdata changed without an access completing");
+      if (reg_ack && !ack_seen && wr_seen && reg_rdata !== '0)
+        fail($sformatf("reg_rdata reads 0x%08h after a write", reg_rdata));
       if (reg_ack && !ack_seen && core_reset_cycles > 4)
         fail("reg_ack rose while rst_core_n was asserted");
     end
@@ -163,6 +145,8 @@ module stp_reg_driver
   initial begin
     ack_seen          = 1'b0;
     req_seen          = 1'b0;
+    wr_seen           = 1'b0;
+    quiet_cycles      = 0;
     rdata_seen        = '0;
     core_reset_cycles = 0;
     reg_reset_cycles  = 0;
