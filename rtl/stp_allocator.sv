@@ -40,8 +40,12 @@ module stp_allocator
   // Builder row group
   // ----------------------------------------------------------------------
 
-  logic [ROW_GROUPS-1:0] write_here;
-  logic [ROW_GROUPS-1:0] write_first;
+  // An urgent write refused in one cycle reserves its row group for the
+  // next, when the builder still holds the same write. The wavefront thus
+  // starts from registers only, and the builder inputs, which arrive late
+  // from the south of the die, stay off its front.
+  logic [ROW_GROUPS-1:0]         write_here;
+  logic [ROW_GROUPS-1:0]         reserved;
   logic [ENGINES*ROW_GROUPS-1:0] request;
 
   always_comb begin
@@ -49,10 +53,17 @@ module stp_allocator
     write_here[write_group] = write_valid;
   end
 
-  assign write_first = write_urgent ? write_here : '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reserved <= '0;
+    else if (write_urgent)
+      reserved <= write_here & ~group_write;
+    else
+      reserved <= '0;
+  end
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_request
-    assign request[e*ROW_GROUPS +: ROW_GROUPS] = wanted[e*ROW_GROUPS +: ROW_GROUPS] & ~write_first;
+    assign request[e*ROW_GROUPS +: ROW_GROUPS] = wanted[e*ROW_GROUPS +: ROW_GROUPS] & ~reserved;
   end
 
   // ----------------------------------------------------------------------

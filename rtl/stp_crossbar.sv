@@ -27,14 +27,26 @@ module stp_crossbar
   // Grant context, SRAM and read register stages
   // ----------------------------------------------------------------------
 
+  // Row group and rotation travel one-hot, so that the selects below are
+  // plain AND-OR planes.
+  logic [ROW_GROUPS-1:0]    grant_group_select;
+  logic [BANK_COLUMNS-1:0]  grant_rotation_select;
+
+  always_comb begin
+    grant_group_select    = '0;
+    grant_rotation_select = '0;
+    grant_group_select[grant_group]       = 1'b1;
+    grant_rotation_select[grant_rotation] = 1'b1;
+  end
+
   logic                     sram_valid;
-  logic [1:0]               sram_group;
-  logic [1:0]               sram_rotation;
+  logic [ROW_GROUPS-1:0]    sram_group;
+  logic [BANK_COLUMNS-1:0]  sram_rotation;
   logic [BANK_TAG_BITS-1:0] sram_tag;
 
   logic                     read_valid;
-  logic [1:0]               read_group;
-  logic [1:0]               read_rotation;
+  logic [ROW_GROUPS-1:0]    read_group;
+  logic [BANK_COLUMNS-1:0]  read_rotation;
   logic [BANK_TAG_BITS-1:0] read_tag;
 
   always_ff @(posedge clk) begin
@@ -48,8 +60,8 @@ module stp_crossbar
   end
 
   always_ff @(posedge clk) begin
-    sram_group    <= grant_group;
-    sram_rotation <= grant_rotation;
+    sram_group    <= grant_group_select;
+    sram_rotation <= grant_rotation_select;
     sram_tag      <= grant_tag;
     read_group    <= sram_group;
     read_rotation <= sram_rotation;
@@ -60,15 +72,27 @@ module stp_crossbar
   // Row group select and rotation to lane order
   // ----------------------------------------------------------------------
 
+  localparam int GROUP_BITS = BANK_COLUMNS * ENTRY_BITS;
+
+  logic [GROUP_BITS-1:0]       group_word;
   logic [LANES*ENTRY_BITS-1:0] lane_word;
 
   always_comb begin
-    logic [1:0] column;
+    group_word = '0;
+    for (int g = 0; g < ROW_GROUPS; g++) begin
+      if (read_group[g])
+        group_word = group_word | read_word[g*GROUP_BITS +: GROUP_BITS];
+    end
+  end
 
+  always_comb begin
+    lane_word = '0;
     for (int k = 0; k < LANES; k++) begin
-      column = read_rotation + 2'(k);
-      lane_word[k*ENTRY_BITS +: ENTRY_BITS] =
-        read_word[(int'(read_group)*BANK_COLUMNS + int'(column))*ENTRY_BITS +: ENTRY_BITS];
+      for (int r = 0; r < BANK_COLUMNS; r++) begin
+        if (read_rotation[r])
+          lane_word[k*ENTRY_BITS +: ENTRY_BITS] = lane_word[k*ENTRY_BITS +: ENTRY_BITS]
+                                                  | group_word[((r + k) % BANK_COLUMNS)*ENTRY_BITS +: ENTRY_BITS];
+      end
     end
   end
 

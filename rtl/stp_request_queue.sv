@@ -34,37 +34,40 @@ module stp_request_queue
   logic [3:0]            entry_quad_y;
   logic [6:0]            entry_offset;
   logic [7:0]            entry_base;
+  logic [7:0]            entry_base_next;
   logic [ROW_GROUPS-1:0] entry_group;
 
-  assign entry_quad_x = req_x[5:2];
-  assign entry_quad_y = req_y[5:2];
-  assign entry_offset = {entry_quad_y, 3'b000} + {2'b00, entry_quad_y, 1'b0} + {3'b000, entry_quad_x};
-  assign entry_base   = {req_half, entry_offset};
+  assign entry_quad_x    = req_x[5:2];
+  assign entry_quad_y    = req_y[5:2];
+  assign entry_offset    = {entry_quad_y, 3'b000} + {2'b00, entry_quad_y, 1'b0} + {3'b000, entry_quad_x};
+  assign entry_base      = {req_half, entry_offset};
+  assign entry_base_next = entry_base + 8'd1;
 
   always_comb begin
     entry_group = '0;
-    entry_group[req_y[1:0]] = 1'b1;
+    entry_group[req_y[1:0]] = req_valid;
   end
 
   // ----------------------------------------------------------------------
   // Slot state
   // ----------------------------------------------------------------------
 
-  logic [SLOTS-1:0]            slot_valid;
-  logic [BANK_TAG_BITS-1:0]    slot_tag      [SLOTS];
-  logic [ROW_GROUPS-1:0]       slot_group    [SLOTS];
-  logic [7:0]                  slot_base     [SLOTS];
-  logic [1:0]                  slot_rotation [SLOTS];
+  logic [SLOTS-1:0]         slot_valid;
+  logic [BANK_TAG_BITS-1:0] slot_tag       [SLOTS];
+  logic [ROW_GROUPS-1:0]    slot_group     [SLOTS];
+  logic [7:0]               slot_base      [SLOTS];
+  logic [7:0]               slot_base_next [SLOTS];
+  logic [1:0]               slot_rotation  [SLOTS];
 
   // older[i][j] for i < j: slot i entered before slot j
-  logic [SLOTS-1:0]            older [SLOTS];
-  logic [SLOTS-1:0]            entered_first [SLOTS];
+  logic [SLOTS-1:0]         older         [SLOTS];
+  logic [SLOTS-1:0]         entered_first [SLOTS];
 
-  logic [SLOTS-1:0]            slot_free;
-  logic [SLOTS-1:0]            slot_load;
-  logic [SLOTS-1:0]            slot_oldest;
-  logic [SLOTS-1:0]            slot_take;
-  logic [SLOTS-1:0]            slot_valid_next;
+  // head[g] is one-hot on the oldest slot of row group g
+  logic [SLOTS-1:0]         head [ROW_GROUPS];
+
+  logic [SLOTS-1:0]         slot_load;
+  logic [SLOTS-1:0]         slot_take;
 
   // ----------------------------------------------------------------------
   // Free slot for the incoming request
@@ -73,12 +76,10 @@ module stp_request_queue
   // The engine holds a credit for every request in its flop and in this
   // queue, so with six credits a slot is always free here, even before the
   // slot granted in this cycle is released.
-  assign slot_free = ~slot_valid;
-
   always_comb begin
     slot_load = '0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (slot_free[i])
+      if (!slot_valid[i])
         slot_load = SLOTS'(1) << i;
     end
     if (!req_valid)
@@ -86,7 +87,7 @@ module stp_request_queue
   end
 
   // ----------------------------------------------------------------------
-  // Oldest request of each row group
+  // Age order
   // ----------------------------------------------------------------------
 
   always_comb begin
@@ -99,49 +100,6 @@ module stp_request_queue
         else
           entered_first[j][i] = 1'b0;
       end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_oldest[i] = slot_valid[i];
-      for (int j = 0; j < SLOTS; j++) begin
-        if (slot_valid[j] && (slot_group[j] & slot_group[i]) != '0 && entered_first[j][i])
-          slot_oldest[i] = 1'b0;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++)
-      slot_take[i] = slot_oldest[i] && (slot_group[i] & grant) != '0;
-  end
-
-  assign slot_valid_next = (slot_valid & ~slot_take) | slot_load;
-
-  // ----------------------------------------------------------------------
-  // Valid flags, age matrix and row-group request vector
-  // ----------------------------------------------------------------------
-
-  logic [ROW_GROUPS-1:0] wanted_next;
-
-  always_comb begin
-    wanted_next = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (slot_valid[i] && !slot_take[i])
-        wanted_next = wanted_next | slot_group[i];
-    end
-    if (req_valid)
-      wanted_next = wanted_next | entry_group;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-      wanted     <= '0;
-    end else begin
-      slot_valid <= slot_valid_next;
-      wanted     <= wanted_next;
     end
   end
 
@@ -159,6 +117,69 @@ module stp_request_queue
   end
 
   // ----------------------------------------------------------------------
+  // Heads after this cycle
+  // ----------------------------------------------------------------------
+
+  // Both outcomes are prepared from registers, the head kept and the head
+  // that follows a grant, so that the grant only selects between them.
+  // The new request is younger than every queued one and becomes the head
+  // of its row group only when that group has no other entry left.
+  logic [SLOTS-1:0]      head_next [ROW_GROUPS];
+  logic [ROW_GROUPS-1:0] wanted_next;
+
+  for (genvar g = 0; g < ROW_GROUPS; g++) begin : g_next
+    logic [SLOTS-1:0] member;
+    logic [SLOTS-1:0] second;
+    logic [SLOTS-1:0] new_head;
+    logic [SLOTS-1:0] head_kept;
+    logic [SLOTS-1:0] head_followed;
+
+    always_comb begin
+      for (int i = 0; i < SLOTS; i++)
+        member[i] = slot_valid[i] && slot_group[i][g];
+    end
+
+    always_comb begin
+      for (int i = 0; i < SLOTS; i++) begin
+        logic [SLOTS-1:0] ahead;
+
+        for (int j = 0; j < SLOTS; j++)
+          ahead[j] = member[j] && entered_first[j][i];
+        second[i] = member[i] && !head[g][i] && ahead != '0 && (ahead & ~head[g]) == '0;
+      end
+    end
+
+    assign new_head      = entry_group[g] ? slot_load : '0;
+    assign head_kept     = wanted[g] ? head[g] : new_head;
+    assign head_followed = (second != '0) ? second : new_head;
+
+    assign head_next[g]   = grant[g] ? head_followed : head_kept;
+    assign wanted_next[g] = grant[g] ? (second != '0 || entry_group[g]) : (wanted[g] || entry_group[g]);
+  end
+
+  always_comb begin
+    slot_take = '0;
+    for (int g = 0; g < ROW_GROUPS; g++) begin
+      if (grant[g])
+        slot_take = slot_take | head[g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      wanted     <= '0;
+      for (int g = 0; g < ROW_GROUPS; g++)
+        head[g] <= '0;
+    end else begin
+      slot_valid <= (slot_valid & ~slot_take) | slot_load;
+      wanted     <= wanted_next;
+      for (int g = 0; g < ROW_GROUPS; g++)
+        head[g] <= head_next[g];
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Slot entries, one clock gate per slot
   // ----------------------------------------------------------------------
 
@@ -167,6 +188,7 @@ module stp_request_queue
     logic [BANK_TAG_BITS-1:0] tag;
     logic [ROW_GROUPS-1:0]    group;
     logic [7:0]               base;
+    logic [7:0]               base_next;
     logic [1:0]               rotation;
 
     stp_clock_gate u_gate (
@@ -177,16 +199,18 @@ module stp_request_queue
     );
 
     always_ff @(posedge slot_clk) begin
-      tag      <= req_tag;
-      group    <= entry_group;
-      base     <= entry_base;
-      rotation <= req_x[1:0];
+      tag       <= req_tag;
+      group     <= entry_group;
+      base      <= entry_base;
+      base_next <= entry_base_next;
+      rotation  <= req_x[1:0];
     end
 
-    assign slot_tag[i]      = tag;
-    assign slot_group[i]    = group;
-    assign slot_base[i]     = base;
-    assign slot_rotation[i] = rotation;
+    assign slot_tag[i]       = tag;
+    assign slot_group[i]     = group;
+    assign slot_base[i]      = base;
+    assign slot_base_next[i] = base_next;
+    assign slot_rotation[i]  = rotation;
   end
 
   // ----------------------------------------------------------------------
@@ -201,17 +225,17 @@ module stp_request_queue
     logic [1:0] head_rotation;
 
     always_comb begin
-      head_base     = '0;
-      head_rotation = '0;
+      head_base      = '0;
+      head_base_next = '0;
+      head_rotation  = '0;
       for (int i = 0; i < SLOTS; i++) begin
-        if (slot_oldest[i] && slot_group[i][g]) begin
-          head_base     = head_base | slot_base[i];
-          head_rotation = head_rotation | slot_rotation[i];
+        if (head[g][i]) begin
+          head_base      = head_base | slot_base[i];
+          head_base_next = head_base_next | slot_base_next[i];
+          head_rotation  = head_rotation | slot_rotation[i];
         end
       end
     end
-
-    assign head_base_next = head_base + 8'd1;
 
     for (genvar c = 0; c < BANK_COLUMNS; c++) begin : g_column
       logic [1:0] lane;
