@@ -47,17 +47,14 @@ module stp_axi_slave
   int unsigned errors_sent    = 0;
 
   // Fetch-set check of one pass: bursts must cover exactly the beats of the
-  // tiles from level_first to level_last, tile by tile.
+  // tiles of the pass's level range, tile by tile.
   bit          fetch_check    = 1'b0;
-  int unsigned level_first    = 0;
-  int unsigned level_last     = 0;
 
   // Statistics
   int unsigned bursts         = 0;
   int unsigned beats          = 0;
   int unsigned page_tail_fe0  = 0;
   int unsigned page_tail_ff0  = 0;
-  int unsigned tiles_fetched  = 0;
 
   logic [127:0] pyramid [PYRAMID_BEATS];
 
@@ -145,11 +142,8 @@ module stp_axi_slave
       for (int unsigned ty = 0; ty < LEVEL_TILES_Y[level]; ty++)
         for (int unsigned tx = 0; tx < LEVEL_TILES_X[level]; tx++)
           tile_list.push_back('{level, tx, ty});
-    level_first   = first;
-    level_last    = last;
     tile_index    = 0;
     tile_open     = 1'b0;
-    tiles_fetched    = 0;
     fetch_wait_start = wait_start;
     fetch_check      = 1'b1;
   endtask
@@ -179,7 +173,6 @@ module stp_axi_slave
       fail($sformatf("tile %0d (level %0d, %0d, %0d) left %0d beats unfetched",
                      tile_index, tile_list[tile_index].level, tile_list[tile_index].tile_x,
                      tile_list[tile_index].tile_y, expected_beats.num()));
-    tiles_fetched++;
     tile_index++;
   endfunction
 

@@ -162,7 +162,7 @@ package stp_bench_pkg;
     /*verilator no_inline_task*/
     mask_config_t value;
     value.mask_enable = 1'b1;
-    value.dist_shift  = 5'($urandom_range(14, 6));
+    value.dist_shift  = 5'($urandom_range(21, 16));
     value.hue_scale   = 8'($urandom_range(255, 0));
     value.sat_scale   = 8'($urandom_range(255, 0));
     value.luma_min    = 10'($urandom_range(120, 16));

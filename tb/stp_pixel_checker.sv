@@ -56,11 +56,15 @@ module stp_pixel_checker
   longint      boxes_settle_at = 0;
 
   int unsigned pixels_checked  = 0;
-  int unsigned frames_started  = 0;
   int unsigned frames_checked  = 0;
   int unsigned latency_measured = 0;
   int unsigned mismatch_reports = 0;
-  bit          ambiguous_seen  = 1'b0;
+  int unsigned ambiguous_frames = 0;
+
+  // Racing commits that the frame before the candidates took, or left to
+  // the frame after
+  int unsigned commits_taken_early = 0;
+  int unsigned commits_taken_late  = 0;
 
   // ----------------------------------------------------------------------
   // Reset model
@@ -221,7 +225,6 @@ module stp_pixel_checker
     end
     frame_in++;
     frames[frame_in % FRAME_RING] = record;
-    frames_started++;
 
     // Accumulation for this frame
     if (boxes_pending && boxes_settle_at != 0 && cycle >= boxes_settle_at) begin
@@ -264,6 +267,12 @@ module stp_pixel_checker
         else
           old_alive = 1'b1;
       end
+    if (record.count > 1 && new_alive != old_alive) begin
+      if (new_alive)
+        commits_taken_early++;
+      else
+        commits_taken_late++;
+    end
     if (new_alive && !old_alive && boxes_pending) begin
       boxes_now     = boxes_next;
       boxes_pending = 1'b0;
@@ -329,10 +338,10 @@ module stp_pixel_checker
           frames[oldest.frame % FRAME_RING] = record;
           pixels_checked++;
         end
-        if (record.count > 1)
-          ambiguous_seen = 1'b1;
         if (oldest.eof) begin
           frames_checked++;
+          if (record.count > 1)
+            ambiguous_frames++;
           settle_frame(oldest.frame);
         end
       end

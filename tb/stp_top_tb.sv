@@ -321,7 +321,6 @@ module stp_top_tb;
   // ----------------------------------------------------------------------
 
   logic [31:0] ctrl_bits;
-  logic [39:0] pyramid_base;
   int          passes_done;
   longint      axi_errors_expected;
 
@@ -443,7 +442,6 @@ module stp_top_tb;
   // Skin model and mask settings
   // ----------------------------------------------------------------------
 
-  mask_config_t settings;
   int           weight_count = WEIGHTS;
   box_set_t     software_boxes;
   box_set_t     detected_boxes;
@@ -484,7 +482,6 @@ module stp_top_tb;
       reg_write(REG_WEIGHT + 12'(4 * index), {24'd0, value.weight_table[8*index +: 8]});
     ctrl_bits[CTRL_MASK_ENABLE] = value.mask_enable;
     write_register(REG_CTRL, ctrl_bits);
-    settings = value;
     u_checker.config_now = value;
   endtask
 
@@ -539,7 +536,6 @@ module stp_top_tb;
     write_register(REG_PYR_BASE_LO, {base[31:4], 4'd0});
     write_register(REG_PYR_BASE_HI, {24'd0, base[39:32]});
     write_register(REG_LEVEL_RANGE, {19'd0, 5'(last), 3'd0, 5'(first)});
-    pyramid_base = base;
   endtask
 
   // The pass starts at the next frame start. pass_enable is cleared as soon
@@ -1208,17 +1204,19 @@ module stp_top_tb;
         write_box(REG_SW_BOX, index, box_at(next.boxes, index));
       register_sync();
 
-      // The commit write is performed about twelve cycles after it starts
+      // The commit write is performed 7 to 17 cycles after it is queued
       frame = u_source.frames;
       while (u_source.frames == frame)
         @(posedge clk_core);
-      wait_core_cycles(u_source.frame_blank - 12 + round % 12);
+      wait_core_cycles(u_source.frame_blank - 30 + round);
       u_checker.expect_boxes(next);
       write_register(REG_SW_BOX_COMMIT, 32'(next.count));
       u_checker.boxes_committed(8);
       software_boxes = next;
     end
     send_frames(3);
+    $display("sw_boxes: %0d racing commits taken by the frame they raced, %0d by the frame after",
+             u_checker.commits_taken_early, u_checker.commits_taken_late);
 
     // Counts above 16 are taken as 16
     pause_pixels();
@@ -1314,9 +1312,7 @@ module stp_top_tb;
     rst_core_n      = 1'b0;
     rst_reg_n       = 1'b0;
     ctrl_bits       = '0;
-    pyramid_base    = '0;
     passes_done     = 0;
-    settings        = reset_config();
     software_boxes  = '0;
     detected_boxes  = '0;
     if (!$value$plusargs("test=%s", test_name))
@@ -1399,9 +1395,9 @@ module stp_top_tb;
     end
     @(run_end);
     pause_pixels();
-    $display("run %s: %0d pixels checked in %0d frames, %0d register accesses, %0d AXI bursts, %0d cycles",
-             test_name, u_checker.pixels_checked, u_checker.frames_checked, u_register.accesses,
-             u_memory.bursts, cycle);
+    $display("run %s: %0d pixels checked in %0d frames (%0d with two candidate models), %0d register accesses, %0d AXI bursts, %0d cycles",
+             test_name, u_checker.pixels_checked, u_checker.frames_checked, u_checker.ambiguous_frames,
+             u_register.accesses, u_memory.bursts, cycle);
     if (u_checker.pixels_checked == 0)
       fail("no pixel was checked");
     if (failures == 0)

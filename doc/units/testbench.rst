@@ -141,11 +141,11 @@ Run                Sequence and checks                                          
                    outside the frame, sixteen boxes, a frame start two cycles
                    after the frame end, mask disabled and a narrow luma window;
                    each case checks model_active, model_fallback and ACTIVE_*
-``sw_boxes``       24 software box commits whose write lands from about 12 cycles   review finding 18; Skin
-                   before to 12 cycles after a frame start, with staging writes in  Model and Mask, section 10
-                   the middle of frames; the two box sets give different models,
-                   so the outputs show which frame took the set; a count of 31
-                   taken as 16
+``sw_boxes``       24 software box commits queued from 30 to 7 cycles before a      review finding 18; Skin
+                   frame start, so that they land on both sides of it, with         Model and Mask, section 10
+                   staging writes in the middle of frames; the two box sets give
+                   different models, so the outputs show which frame took each
+                   set; a count of 31 taken as 16
 ``load_race``      frames starting with pass_enable set while a load is open, then  review findings 5 and 14;
                    the commit and a pass; a load of the second classifier whose     Registers datasheet,
                    start write falls in a pass, with data writes until the pass     section 7
@@ -198,6 +198,13 @@ Run              Sequence and checks
 ``reset``        six groups in flight, ``rst_n`` for three cycles with the bank model reset
                  alongside, no done afterwards for those groups, a reload, a face group and a
                  full tile
+``random``       three generated classifiers: thresholds, leaves and stage thresholds over
+                 their whole range, feature types 5 to 7 and ``cascade_last`` without
+                 ``stage_last``, first with no cascade end so that groups run to feature 511,
+                 then with a cascade end between features 100 and 300; the third sets the
+                 threshold of each of its first 48 features to the median of f|f| 2^16 / V
+                 over the windows of a face tile, with leaves of +L and -L and stage
+                 thresholds of 0, so that a small error in f, V or t^2 changes an exit
 ===============  ==============================================================================
 
 4 Four-State Reset Check
