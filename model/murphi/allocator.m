@@ -24,6 +24,7 @@ const
   BUILDER_YIELDS   : true;
 
   ACTION_NONE      : 0;
+  NO_GROUP         : GROUPS;
 
 type
   engine_t     : 0..ENGINES-1;
@@ -87,6 +88,7 @@ var
   queue        : array [engine_t] of array [slot_t] of request_t;
   credit_out   : array [engine_t] of boolean;
   priority     : group_t;
+  reserved     : 0..GROUPS;
   grant_sram   : array [engine_t] of grant_t;
   grant_read   : array [engine_t] of grant_t;
   sram_out     : array [group_t] of word_t;
@@ -234,6 +236,7 @@ begin
   endfor;
 
   priority := 0;
+  reserved := NO_GROUP;
   for g : group_t do
     clear_word(sram_out[g]);
     read_done[g] := false;
@@ -312,14 +315,16 @@ begin
     undefine read_engine[g];
   endfor;
 
-  -- Urgent builder write takes its row group first
+  -- An urgent write refused in the cycle before holds its row group
   write_offer := builder_action != 0;
   undefine write_group;
   if write_offer then
     write_group := builder_row % GROUPS;
-    if builder_action = 2 then
-      group_free[write_group] := false;
-    endif;
+  endif;
+  if reserved != NO_GROUP then
+    assert write_offer "reserved row group without its write";
+    assert write_group = reserved "reserved row group of another write";
+    group_free[reserved] := false;
   endif;
 
   -- Wavefront from the rotating diagonal
@@ -342,7 +347,7 @@ begin
   -- Builder takes a row group no engine was granted
   write_accept := false;
   if write_offer then
-    if builder_action = 2 then
+    if reserved = write_group then
       write_accept := true;
     elsif BUILDER_YIELDS then
       write_accept := group_free[write_group];
@@ -565,6 +570,12 @@ begin
       endfor;
     endif;
   endfor;
+
+  if builder_action = 2 & !write_accept then
+    reserved := write_group;
+  else
+    reserved := NO_GROUP;
+  endif;
 
   priority := (priority + 1) % GROUPS;
 end;
