@@ -84,12 +84,7 @@ set_output_delay {*}$core -max 430 $axi_outputs
 set_output_delay {*}$core -min 0   $axi_outputs
 
 # Scan
-# scan_en settles long before the edge that it prepares, so its tree,
-# which reaches every flop, takes the whole cycle.
-set_input_delay  {*}$core -max 0 [get_ports scan_en]
-set_input_delay  {*}$core -min 0 [get_ports scan_en]
-
-set scan_inputs  [get_ports scan_in*]
+set scan_inputs  [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay  {*}$core -max [expr {0.50 * $core_period}] $scan_inputs
 set_input_delay  {*}$core -min 0 $scan_inputs

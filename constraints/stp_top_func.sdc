@@ -14,6 +14,11 @@ create_clock -name clk_reg  -period $reg_period  [get_ports clk_reg]
 if {![info exists ::scan_free]} {
     # Functional mode: scan multiplexers select the functional data
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en changes only between shift and capture, at the tester's 10 ns
+    # pace, so in the flow its tree gets ten cycles, as in shift mode.
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------

@@ -40,7 +40,7 @@ $(KIT)/config.mk: $(ROOT)/scripts/kit_setup.sh
 
 define synthesis
 $(BUILD)/$(1)/synth.v: $(KIT)/config.mk $(FLOW)/$(1)/config.mk $(ROOT)/designs/$(1).json \
-                       $$(shell python3 $(FLOW)/design_files.py $(ROOT)/designs/$(1).json 2>/dev/null) $(2)
+                       $$(shell python3 $(FLOW)/design_files.py $(ROOT)/designs/$(1).json 2>/dev/null) | $(2)
 	mkdir -p $(BUILD)/$(1)/logs
 	rm -rf $(BUILD)/$(1)/orfs
 	$(MAKE) -C $$(FLOW_HOME) DESIGN_CONFIG=$(FLOW)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
@@ -50,6 +50,8 @@ $(BUILD)/$(1)/synth.v: $(KIT)/config.mk $(FLOW)/$(1)/config.mk $(ROOT)/designs/$
 	tail -n 4 $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt
 endef
 
+# The top's synthesis needs the partition's abstract only as a black box
+# with an area, so a new placement of the partition does not redo it.
 ABSTRACT = $(BUILD)/stp_engine/abstract
 
 $(eval $(call synthesis,stp_engine,))

@@ -31,13 +31,6 @@ sdc  = ["constraints/stp_engine_shift.sdc", "constraints/stp_engine.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------
 
-# scan_en settles long before a capture edge, so its tree takes the
-# whole cycle.
-[[timing.port]]
-name       = "scan_en"
-input_pct  = [0, 0]
-driver     = "BUFx2_ASAP7_75t_L"
-
 # Dispatcher, load, reset and scan ports split the cycle with the top.
 [[timing.port]]
 name       = "*"

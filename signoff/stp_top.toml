@@ -31,14 +31,6 @@ sdc  = ["constraints/stp_top_shift.sdc", "constraints/stp_top.sdc"]
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------
 
-# scan_en settles long before a capture edge, so its tree takes the
-# whole cycle.
-[[timing.port]]
-name       = "scan_en"
-modes      = ["func"]
-input_pct  = [0, 0]
-driver     = "BUFx2_ASAP7_75t_L"
-
 # Scan ports split the functional cycle with the tester's side.
 [[timing.port]]
 name       = "scan_*"
