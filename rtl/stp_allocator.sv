@@ -40,31 +40,15 @@ module stp_allocator
   // Builder row group
   // ----------------------------------------------------------------------
 
-  // An urgent write refused in one cycle reserves its row group for the
-  // next, when the builder still holds the same write. The wavefront thus
-  // starts from registers only, and the builder inputs, which arrive late
-  // from the south of the die, stay off its front.
-  logic [ROW_GROUPS-1:0]         write_here;
-  logic [ROW_GROUPS-1:0]         reserved;
-  logic [ENGINES*ROW_GROUPS-1:0] request;
+  logic [ROW_GROUPS-1:0] write_here;
+  logic [ROW_GROUPS-1:0] write_first;
 
   always_comb begin
     write_here = '0;
     write_here[write_group] = write_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reserved <= '0;
-    else if (write_urgent)
-      reserved <= write_here & ~group_write;
-    else
-      reserved <= '0;
-  end
-
-  for (genvar e = 0; e < ENGINES; e++) begin : g_request
-    assign request[e*ROW_GROUPS +: ROW_GROUPS] = wanted[e*ROW_GROUPS +: ROW_GROUPS] & ~reserved;
-  end
+  assign write_first = write_urgent ? write_here : '0;
 
   // ----------------------------------------------------------------------
   // Wavefront, one copy per starting diagonal
@@ -87,7 +71,7 @@ module stp_allocator
       for (int step = 0; step < DIAGONALS; step++) begin
         for (int e = 0; e < ENGINES; e++) begin
           g = (p + step - e + 2*DIAGONALS) % DIAGONALS;
-          if (request[e*ROW_GROUPS + g] && engine_free[e] && group_free[g]) begin
+          if (wanted[e*ROW_GROUPS + g] && engine_free[e] && group_free[g]) begin
             wave_grant[p][e*ROW_GROUPS + g] = 1'b1;
             engine_free[e] = 1'b0;
             group_free[g]  = 1'b0;
@@ -97,7 +81,17 @@ module stp_allocator
     end
   end
 
-  assign grant = wave_grant[priority_diagonal];
+  // An urgent write takes its row group from the engine granted there. The
+  // builder inputs arrive late from the south of the die, so they remove
+  // the grant after the wavefront rather than enter at its front. The
+  // engine that loses the row group waits for the next cycle.
+  logic [ENGINES*ROW_GROUPS-1:0] wave_selected;
+
+  assign wave_selected = wave_grant[priority_diagonal];
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_grant
+    assign grant[e*ROW_GROUPS +: ROW_GROUPS] = wave_selected[e*ROW_GROUPS +: ROW_GROUPS] & ~write_first;
+  end
 
   // ----------------------------------------------------------------------
   // Row group use

@@ -24,7 +24,6 @@ const
   BUILDER_YIELDS   : true;
 
   ACTION_NONE      : 0;
-  NO_GROUP         : GROUPS;
 
 type
   engine_t     : 0..ENGINES-1;
@@ -88,7 +87,6 @@ var
   queue        : array [engine_t] of array [slot_t] of request_t;
   credit_out   : array [engine_t] of boolean;
   priority     : group_t;
-  reserved     : 0..GROUPS;
   grant_sram   : array [engine_t] of grant_t;
   grant_read   : array [engine_t] of grant_t;
   sram_out     : array [group_t] of word_t;
@@ -236,7 +234,6 @@ begin
   endfor;
 
   priority := 0;
-  reserved := NO_GROUP;
   for g : group_t do
     clear_word(sram_out[g]);
     read_done[g] := false;
@@ -315,16 +312,10 @@ begin
     undefine read_engine[g];
   endfor;
 
-  -- An urgent write refused in the cycle before holds its row group
   write_offer := builder_action != 0;
   undefine write_group;
   if write_offer then
     write_group := builder_row % GROUPS;
-  endif;
-  if reserved != NO_GROUP then
-    assert write_offer "reserved row group without its write";
-    assert write_group = reserved "reserved row group of another write";
-    group_free[reserved] := false;
   endif;
 
   -- Wavefront from the rotating diagonal
@@ -344,10 +335,21 @@ begin
     endfor;
   endfor;
 
+  -- An urgent write takes its row group from the engine granted there
+  if builder_action = 2 then
+    if is_read[write_group] then
+      granted[read_engine[write_group]] := false;
+      undefine granted_group[read_engine[write_group]];
+      is_read[write_group] := false;
+      undefine read_engine[write_group];
+      group_free[write_group] := true;
+    endif;
+  endif;
+
   -- Builder takes a row group no engine was granted
   write_accept := false;
   if write_offer then
-    if reserved = write_group then
+    if builder_action = 2 then
       write_accept := true;
     elsif BUILDER_YIELDS then
       write_accept := group_free[write_group];
@@ -570,12 +572,6 @@ begin
       endfor;
     endif;
   endfor;
-
-  if builder_action = 2 & !write_accept then
-    reserved := write_group;
-  else
-    reserved := NO_GROUP;
-  endif;
 
   priority := (priority + 1) % GROUPS;
 end;
