@@ -28,7 +28,7 @@ Module                   Function
 ``stp_request_queue``    six slots of one engine, word address at enqueue, age order,
                          row-group heads and request vector
 ``stp_allocator``        wavefront with rotating priority diagonal, builder yield and
-                         row-group reservation
+                         urgent write
 ``stp_bank_group``       the four ``stp_sram_256x64`` of one row group and their read
                          registers
 ``stp_crossbar``         grant context of one engine, row group select, lane rotation,
@@ -160,17 +160,17 @@ Cell (e, g) stands for engine e reading row group g and lies on diagonal
 (e + g) mod 4. The cells of one diagonal share no engine and no row group. A
 2-bit priority register, cleared by reset, advances by one every cycle and
 names the first diagonal. The four diagonals are taken in turn from it, and
-a cell is granted when its engine requests the row group, the row group is
-not reserved for the builder, and neither its engine nor its row group was
-granted on an earlier diagonal. The grant is maximal. An engine is left
-without a grant only when every row group that it requests is taken or
-reserved. A cell on the first diagonal is granted whenever its engine
-requests that row group and the row group is not reserved, so the head of
-any engine and row group waits at most three cycles without a reservation.
+a cell is granted when its engine requests the row group and neither its
+engine nor its row group was granted on an earlier diagonal. Without an
+urgent write the grant is maximal, and an engine is left without a grant
+only when every row group that it requests is taken. A cell on the first
+diagonal is granted whenever its engine requests that row group and no
+urgent write takes it, so the head of any engine and row group waits at
+most three cycles while the builder is not urgent.
 
 Engine e is in conflict in a cycle when its queue holds at least one request
-and it receives no grant. A request waiting behind a reserved row group
-counts as a conflict.
+and it receives no grant. An engine whose grant is taken by an urgent write
+is in conflict in that cycle.
 
 6.2 Builder
 -----------
@@ -180,12 +180,12 @@ the same cycle when no engine was granted that row group, and
 ``write_accept`` then rises combinationally. Otherwise the builder keeps
 offering the same write.
 
-An urgent write (``write_urgent`` high) that is refused reserves its row
-group for the next cycle. In that cycle no engine is granted the row group
-and the same write is accepted, so an urgent write waits at most one cycle.
-The reservation comes from a register, so the late builder inputs are kept
-off the front of the allocation. If the builder withdraws the write instead,
-the row group stays unused for that one cycle.
+An urgent write (``write_urgent`` high) is always accepted in the cycle it is
+offered. The allocation runs as without it, and the grant of the engine that
+won the builder's row group is then removed. That engine receives no grant
+in this cycle, even when another of its row groups is free, because the
+builder inputs arrive late and enter one gate before the bank select instead
+of at the front of the wavefront.
 
 6.3 Requests that meet
 ----------------------
@@ -206,8 +206,8 @@ reads of both halves on one row group      handled like any two reads, since the
                                            every bank
 engine read and builder write, one row     the engine wins and ``write_accept`` stays low
 group
-urgent write refused                       the row group is reserved and the write is taken in
-                                           the next cycle
+engine read and urgent write, one row      the builder wins, and the engine gets no grant in
+group                                      this cycle
 builder and engines on different row       all proceed in the same cycle
 groups
 =========================================  ======================================================
@@ -220,11 +220,11 @@ that engines read.
 ==================
 
 The allocation, the address select and the drive to the 16 macros share one
-cycle. The path starts only from registers: the request vectors, the
-reservation, the priority register and the row-group heads. The four copies
-of the wavefront, one per starting diagonal, work in parallel and the
-priority register picks one at the end, about five gate levels in all. The
-word of every row-group head is selected from the slot registers while the
+cycle. The wavefront starts only from registers: the request vectors and the
+priority register. Its four copies, one per starting diagonal, work in
+parallel and the priority register picks one at the end, about six gate
+levels in all. The urgent write removes a grant one gate later. The word of
+every row-group head is selected from the slot registers while the
 wavefront runs, with b + 1 stored at enqueue, so after the grant each bank
 address is an AND-OR of four engine words and the builder word. The grant
 also feeds only a two-way select in the queue update.
@@ -239,17 +239,18 @@ sign-off figure.
 =======================================  ===================================
 Item                                     Estimate
 =======================================  ===================================
-cells after synthesis                    10,533, with 2,438 flops and 32
+cells after synthesis                    10,501, with 2,434 flops and 32
                                          clock gates
-worst path                               allocation register to macro
-                                         ``addr_in``, -38 ps
-of which wavefront and grant select      about 270 ps
-of which grant fan-out, AND-OR, wire     about 530 ps
-``req_*`` to queue                       +191 ps
-to ``write_accept``                      +42 ps with 200 ps output delay
+register to macro ``addr_in``            0 ps
+of which wavefront and grant select      about 280 ps
+of which grant fan-out, AND-OR, wire     about 460 ps
+``write_y`` to macro ``addr_in``         -2 ps
+``req_*`` to queue                       +188 ps
+to ``write_accept``                      +17 ps with 200 ps output delay
 =======================================  ===================================
 
-The wire to the farthest macros dominates. The placed top must hold the
+The path fits the cycle in this estimate with no margin, and the wire to the
+farthest macros takes about a quarter of it. The placed top must hold the
 address select of each row group beside its four macros. If the top still
 misses this path, the grant is registered and the spare sixth cycle of the
 round trip is used. The response then rises five cycles after the request,
@@ -271,11 +272,11 @@ bank read registers (176 bits)    4      a read of the row group in the cycle
 crossbar registers (182 bits)     4      a read of the engine two cycles before
 ================================  =====  ========================================
 
-Reset clears the slot valid flags, heads, request vectors, reservation,
-priority register, read flags, the valid flags of the grant context,
-``rsp_valid``, ``rsp_tag``, ``credit`` and ``conflict``. Slot entries, the age matrix, read
-registers and ``rsp_data`` are not reset, because they are read only behind
-a valid flag. ``rsp_data`` is X after reset until the first response.
+Reset clears the slot valid flags, heads, request vectors, the priority
+register, the read flags, the valid flags of the grant context,
+``rsp_valid``, ``rsp_tag``, ``credit`` and ``conflict``. Slot entries, the
+age matrix, the read registers and ``rsp_data`` are not reset, because they
+are read only behind a valid flag. ``rsp_data`` is X after reset until the first response.
 
 9 Protocol Model
 ================
@@ -286,7 +287,7 @@ a valid flag. ``rsp_data`` is X after reset until the first response.
 model/murphi/allocator.m is the cycle model of this pipeline (the
 specification, section 7.3, gives its scope). One rule firing is one clock
 edge. It holds the engines' request flops, credit counters and tags, the
-queues with oldest-first heads, the rotating allocator, the reservation, the
+queues with oldest-first heads, the rotating allocator, the urgent write, the
 SRAM and read register stages, the crossbar register, the builder and the
 half states, with two engines, two row groups, two halves, two credits and
 three tags. The tag space is a scalarset, and the fields of an idle register
@@ -298,7 +299,7 @@ queue overflow, one response per engine and cycle, that every response
 carries the word of its own request, row group and half and is never X, that
 no read and write meet on a row group, that no read reaches a half that is
 not ACTIVE or a row group not yet written, that no write lands under a
-queued read, that a reservation is taken by the same write, and as liveness
+queued read, and as liveness
 that every engine can finish its group, the builder its tile and every half
 can be released.
 
@@ -311,8 +312,8 @@ The model is run with ``rumur --threads 2`` and compiled with
 =====================  ==========================================
 Item                   Result
 =====================  ==========================================
-states, rules fired    566,506 states, 2,629,600 rules
-run time               132 s to check, 140 s with the compilation
+states, rules fired    566,434 states, 2,629,256 rules
+run time               177 s to check, 188 s with the compilation
 deadlock               none
 =====================  ==========================================
 
@@ -325,8 +326,8 @@ The run found the following and fixed these choices:
   only after evaluation and cover this.
 - the engine's counter takes the credit pulse directly, which makes the
   credit loop four cycles.
-- an urgent write reserves its row group after a refusal instead of masking
-  the row group in the same cycle.
+- an urgent write removes the grant of its row group after the allocation
+  instead of masking the request vector before it.
 
 Each rule below, set back to the simpler choice, gives the counterexample
 listed, and each counterexample is a test case of the top's testbench.
@@ -357,9 +358,9 @@ entries. The bench checks every lane of every response against a model of
 the bank contents, every tag, the latency and the order of the responses of
 one engine and row group. It also checks every cycle that no row group is
 granted twice, that no engine gets two grants, that a cell on the first
-diagonal is granted unless its row group is reserved, that no read and write
-share a row group, ``write_accept``, the reservation, ``conflict`` and that
-no request finds its queue full. Its phases are listed below.
+diagonal is granted unless an urgent write takes its row group, that no read
+and write share a row group, that an urgent write is never refused,
+``write_accept``, ``conflict`` and that no request finds its queue full. Its phases are listed below.
 
 =====================================  ====================================================
 Phase                                  Result
@@ -367,12 +368,12 @@ Phase                                  Result
 fill of both halves, no reads          800 writes
 four engines, one row group each, at   8,000 responses, all at exactly four cycles, one
 full rate                              request per cycle per engine
-random reads at 70% on half 0,         13,723 responses, 400 writes, longest wait of a
-builder refilling half 1, 20% urgent   row-group head 11 cycles
-random reads at full rate on half 1,   26,349 responses, 400 writes, longest wait of a
+random reads at 70% on half 0,         13,678 responses, 400 writes, longest wait of a
+builder refilling half 1, 20% urgent   row-group head 18 cycles
+random reads at full rate on half 1,   26,238 responses, 400 writes, longest wait of a
 builder on half 0, never urgent        row-group head 3 cycles
 one engine, random row groups          1,000 responses, all at exactly four cycles
-all phases                             49,072 requests and responses, 10,239 conflict
+all phases                             48,916 requests and responses, 10,273 conflict
                                        cycles, at most 7 tags in flight per engine, no
                                        error
 =====================================  ====================================================
