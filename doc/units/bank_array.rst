@@ -191,8 +191,9 @@ of at the front of the wavefront.
 ----------------------
 
 The outcome when requests meet on a row group or a bank is listed below.
-Banks of one row group are always used together, so two accesses never meet
-on a bank without meeting on its row group.
+A row group serves one access in a cycle, even when LANES below 4 leaves
+some of its banks idle, so two accesses never meet on a bank without
+meeting on its row group.
 
 =========================================  ======================================================
 Case                                       Outcome
