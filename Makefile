@@ -14,8 +14,12 @@ LEVELS   = stp_engine stp_top
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# The test command of the repository
-ci: test early floorplan_check
+# The test command of the repository. The bench, the mutants and the two
+# flows are independent, so they run side by side.
+ci:
+	$(MAKE) kit
+	$(MAKE) -j 4 --output-sync=target lint checks bench mutants place
+	$(MAKE) early floorplan_check
 
 test: kit lint checks bench
 
@@ -36,14 +40,14 @@ bench:
 
 mutants:
 	for level in $(LEVELS); do \
-	    signoff run $(ROOT)/signoff/$$level.toml --only mutants --out $(ROOT)/build/signoff/$$level.mutants || exit 1; \
+	    signoff run $(ROOT)/signoff/$$level.toml --only mutants -j 4 --out $(ROOT)/build/signoff/$$level.mutants || exit 1; \
 	done
 
-early: place
+early:
 	signoff run $(ROOT)/signoff/stp_engine.toml --early $(ROOT)/build/flow/stp_engine/place.odb
 	signoff run $(ROOT)/signoff/stp_top.toml --early $(ROOT)/build/flow/stp_top/synth.v
 
-floorplan_check: place
+floorplan_check:
 	$(ROOT)/scripts/test_check_floorplan.sh
 
 # ----------------------------------------------------------------------
@@ -57,7 +61,7 @@ synth:
 	$(FLOW) stp_engine_synth stp_top_synth
 
 place:
-	$(FLOW) stp_engine_place stp_top_synth
+	$(MAKE) -C $(ROOT)/flow THREADS=4 -j 2 stp_engine_place stp_top_synth
 
 abstract:
 	$(FLOW) stp_engine_abstract
