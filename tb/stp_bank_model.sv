@@ -29,6 +29,7 @@ module stp_bank_model
   bit          out_of_order   = 1'b1;
 
   int unsigned requests       = 0;
+  int unsigned tags_peak      = 0;
 
   logic [ENTRY_BITS-1:0] entries [2][TILE_ENTRIES][TILE_ENTRIES];
 
@@ -54,6 +55,8 @@ module stp_bank_model
   localparam int RETURN_STAGES = 2;
 
   request_t    queue [$];
+  bit          tag_busy [64];
+  int unsigned tags_in_flight;
   bit          stage_valid [RETURN_STAGES];
   request_t    stage       [RETURN_STAGES];
   int          credits;
@@ -66,6 +69,9 @@ module stp_bank_model
       queue.delete();
       for (int s = 0; s < RETURN_STAGES; s++)
         stage_valid[s] = 1'b0;
+      for (int t = 0; t < 64; t++)
+        tag_busy[t] = 1'b0;
+      tags_in_flight = 0;
       credits         = BANK_CREDITS;
       credit_sent     = 1'b0;
       credit_counted  = 1'b0;
@@ -84,6 +90,8 @@ module stp_bank_model
       // Return stage
       if (stage_valid[RETURN_STAGES-1]) begin
         done = stage[RETURN_STAGES-1];
+        tag_busy[done.tag] = 1'b0;
+        tags_in_flight--;
         bank_rsp_valid <= 1'b1;
         bank_rsp_tag   <= done.tag;
         for (int k = 0; k < LANES; k++)
@@ -127,6 +135,14 @@ module stp_bank_model
           credits--;
         if (int'(bank_req_x) + LANES > TILE_ENTRIES || int'(bank_req_y) >= TILE_ENTRIES)
           fail($sformatf("bank request at x %0d y %0d outside the tile", bank_req_x, bank_req_y));
+        // A tag names the slot and corner that the data is added to, so it
+        // may not be reused before its response
+        if (tag_busy[bank_req_tag])
+          fail($sformatf("bank request with tag %0d, which is still in flight", bank_req_tag));
+        tag_busy[bank_req_tag] = 1'b1;
+        tags_in_flight++;
+        if (tags_in_flight > tags_peak)
+          tags_peak = tags_in_flight;
         request.half = bank_req_half;
         request.x    = bank_req_x;
         request.y    = bank_req_y;
@@ -138,7 +154,18 @@ module stp_bank_model
     end
   end
 
+  // Requests queued or on their way back, the response register included
+  function automatic int unsigned outstanding();
+    int unsigned count = queue.size() + (bank_rsp_valid ? 1 : 0);
+    for (int s = 0; s < RETURN_STAGES; s++)
+      count += stage_valid[s] ? 1 : 0;
+    return count;
+  endfunction
+
   initial begin
+    for (int t = 0; t < 64; t++)
+      tag_busy[t] = 1'b0;
+    tags_in_flight = 0;
     bank_credit    = 1'b0;
     bank_rsp_valid = 1'b0;
     bank_rsp_tag   = '0;

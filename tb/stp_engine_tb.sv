@@ -268,9 +268,23 @@ module stp_engine_tb;
           expected_steps += in_flight[found].depth;
           in_flight.delete(found);
           groups_done++;
+          if (in_flight.size() == 0)
+            last_done = 1'b1;
         end
       end
     end
+  end
+
+  // A group may report done only after all its reads have returned, since
+  // the top frees its half then; with no group left, nothing may be queued
+  // or on its way back half a cycle after the last done.
+  bit last_done = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (last_done && u_banks.outstanding() != 0)
+      fail($sformatf("%0d bank reads outstanding after the last group reported done",
+                     u_banks.outstanding()));
+    last_done = 1'b0;
   end
 
   // ----------------------------------------------------------------------
@@ -405,8 +419,8 @@ module stp_engine_tb;
     drain(20000);
     busy_cycles = cycle - start_cycle;
     requests    = u_banks.requests - start_requests;
-    $display("throughput: %0d requests in %0d cycles, %0d feature steps, %0d groups",
-             requests, busy_cycles, feature_steps, groups_done);
+    $display("throughput: %0d requests in %0d cycles, %0d feature steps, %0d groups, up to %0d reads at the top",
+             requests, busy_cycles, feature_steps, groups_done, u_banks.tags_peak);
     if (longint'(requests) * 100 < busy_cycles * 90)
       fail($sformatf("engine without contention issued %0d requests in %0d cycles", requests, busy_cycles));
     if (busy_cycles > 8 * feature_steps + 4 * longint'(groups_done) + 64)

@@ -177,8 +177,12 @@ it, may be granted from the next cycle, returns its credit from a flop at the
 grant and its data two cycles later, which is the top's timing without
 contention. Grants pick a queued request at random, so responses return out
 of order. The model fails a request sent without a credit (a credit counts
-from the second cycle after its pulse), a request outside the tile and a
-queue of more than six entries. The classifier is written through
+from the second cycle after its pulse), a request outside the tile, a queue
+of more than six entries and a tag reused before its response has left.
+Half a cycle after the last group in flight reports done, no read may be
+queued or on its way back, since the top frees the group's half at its done
+(the Bank Array datasheet's counterexample of a done before the reads
+drain). The classifier is written through
 ``feat_wr_*`` with random gaps. Each done must name a group in flight, its
 ``hit_mask`` must equal ``group_cascade``, and the number of
 ``perf_feature_step`` pulses must equal the sum of the group depths.
