@@ -103,9 +103,11 @@ Run                Sequence and checks                                          
 =================  ===============================================================  ==========================
 ``workload``       register reset values; reference classifier loaded through       pass throughput and
                    CLS_DATA; a pass over level 12 (15 tiles, about 47,000 cycles,   conflict share; review
-                   seven or eight tiles through each half) with AXI latency up to   findings 2, 6, 9, 10, 15
-                   16 cycles; boxes and counters against the model; prints the
-                   three figures and checks the pixel latency at the pins
+                   seven or eight tiles through each half) with AXI latency up to   findings 2, 6, 9, 10, 15;
+                   16 cycles; boxes and counters against the model; prints the      Bank Array, section 9
+                   three figures and checks the pixel latency at the pins           (done after the drain,
+                                                                                    builder on a free row
+                                                                                    group) as results
 ``reset_core``     ``rst_core_n`` alone in mid-pass with frames streaming and a     review findings 1 and 2;
                    register write raised during the reset; the write waits and      interface specification,
                    completes after the release on the reset register file; a frame  section 5; Tile Fetch and
