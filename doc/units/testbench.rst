@@ -45,8 +45,9 @@ Module                      Port          Function and checks
 ``stp_reg_driver``          register      four-phase host on ``clk_reg`` at 5 ns, started at a phase that
                                           walks across ``clk_core``; flags an acknowledge without a request,
                                           an acknowledge that falls under a raised request, read data that
-                                          changes under ``reg_ack``, an acknowledge while ``rst_core_n``
-                                          holds and ``reg_ack`` high during ``rst_reg_n``
+                                          changes other than with a rising ``reg_ack`` or is not 0 after a
+                                          write, an acknowledge while ``rst_core_n`` holds and ``reg_ack``
+                                          high during ``rst_reg_n``
 ``stp_pixel_source``        pixel in      frames of W x H YCbCr pixels with ``pix_in_sof``, ``pix_in_eol``
                                           and ``pix_in_eof``, idle gaps inside lines with random markers and
                                           data, patterns for the skin cases, and a frame start placed on a
@@ -54,7 +55,8 @@ Module                      Port          Function and checks
 ``stp_pixel_checker``       pixel out     follows every frame at the pins, accumulates the skin sums of each
                                           frame, inverts them at the frame end, masks each pixel with the
                                           model of its frame and compares ``pix_out_*`` 12 cycles later; the
-                                          result fields must be 0 without ``pix_out_valid``
+                                          markers are compared in every cycle and the result fields must be
+                                          0 without ``pix_out_valid``
 ``stp_axi_slave``           AXI4 read     slave over the reference pyramid with random ``axi_arready``, first
                                           beat latency and beat gaps; flags a burst that crosses 4 KB, a beat
                                           at or beyond the level's width or height or outside the pyramid,
@@ -79,8 +81,9 @@ of a tile marked by an AXI error, and merges the hits in tile and window
 order with ``merge_step``. The pass is then checked through the register
 port against PASS_COUNT, BOX_COUNT, every BOX word, STATUS.box_overflow,
 AXI_ERRORS, and PERF_LANE_FEATURES, which must equal LANES times the sum of
-the group depths of the unmarked tiles. The boxes are read once the commit
-limit of 1,300 cycles after the end of the pass has passed.
+the group depths of the unmarked tiles. The boxes are read 16 + 5h cycles
+after the end of the pass, h being the hits of the last tile, which is when
+the box merge has taken in the last map and committed.
 
 The pixel checker takes the model of a frame from the sums of the frame
 before when that frame's ``pix_in_eof`` came 285 or more cycles before the
@@ -95,7 +98,7 @@ contradict. A frame whose outputs match neither fails the run.
 
 The runs are listed below. Every run streams checked frames for its whole
 length and polls STATUS over the register port while a pass runs. The six
-runs simulate about 540,000 core cycles, which Verilator runs in about 21 s
+runs simulate about 550,000 core cycles, which Verilator runs in about 24 s
 under the sign-off options.
 
 =================  ===============================================================  ==========================
