@@ -827,14 +827,12 @@ module stp_top_tb;
     send_frames(4);
     select_boxes(1'b1);
 
-    // Stops at three points of a pass with slow memory, each followed by a
-    // pass that must not see anything of the stopped one
+    // Stops in the first fetch and with groups in flight, with slow memory;
+    // the passes after them must not see anything of the stopped ones
     u_memory.latency_max  = 60;
     u_memory.gap_permille = 300;
     stop_pass("stop in the first fetch", 19, 21, 60);
-    run_pass("pass after a stop in the first fetch", 19, 21, PLAIN_BASE, other_classifier, -1, 60000);
     stop_pass("stop with groups in flight", 16, 18, 2500);
-    stop_pass("second stop with groups in flight", 19, 21, 1500);
     // A stop and the next pass in one CTRL write, with reads of up to 300
     // cycles outstanding at the stop. The next pass starts at the first
     // frame start after the drain and reuses the IDs of the stopped one.

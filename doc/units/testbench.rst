@@ -119,7 +119,7 @@ Run                Sequence and checks                                          
                    until a classifier is loaded; reload of the second classifier,   flushes the builder, end
                    which differs in every word, and a complete pass over levels 16  waits for the AXI drain)
                    to 18, whose detected set then feeds the skin model; CTRL.stop
-                   in the first fetch and twice with groups in flight, with AXI
+                   in the first fetch and with groups in flight, with AXI
                    latency up to 60 cycles, each leaving PASS_COUNT and the
                    committed boxes unchanged; a stop written together with
                    pass_enable while reads of up to 300 cycles are outstanding, so
