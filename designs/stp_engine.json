@@ -22,7 +22,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": []
+    "plusargs": ["+test=groups", "+test=throughput", "+test=reset"]
   },
   "spec": "doc/specification.rst",
   "model": "model/stp_model_pkg.sv",
