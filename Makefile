@@ -75,3 +75,20 @@ model:
 
 clean:
 	rm -rf $(ROOT)/build/*
+
+# ----------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------
+
+KIT_LEF = $(ROOT)/build/kit/asap7/lef
+PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(KIT_LEF)/fakeram_256x64.lef
+
+.PHONY: pictures
+pictures:
+	mkdir -p $(ROOT)/build/pictures
+	ODB=$(ROOT)/build/flow/stp_engine/place.odb DEF=$(ROOT)/build/pictures/stp_engine_place.def \
+	    openroad -no_init -no_splash -exit $(ROOT)/scripts/write_def.tcl
+	klayout -zz -r $(ROOT)/scripts/layout_picture.py -rd def=$(ROOT)/build/pictures/stp_engine_place.def \
+	    -rd lefs="$(PICTURE_LEFS)" -rd png=$(ROOT)/doc/images/stp_engine_place.png -rd width=300
