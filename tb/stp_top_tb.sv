@@ -1155,6 +1155,12 @@ module stp_top_tb;
     u_source.frame_blank = INVERSION_CYCLES + 30;
     skin_case("frame after a short gap", u_source.PATTERN_SKIN, u_checker.CAUSE_COMPUTED);
 
+    // A default model that is not positive definite gives negative
+    // distances, which take index 0
+    value.default_model = {10'd430, 10'd610, 16'd400, 16'h8000, 16'd400};
+    write_settings(value);
+    skin_case("indefinite default model", u_source.PATTERN_DARK, int'(INVERT_NO_PIXELS));
+
     // Mask off, and a narrow luma window
     value.mask_enable = 1'b0;
     write_settings(value);

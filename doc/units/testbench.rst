@@ -144,8 +144,10 @@ Run                Sequence and checks                                          
                    following Cb under DET_FLOOR, dark pixels only, a spread of two
                    codes (inverse out of range), a one-pixel box, no box, a box
                    outside the frame, sixteen boxes, a frame start two cycles
-                   after the frame end, mask disabled and a narrow luma window;
-                   each case checks model_active, model_fallback and ACTIVE_*
+                   after the frame end, a default model that is not positive
+                   definite (negative distances), mask disabled and a narrow luma
+                   window; each case checks model_active, model_fallback and
+                   ACTIVE_*
 ``sw_boxes``       24 software box commits queued from 30 to 7 cycles before a      review finding 18; Skin
                    frame start, so that they land on both sides of it, with         Model and Mask, section 10
                    staging writes in the middle of frames; the two box sets give
