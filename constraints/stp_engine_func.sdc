@@ -14,7 +14,7 @@ if {![info exists ::scan_free]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # scan_en changes only between shift and capture, at the tester's 10 ns
-    # pace, so in the flow its tree gets ten cycles, as in shift mode.
-    set_multicycle_path -setup 10 -from [get_ports scan_en]
-    set_multicycle_path -hold 9 -from [get_ports scan_en]
+    # pace, so in the flow its tree gets ten cycles, as in shift mode, into
+    # either clock domain.
+    set_max_delay [expr {10 * $core_period}] -from [get_ports scan_en]
 }

@@ -7,7 +7,7 @@ set level $::env(LEVEL)
 set kit   $root/build/kit/asap7
 set build $root/build/flow/$level
 
-# Keep-out around every macro, in um: rows are cut this far from its edges
+# Keep-out around every macro in um, within which rows are cut
 set macro_halo 1.08
 
 # ----------------------------------------------------------------------
@@ -29,12 +29,13 @@ proc read_lefs {} {
     }
 }
 
-# Corner names as the kit's Liberty files end: SS, TT or FF
+# Corners are named as the kit's Liberty files end (SS, TT or FF). Where a
+# flavour has two files of a corner, the older one is the platform's.
 proc read_libraries {corner} {
     global kit level partition_views
     foreach vt {LVT RVT SLVT} {
         foreach part {AO INVBUF OA SIMPLE SEQ} {
-            read_liberty [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${part}_${vt}_${corner}_nldm_2*.lib*] 0]
+            read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${part}_${vt}_${corner}_nldm_2*.lib*]] 0]
         }
     }
     read_liberty $kit/lib/NLDM/fakeram_256x64.lib

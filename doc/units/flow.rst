@@ -294,9 +294,10 @@ since they would remove the bound on the crossings.
 
 The flow's own sessions leave ``scan_en`` free in the functional SDC (the
 variable ``scan_free``), so that placement and repair see the shift paths
-and build the scan enable tree. There the paths from ``scan_en`` take ten
-cycles for setup (nine for hold), because ``scan_en`` changes only between
-shift and capture at the tester's 10 ns pace. Sign-off never reads that
+and build the scan enable tree. There the paths from ``scan_en`` are
+bounded by ten ``clk_core`` periods into either clock domain, because
+``scan_en`` changes only between shift and capture at the tester's 10 ns
+pace. Sign-off never reads that
 branch, since both of its modes hold ``scan_en`` by case analysis.
 
 7 Scan
