@@ -22,7 +22,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=groups", "+test=throughput", "+test=reset"]
+    "plusargs": ["+test=groups", "+test=throughput", "+test=reset", "+test=random"]
   },
   "spec": "doc/specification.rst",
   "model": "model/stp_model_pkg.sv",

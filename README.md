@@ -1,0 +1,101 @@
+# luneville-stp
+
+luneville-stp is the skin-tone protection block of a phone camera ISP. Four
+cascade engines run a 20-stage Haar cascade over the luma pyramid that the ISP
+scaler writes to memory, the face boxes give a chroma skin model, and every
+pixel of the next frame gets a protection weight, a hue-shift limit and a
+saturation-gain cap from its Mahalanobis distance to that model. The block is
+built for the ASAP7 kit at 1.05 GHz, with 32 fakeram_256x64 macros, as four
+hardened cascade-engine partitions (`stp_engine`) and a top (`stp_top`).
+
+![Placed stp_engine partition: four SRAMs in two mirrored pairs along the north edge, logic below](doc/images/stp_engine_place.png)
+
+*The placed partition (89.9 x 133.9 um), from the flow at commit cc2bbc4.*
+
+## Status
+
+The block is **not signed off**. The RTL, both benches, the reference model,
+the two protocol models, the constraints and the flow through placement are
+in place. Routing, GDS, the full sign-off run and `make signoff` are not done
+yet.
+
+Closed at this stage:
+
+- the whole design at full size: four `stp_engine` partitions (LANES = 4) and
+  the top with 32 fakeram_256x64 macros, with no fakeram_256x128 view in the
+  run-time kit (`make checks` shows that such an instance fails to link)
+- the partition placed at the SS corner with 5% derates and 30 ps of
+  uncertainty at 952 ps, with scan chains stitched, setup met
+- both benches pass in sign-off (six top runs, three partition runs), with
+  the throughput, conflict and latency figures below
+- both Murphi models pass (`make model`)
+
+Open, each listed in signoff/pending where the sign-off command measures it:
+
+- the top's placement at 952 ps: the first placement runs were dominated by
+  the scan-enable tree, which the flow now bounds at ten cycles; the placed
+  top's timing is not yet within 5% of the period
+- mutants of the partition bench (21 of 30 caught, 26 needed)
+- mutants of the top bench: from random register values the workload pass
+  stalls, so the mutant run stops before any mutant
+- the top's size: 72,257 cells of its own logic against 57,000 allowed by the
+  locked `cells` = 38,000 (the specification's estimate is 19,000; the locked
+  values of both levels are twice the estimates)
+- clock trees, routing, GDS, IR drop, power, coverage and the full
+  `signoff run` of both levels
+
+## Targets and results
+
+The table gives each target against its measured figure, with the run and
+commit that gave it. Figures from synthesis or placement are estimates of the
+final design (ideal clocks, no extracted parasitics; the SRAM has a typical
+view only, derated by 10%).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core clock | 952 ps at SS with OCV | partition +11.7 ps worst setup slack after placement; top not met yet | flow place stage, cc2bbc4 (runs/02) |
+| pixel latency at the pins | at most 12 cycles | 12 | bench `test=workload`, 0abe365 |
+| lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 0abe365 |
+| engine cycles lost to bank conflicts | reported | 192 per mille | bench `test=workload`, 0abe365 |
+| pass time (reference pass at the measured rate) | 8.75 million cycles | 2.46 million | `scripts/pass_figures.py --rate 1.292` |
+| integral read round trip | at most 6 cycles | 5 by design (request flop to return flop, no contention); no committed test measures it yet | Bank Array datasheet |
+| partition cells | 24,000 planned | 24,751 | synthesis, cc2bbc4 (runs/01) |
+| top's own cells | 19,000 planned | 78,911 | synthesis, eea11ff (runs/01) |
+| SLVT share | at most 35% | 19.8% (partition) | flow place stage, cc2bbc4 |
+| partition utilization | 54% | 53.5% | flow floorplan stage, cc2bbc4 |
+| static IR drop | 2.0% top, 1.0% partition | not run | |
+| routing, DRC, LVS | clean | not run | |
+
+The conflict figure and the rate come from the workload run, which streams
+the 15 tiles of pyramid level 12 with pixels flowing (200,365 cycles at the
+bench's seed) and reads the performance counters over the register port.
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+| target | what it does |
+|---|---|
+| `make kit` | builds the run-time ASAP7 platform under build/kit without any fakeram_256x128 view |
+| `make lint` | Verilator lint of the whole RTL |
+| `make checks` | the project's own short checks (pyramid tables, classifier compiler, kit set-up) |
+| `make bench` | `signoff run --only lock,design,bench` on both levels |
+| `make mutants` | the sign-off mutant runs of both levels |
+| `make place` | synthesis and placement of the partition, synthesis of the top |
+| `make early` | `signoff run --early` on both levels |
+| `make floorplan_check` | the floorplan and scan check of the placed partition, with its bad-input test |
+| `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
+
+## Tools
+
+The project needs the installed `signoff` command (version 1.6d), which is its
+sign-off, OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in),
+Verilator 5, Icarus Verilog 13, Python 3 and, for `make model`, rumur. Only a
+`signoff` verdict of SIGNOFF PASS counts as signed off.
+
+## Documents
+
+The specification, the interface and the integration notes are in doc/, with
+a datasheet for each unit in doc/units/. Run records are in runs/.
