@@ -836,7 +836,8 @@ module stp_top_tb;
     // A stop and the next pass in one CTRL write, with reads of up to 300
     // cycles outstanding at the stop. The next pass starts at the first
     // frame start after the drain and reuses the IDs of the stopped one.
-    u_memory.latency_max = 300;
+    u_memory.latency_max  = 300;
+    u_memory.gap_permille = 300;
     start_pass(16, 18, EDGE_BASE, 1'b0);
     wait_core_cycles(1800);
     run_model(19, 21, -1, other_classifier);
