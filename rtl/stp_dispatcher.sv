@@ -208,11 +208,18 @@ module stp_dispatcher
     end
   end
 
+  // Counted per half with fixed slices. An indexed slice on both sides of
+  // the sum was simulated wrongly from the Verilog that Yosys writes.
   always_comb begin
     finish_count = '0;
-    for (int e = 0; e < ENGINES; e++)
-      if (finished_valid[e])
-        finish_count[3*finished_half[e] +: 3] = finish_count[3*finished_half[e] +: 3] + 3'd1;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (finished_valid[e] && finished_half[e]) begin
+        finish_count[5:3] = finish_count[5:3] + 3'd1;
+      end
+      if (finished_valid[e] && !finished_half[e]) begin
+        finish_count[2:0] = finish_count[2:0] + 3'd1;
+      end
+    end
   end
 
   // Each engine's done selects one group slot of the two hit maps, and a
