@@ -26,8 +26,10 @@ Closed at this stage:
   run-time kit (`make checks` shows that such an instance fails to link)
 - the partition placed at the SS corner with 5% derates and 30 ps of
   uncertainty at 952 ps, with scan chains stitched, setup met
-- both benches pass in sign-off (six top runs, three partition runs), with
-  the throughput, conflict and latency figures below
+- both benches pass in sign-off (six top runs, four partition runs), with
+  the throughput, conflict and latency figures below; the partition bench
+  catches 27 of 30 mutants and 18 of 20 in control logic, and covers every
+  line and branch of the partition's RTL
 - both Murphi models pass (`make model`)
 
 Open, each listed in signoff/pending where the sign-off command measures it:
@@ -35,7 +37,6 @@ Open, each listed in signoff/pending where the sign-off command measures it:
 - the top's placement at 952 ps: the first placement runs were dominated by
   the scan-enable tree, which the flow now bounds at ten cycles; the placed
   top's timing is not yet within 5% of the period
-- mutants of the partition bench (21 of 30 caught, 26 needed)
 - mutants of the top bench: from random register values the workload pass
   stalls, so the mutant run stops before any mutant
 - the top's size: 72,257 cells of its own logic against 57,000 allowed by the
