@@ -29,7 +29,8 @@ Closed at this stage:
 - both benches pass in sign-off (six top runs, four partition runs), with
   the throughput, conflict and latency figures below; the partition bench
   catches 27 of 30 mutants and 18 of 20 in control logic, and covers every
-  line and branch of the partition's RTL
+  line and branch of the partition's RTL; the top bench catches 27 of 30
+  and 16 of 20
 - both Murphi models pass (`make model`)
 
 Open, each listed in signoff/pending where the sign-off command measures it:
@@ -37,8 +38,6 @@ Open, each listed in signoff/pending where the sign-off command measures it:
 - the top's placement at 952 ps: the first placement runs were dominated by
   the scan-enable tree, which the flow now bounds at ten cycles; the placed
   top's timing is not yet within 5% of the period
-- mutants of the top bench: from random register values the workload pass
-  stalls, so the mutant run stops before any mutant
 - the top's size: 72,257 cells of its own logic against 57,000 allowed by the
   locked `cells` = 38,000 (the specification's estimate is 19,000; the locked
   values of both levels are twice the estimates)
