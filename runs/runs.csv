@@ -4,3 +4,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 03,stp_top,synthesis,eea11ff,,,,,,46000,78911,01_first_synthesis.rst
 04,stp_engine,place,cc2bbc4,11.7,0.0,,,,3377.3,24263,02_engine_placement.rst
 05,stp_top,global placement,9746290,-2543.9,-5626056.0,,,,,,03_top_placement.rst
+06,stp_top,global placement,e90178a,-849.3,-95715.8,,,,,,03_top_placement.rst
