@@ -117,7 +117,7 @@ package stp_bench_pkg;
   endfunction
 
   // ----------------------------------------------------------------------
-  // Helpers of the top bench
+  // Functions of the top bench
   // ----------------------------------------------------------------------
 
   // These have a call site in nearly every step of a run, so they are kept

@@ -138,7 +138,7 @@ module stp_pixel_checker
   bit            sof_in_seen;
 
   // ----------------------------------------------------------------------
-  // Helpers
+  // Functions
   // ----------------------------------------------------------------------
 
   function automatic void reset_state();
