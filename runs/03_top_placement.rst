@@ -59,9 +59,29 @@ partition's views with the clock latency it will have after its tree, and to
 give the top's tree the same latency at the partition's clock pin. That is
 the work of the next run.
 
-3 Not checked
+3 Third placement
+=================
+
+The third placement (constraints of commit e5c0eda) removed the scan-enable
+paths from the worst list. Its global and legal stages reported:
+
+.. code-block:: text
+
+   global: worst slack -472.7 ps, total negative slack -33448.9 ps
+   scan: 16 chains of 875, 875, 874, 875, ... flops
+   legal: worst slack -489.9 ps, total negative slack -35609.2 ps
+
+   u_engine0/grp_valid (stp_engine)      -86.33  403.61 -489.95 (VIOLATED)
+   u_engine2/grp_valid (stp_engine)      -86.33  372.77 -459.11 (VIOLATED)
+   u_engine3/rst_n (stp_engine)          -68.40  331.63 -400.03 (VIOLATED)
+
+Every worst path of ``clk_core`` now ends at a partition pin, with the
+625 ps of section 2 in its required time. The partition views and the top's
+clock latency at the partitions are the next fix.
+
+4 Not checked
 =============
 
-Hold is not judged before the clock tree. No top placement has yet finished
-its timing repair with the fixes of both sections, so the top's placed
-timing is not known at this stage.
+Hold is not judged before the clock tree. The third placement's timing
+repair had not finished when this record was written, and the worst slack of
+the paths that stay inside the top was not read separately.

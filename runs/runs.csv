@@ -5,3 +5,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 04,stp_engine,place,cc2bbc4,11.7,0.0,,,,3377.3,24263,02_engine_placement.rst
 05,stp_top,global placement,9746290,-2543.9,-5626056.0,,,,,,03_top_placement.rst
 06,stp_top,global placement,e90178a,-849.3,-95715.8,,,,,,03_top_placement.rst
+07,stp_top,legal placement,e5c0eda,-489.9,-35609.2,,,,,,03_top_placement.rst
