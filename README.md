@@ -35,9 +35,11 @@ Closed at this stage:
 
 Open, each listed in signoff/pending where the sign-off command measures it:
 
-- the top's placement at 952 ps: the first placement runs were dominated by
-  the scan-enable tree, which the flow now bounds at ten cycles; the placed
-  top's timing is not yet within 5% of the period
+- the top's placement at 952 ps: -489.9 ps after legal placement. The first
+  runs were dominated by the scan-enable tree, which the flow now bounds at
+  ten cycles; the remaining worst paths all end at partition pins, whose
+  timing view still carries 625 ps of clock insertion from the partition's
+  untreed clock net (runs/03)
 - the top's size: 72,257 cells of its own logic against 57,000 allowed by the
   locked `cells` = 38,000 (the specification's estimate is 19,000; the locked
   values of both levels are twice the estimates)
@@ -53,7 +55,7 @@ view only, derated by 10%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 952 ps at SS with OCV | partition +11.7 ps worst setup slack after placement; top not met yet | flow place stage, cc2bbc4 (runs/02) |
+| core clock | 952 ps at SS with OCV | partition +11.7 ps worst setup slack after placement; top -489.9 ps after legal placement, every worst path at a partition pin | flow place stage, cc2bbc4 (runs/02); top legal stage, e5c0eda (runs/03) |
 | pixel latency at the pins | at most 12 cycles | 12 | bench `test=workload`, 0abe365 |
 | lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 0abe365 |
 | engine cycles lost to bank conflicts | reported | 192 per mille | bench `test=workload`, 0abe365 |
