@@ -342,3 +342,30 @@ scan                     no flop without scan; every chain from ``scan_in[k]`` t
                          ``scan_out[k]``, through one partition chain at the top;
                          every scan flop on a chain
 =======================  ================================================================
+
+9 First placement
+=================
+
+Both levels were placed from their current syntheses. The figures below are
+estimates: the clocks are ideal, wires are estimated from placement, the
+SRAMs have a typical view only, and the top times each partition by the
+abstract of its placed database, whose clock-tree arcs are left out until
+the partition has a tree. Nothing has been routed.
+
+=========================  ==================  ==================
+Figure                     ``stp_engine``      ``stp_top``
+=========================  ==================  ==================
+cells after synthesis      24,747              78,799
+scan flops and chains      3,202 in 4          13,994 in 16
+cells after placement      24,263              79,064
+SLVT share                 19.8%               21.3%
+placed utilization         54.1%               69.8%
+worst setup slack (SS)     +11.7 ps            -183.1 ps
+total negative slack       0                   -1,320 ps
+=========================  ==================  ==================
+
+The partition's worst path runs from ``u_evaluator/e1_multiplicand_q`` to
+``u_evaluator/u_scaled/partial_q``, inside the evaluator's multiplier. The
+top misses on eight endpoints, all of them ``u_mask_datapath/s7_weight``,
+whose path starts at ``u_register_block/dist_shift`` and takes the distance
+shift, the saturation to 63 and the 64-entry weight lookup in one cycle.
