@@ -142,8 +142,8 @@ core is then a 3:2 rectangle, rounded as for the partition, and the die adds
 133.920 um) the core is 4 x 89.856 + 3 x 10.8 = 391.824 um wide and
 261.36 um high, and the die 396.144 x 265.680 um.
 
-The top's own cells (118,141 after the scan swap, 15,104 um^2), the four
-partitions (48,134 um^2) and the sixteen banks (11,236 um^2) fill 72.7% of
+The top's own cells (78,799 after the scan swap, 11,483 um^2), the four
+partitions (48,134 um^2) and the sixteen banks (11,236 um^2) fill 69.2% of
 that core. The outline is fixed by the partition row and the 3:2 shape, so
 this figure follows from the synthesis and is not a target.
 
