@@ -32,15 +32,14 @@ kit: $(KIT)/config.mk
 
 $(KIT)/config.mk: $(ROOT)/scripts/kit_setup.sh
 	$(ROOT)/scripts/kit_setup.sh
-	touch $@
 
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
 
 define synthesis
-$(BUILD)/$(1)/synth.v: $(KIT)/config.mk $(FLOW)/$(1)/config.mk $(ROOT)/designs/$(1).json \
-                       $$(shell python3 $(FLOW)/design_files.py $(ROOT)/designs/$(1).json 2>/dev/null) | $(2)
+$(BUILD)/$(1)/synth.v: $(FLOW)/$(1)/config.mk $(ROOT)/designs/$(1).json \
+                       $$(shell python3 $(FLOW)/design_files.py $(ROOT)/designs/$(1).json 2>/dev/null) | $(KIT)/config.mk $(2)
 	mkdir -p $(BUILD)/$(1)/logs
 	rm -rf $(BUILD)/$(1)/orfs
 	$(MAKE) -C $$(FLOW_HOME) DESIGN_CONFIG=$(FLOW)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
@@ -50,8 +49,9 @@ $(BUILD)/$(1)/synth.v: $(KIT)/config.mk $(FLOW)/$(1)/config.mk $(ROOT)/designs/$
 	tail -n 4 $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt
 endef
 
-# The top's synthesis needs the partition's abstract only as a black box
-# with an area, so a new placement of the partition does not redo it.
+# The kit is rebuilt from the same platform every time, and the top's
+# synthesis needs the partition's abstract only as a black box with an
+# area, so neither is a reason to synthesize again.
 ABSTRACT = $(BUILD)/stp_engine/abstract
 
 $(eval $(call synthesis,stp_engine,))

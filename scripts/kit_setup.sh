@@ -46,4 +46,6 @@ if [ -n "${left// /}" ]; then
     exit 1
 fi
 
+# The copy keeps the platform's dates, so the set-up time is marked here.
+touch "$target_kit/config.mk"
 echo "kit_setup: ASAP7 platform without $withdrawn in ${target_kit#"$root"/}"
