@@ -79,9 +79,28 @@ Every worst path of ``clk_core`` now ends at a partition pin, with the
 625 ps of section 2 in its required time. The partition views and the top's
 clock latency at the partitions are the next fix.
 
-4 Not checked
+4 Fourth placement
+==================
+
+The partition's views now leave out the clock-tree arcs of its untreed clock
+net (commit 801bbe9), so a path into a partition is timed against its pins
+only. The top's placement then reported:
+
+.. code-block:: text
+
+   global: worst slack -295.8 ps, total negative slack -2300.5 ps
+   legal: worst slack -316.9 ps, total negative slack -2448.4 ps
+   place: worst slack -183.1 ps, total negative slack -1320.3 ps
+   cells: 79064, area 11824.7 um2, LVT 27.9%, RVT 50.8%, SLVT 21.3%
+
+Eight endpoints fail. The worst path runs from ``u_register_block/dist_shift[1]``
+to ``u_mask_datapath/s7_weight[5]``: the distance shift, the saturation to 63
+and the 64-entry weight lookup share one cycle. The fix is in the RTL: a local
+copy of ``dist_shift`` in the mask datapath, or the lookup split over two
+stages within the 12-cycle latency.
+
+5 Not checked
 =============
 
-Hold is not judged before the clock tree. The third placement's timing
-repair had not finished when this record was written, and the worst slack of
-the paths that stay inside the top was not read separately.
+Hold is not judged before the clock tree. The partition views will carry the
+latency of its tree once the partition has one.

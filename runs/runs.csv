@@ -6,3 +6,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 05,stp_top,global placement,9746290,-2543.9,-5626056.0,,,,,,03_top_placement.rst
 06,stp_top,global placement,e90178a,-849.3,-95715.8,,,,,,03_top_placement.rst
 07,stp_top,legal placement,e5c0eda,-489.9,-35609.2,,,,,,03_top_placement.rst
+08,stp_top,place,801bbe9,-183.1,-1320.3,,,,11824.7,79064,03_top_placement.rst

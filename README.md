@@ -35,11 +35,9 @@ Closed at this stage:
 
 Open, each listed in signoff/pending where the sign-off command measures it:
 
-- the top's placement at 952 ps: -489.9 ps after legal placement. The first
-  runs were dominated by the scan-enable tree, which the flow now bounds at
-  ten cycles; the remaining worst paths all end at partition pins, whose
-  timing view still carries 625 ps of clock insertion from the partition's
-  untreed clock net (runs/03)
+- the top's placement at 952 ps: -183.1 ps and -1,320 ps total on 8
+  endpoints. The worst path does the distance shift, saturation and weight
+  lookup of the mask in one cycle and needs an RTL fix (runs/03)
 - the top's size: 72,257 cells of its own logic against 57,000 allowed by the
   locked `cells` = 38,000 (the specification's estimate is 19,000; the locked
   values of both levels are twice the estimates)
@@ -55,7 +53,7 @@ view only, derated by 10%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 952 ps at SS with OCV | partition +11.7 ps worst setup slack after placement; top -489.9 ps after legal placement, every worst path at a partition pin | flow place stage, cc2bbc4 (runs/02); top legal stage, e5c0eda (runs/03) |
+| core clock | 952 ps at SS with OCV | partition +11.7 ps worst setup slack after placement; top -183.1 ps after placement (8 endpoints, the mask's weight lookup) | flow place stage, cc2bbc4 (runs/02); top place stage, 801bbe9 (runs/03) |
 | pixel latency at the pins | at most 12 cycles | 12 | bench `test=workload`, 0abe365 |
 | lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 0abe365 |
 | engine cycles lost to bank conflicts | reported | 192 per mille | bench `test=workload`, 0abe365 |
@@ -63,7 +61,7 @@ view only, derated by 10%).
 | integral read round trip | at most 6 cycles | 5 by design (request flop to return flop, no contention); no committed test measures it yet | Bank Array datasheet |
 | partition cells | 24,000 planned | 24,751 | synthesis, cc2bbc4 (runs/01) |
 | top's own cells | 19,000 planned | 78,911 | synthesis, eea11ff (runs/01) |
-| SLVT share | at most 35% | 19.8% (partition) | flow place stage, cc2bbc4 |
+| SLVT share | at most 35% | 19.8% partition, 21.3% top | flow place stage, cc2bbc4 and 801bbe9 |
 | partition utilization | 54% | 53.5% | flow floorplan stage, cc2bbc4 |
 | static IR drop | 2.0% top, 1.0% partition | not run | |
 | routing, DRC, LVS | clean | not run | |
