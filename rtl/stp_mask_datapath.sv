@@ -189,36 +189,39 @@ module stp_mask_datapath (
   end
 
   // ----------------------------------------------------------------------
-  // Stage 6: quadratic form
+  // Stage 6: quadratic form and distance index
   // ----------------------------------------------------------------------
 
-  logic signed [38:0] s6_distance;
-  logic               s6_luma_ok;
+  // The shift and the saturation to 63 share the cycle of the final add,
+  // which leaves the next cycle to the 64-entry lookup alone. A negative
+  // form (possible only with an indefinite default model) takes index 0.
+  logic signed [38:0] s5_distance;
+  logic [37:0]        s5_shifted;
+  logic [5:0]         s5_index;
 
-  always_ff @(posedge clk) begin
-    s6_distance <= s5_cb + s5_cr;
-    s6_luma_ok  <= s5_luma_ok;
-  end
-
-  // ----------------------------------------------------------------------
-  // Stage 7: distance index and weight lookup
-  // ----------------------------------------------------------------------
-
-  // A negative form (possible only with an indefinite default model) takes
-  // index 0.
-  logic [37:0] s6_shifted;
-  logic [5:0]  s6_index;
-
-  assign s6_shifted = s6_distance[37:0] >> dist_shift;
+  assign s5_distance = s5_cb + s5_cr;
+  assign s5_shifted  = s5_distance[37:0] >> dist_shift;
 
   always_comb begin
-    if (s6_distance[38])
-      s6_index = 6'd0;
-    else if (|s6_shifted[37:6])
-      s6_index = 6'd63;
+    if (s5_distance[38])
+      s5_index = 6'd0;
+    else if (|s5_shifted[37:6])
+      s5_index = 6'd63;
     else
-      s6_index = s6_shifted[5:0];
+      s5_index = s5_shifted[5:0];
   end
+
+  logic [5:0] s6_index;
+  logic       s6_luma_ok;
+
+  always_ff @(posedge clk) begin
+    s6_index   <= s5_index;
+    s6_luma_ok <= s5_luma_ok;
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 7: weight lookup
+  // ----------------------------------------------------------------------
 
   logic [7:0] s7_weight;
 
