@@ -8,7 +8,7 @@ FLOW     = $(MAKE) -C $(ROOT)/flow THREADS=$(THREADS)
 LEVELS   = stp_engine stp_top
 
 .PHONY: ci test lint checks bench mutants early floorplan_check model kit \
-        synth place abstract signoff clean
+        synth place abstract sources signoff clean
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -65,6 +65,11 @@ place:
 
 abstract:
 	$(FLOW) stp_engine_abstract
+
+# Feed points of the partition's IR run, from the top's grid
+sources: $(ROOT)/build/flow/stp_top/pdn.odb
+	cd $(ROOT) && TOP_ODB=$< OUTPUT=$(ROOT)/signoff/stp_engine_power.toml \
+	    openroad -no_init -no_splash -exit $(ROOT)/scripts/partition_sources.tcl
 
 # ----------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -2,7 +2,10 @@
 # stp_engine.toml    Sign-off configuration of the cascade engine
 # ----------------------------------------------------------------------
 
-include = "signoff/stp_engine.limits.toml"
+# The feed points of the IR run are generated from the top's grid
+# (make sources), since the partition is fed only where the top's M8
+# straps cross it.
+include = ["signoff/stp_engine.limits.toml", "signoff/stp_engine_power.toml"]
 design  = "designs/stp_engine.json"
 
 [files]
