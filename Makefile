@@ -66,10 +66,12 @@ place:
 abstract:
 	$(FLOW) stp_engine_abstract
 
-# Feed points of the partition's IR run, from the top's grid
+# Feed points of both IR runs, from the top's grid
 sources: $(ROOT)/build/flow/stp_top/pdn.odb
 	cd $(ROOT) && TOP_ODB=$< OUTPUT=$(ROOT)/signoff/stp_engine_power.toml \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/partition_sources.tcl
+	cd $(ROOT) && TOP_ODB=$< OUTPUT=$(ROOT)/signoff/stp_top_power.toml \
+	    openroad -no_init -no_splash -exit $(ROOT)/scripts/top_sources.tcl
 
 # ----------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -162,9 +162,25 @@ IR drop limit, partition       1.0% of the supply
 =============================  =====================================================================
 
 The drops of the two levels add, so the limits share the 3% allowed for each
-rail. The partition's IR run is fed only at the points where the top's M8
-straps cross its M5 pins, so the drop along its M5 straps falls inside its
-own share. The top's IR run loads each partition at its M5 supply pins with
+rail. The partition's IR run is fed only at the top's M5 to M6 vias on its
+M5 pins, under the top's M8 straps, and only at the points that all four
+copies share (143 a rail), so the drop along its M5 straps falls inside its
+own share.
+
+The top's IR run assumes the bump array listed below. The chip must feed
+the top's M9 straps at least this densely for the 2.0% to hold.
+
+=============================  =====================================================================
+Bump array item                Value
+=============================  =====================================================================
+pad size                       16 x 16 um
+pads of one rail               50 um apart along every M9 strap of that rail
+offset between the rails       25 um along the straps
+feed points a pad              five, 4 um apart, on the strap under the pad
+=============================  =====================================================================
+
+Both sets of feed points are generated from the top's grid (``make
+sources``) into the sign-off configuration. The top's IR run loads each partition at its M5 supply pins with
 the partition's total power from its own sign-off run, its four macros
 included.
 

@@ -2,7 +2,9 @@
 # stp_top.toml    Sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include = "signoff/stp_top.limits.toml"
+# The feed points of the IR run are generated from the grid and the
+# bump array of the integration notes (make sources).
+include = ["signoff/stp_top.limits.toml", "signoff/stp_top_power.toml"]
 design  = "designs/stp_top.json"
 
 [files]
