@@ -105,3 +105,83 @@ $(ABSTRACT)/stp_engine.lef: $(BUILD)/stp_engine/place.odb $(FLOW)/abstract.tcl $
 	done
 
 stp_engine_abstract: $(ABSTRACT)/stp_engine.lef
+
+# ----------------------------------------------------------------------
+# Back end
+# ----------------------------------------------------------------------
+
+# Clock wires are estimated on the layers that the tree is routed on.
+stp_engine_CLOCK_LAYERS = M4 M5
+stp_top_CLOCK_LAYERS    = M6 M7
+
+BACKEND_STAGES = cts grt route final
+
+.PHONY: $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(BACKEND_STAGES))) stp_engine_views
+
+# backend_rule LEVEL STAGE SCRIPT INPUT [EXTRA PREREQUISITES]
+define backend_rule
+$(BUILD)/$(1)/$(2).odb: $(4) $(3) $(FLOW)/common.tcl $(FLOW)/backend.tcl $(5)
+	mkdir -p $(BUILD)/$(1)/logs
+	cd $(ROOT) && LEVEL=$(1) TOP_LAYER=$($(1)_TOP_LAYER) CLOCK_LAYERS="$($(1)_CLOCK_LAYERS)" \
+	    $(OPENROAD) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
+	    (tail -n 20 $(BUILD)/$(1)/logs/$(2).log; false)
+	grep -E "^[a-z_]+: " $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
+# The GDS merges the routed DEF with the cells' GDS. The .lyt is written
+# next to the DEF, because its LEF paths count from the DEF's folder and a
+# DEF streamed from elsewhere loses its vias with only a warning. The kit
+# ships no GDS of fakeram_256x64, so that cell alone may stay empty.
+define gds_rule
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(3)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	    --output $(BUILD)/$(1)/final.lyt --reference-dir $(BUILD)/$(1) \
+	    --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	        $(KIT)/lef/fakeram_256x64.lef $(2)
+	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	    -rd in_files="$(wildcard $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds) $(3)" -rd seal_file= \
+	    -rd out_file=$$@.part -rd tech_file=$(BUILD)/$(1)/final.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || \
+	    (tail -n 20 $(BUILD)/$(1)/logs/gds.log; false)
+	mv $$@.part $$@
+	grep -E "ERROR|WARN" $(BUILD)/$(1)/logs/gds.log || true
+endef
+
+define backend_stages
+$(eval $(call backend_rule,$(1),cts,$(FLOW)/cts.tcl,$(BUILD)/$(1)/place.odb,$(2)))
+$(eval $(call backend_rule,$(1),grt,$(FLOW)/global_route.tcl,$(BUILD)/$(1)/cts.odb,$(2)))
+$(eval $(call backend_rule,$(1),route,$(FLOW)/route.tcl,$(BUILD)/$(1)/grt.odb))
+$(eval $(call backend_rule,$(1),final,$(FLOW)/finish.tcl,$(BUILD)/$(1)/route.odb,$(2)))
+
+$(1)_cts: $(BUILD)/$(1)/cts.odb
+$(1)_grt: $(BUILD)/$(1)/grt.odb
+$(1)_route: $(BUILD)/$(1)/route.odb
+$(1)_final: $(BUILD)/$(1)/final.gds
+endef
+
+# The top's back end times the partitions by their routed views.
+VIEWS = $(BUILD)/stp_engine/views
+
+$(eval $(call backend_stages,stp_engine,))
+$(eval $(call backend_stages,stp_top,$(VIEWS)/stp_engine_SS.lib $(VIEWS)/stp_engine_FF.lib))
+$(eval $(call gds_rule,stp_engine,,))
+$(eval $(call gds_rule,stp_top,$(VIEWS)/stp_engine.lef,$(BUILD)/stp_engine/final.gds))
+
+# ----------------------------------------------------------------------
+# Routed partition views
+# ----------------------------------------------------------------------
+
+# One session a corner, each from the extracted parasitics of the final
+# stage, and the SS session also writes the LEF
+$(VIEWS)/stp_engine.lef $(VIEWS)/stp_engine_SS.lib $(VIEWS)/stp_engine_FF.lib &: \
+        $(BUILD)/stp_engine/final.odb $(FLOW)/views.tcl $(FLOW)/common.tcl $(FLOW)/backend.tcl
+	mkdir -p $(VIEWS)
+	for corner in TT FF SS; do \
+	    (cd $(ROOT) && LEVEL=stp_engine CORNER=$$corner TOP_LAYER=$(stp_engine_TOP_LAYER) \
+	        CLOCK_LAYERS="$(stp_engine_CLOCK_LAYERS)" $(OPENROAD) $(FLOW)/views.tcl) \
+	        > $(BUILD)/stp_engine/logs/views_$$corner.log 2>&1 || \
+	        (tail -n 20 $(BUILD)/stp_engine/logs/views_$$corner.log; exit 1) || exit 1; \
+	    grep -E "^[a-z_]+: " $(BUILD)/stp_engine/logs/views_$$corner.log; \
+	done
+
+stp_engine_views: $(VIEWS)/stp_engine.lef

@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------
+# global_route.tcl    Global route and repair on its parasitics
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+load_corners cts
+read_tree_constraints
+set_flow_dont_use
+set_backend_routing_layers
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Route
+# Without -allow_congestion the router stops on any overflow, and with it
+# the stage.
+set congestion $build/reports/grt_congestion.rpt
+file mkdir [file dirname $congestion]
+pin_access
+global_route -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_clock_arrivals grt_routed
+report_corners grt_routed
+
+# Repair
+# Each repair moves cells, and the nets it touched are routed again
+# incrementally, so that the stage ends with no overflow as well.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_arrivals grt
+report_corners grt
+report_cells
+save_stage grt
