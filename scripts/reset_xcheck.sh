@@ -8,20 +8,14 @@
 # and Icarus simulates that netlist with the project's SRAM and clock-gate
 # models. Every flop starts at X.
 #
-# A file given as an argument replaces the RTL file of the same name. This
-# is how the check is seen to fail: copy a module to build/, delete the
-# reset of one control flop, and pass the copy, for example
-#
-#   sed '/pix_out_valid *<= *1.b0;/d' rtl/stp_mask_datapath.sv > build/reset_xcheck/stp_mask_datapath.sv
-#   scripts/reset_xcheck.sh build/reset_xcheck/stp_mask_datapath.sv
-#
-# which ends in XCHECK FAIL (pix_out_valid is x while the reset holds) and
-# exit 1, while the unchanged RTL gives XCHECK PASS.
+# A file given as an argument replaces the RTL file of the same name, so
+# that a copy with a reset removed can be checked. XCHECK_WORK names the
+# work folder.
 
 set -eo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work="$root/build/reset_xcheck/run"
+work=${XCHECK_WORK:-$root/build/checks/reset_xcheck}
 mkdir -p "$work"
 
 for tool in yosys iverilog vvp; do
@@ -86,10 +80,24 @@ if ! iverilog -g2012 -o "$work/xcheck.vvp" -s stp_top_xcheck_tb \
   exit 1
 fi
 
-vvp -n "$work/xcheck.vvp" > "$work/xcheck.log" 2>&1 || true
-grep -v '^VCD' "$work/xcheck.log" | tail -25
+# Scenarios
+# Power-on with each reset alone afterwards, then each domain reset alone
+# from the unknown state
+failed=0
+for scenario in power_on core_alone reg_alone; do
+  log=$work/xcheck_$scenario.log
+  if ! timeout 600 vvp -n "$work/xcheck.vvp" +scenario=$scenario > "$log" 2>&1; then
+    echo "reset_xcheck: simulation of $scenario failed or timed out"
+    failed=1
+  fi
+  grep -E '^XCHECK' "$log" | tail -21
+  if ! grep -q "^XCHECK PASS $scenario:" "$log" || grep -q 'XCHECK FAIL' "$log"; then
+    failed=1
+  fi
+done
 
-if grep -q '^XCHECK PASS' "$work/xcheck.log" && ! grep -q 'XCHECK FAIL' "$work/xcheck.log"; then
+if [ $failed -eq 0 ]; then
+  echo "XCHECK PASS"
   exit 0
 fi
 echo "XCHECK FAIL"

@@ -11,14 +11,24 @@ module stp_top_xcheck_tb;
   localparam int  RESET_NS      = 200;
   localparam int  SETTLE_NS     = 30;
   localparam int  AFTER_NS      = 400;
+  localparam int  ALONE_NS      = 100;
+
+  // A reset takes effect at the third edge of its clock, so outputs are
+  // held to 0 from three clk_reg periods and a margin after the pin falls.
+  localparam int  ZERO_NS       = 25;
 
   reg          clk_core;
   reg          clk_reg;
   reg          rst_core_n;
   reg          rst_reg_n;
-  reg          checking;
+  reg          check_core;
+  reg          check_reg;
+  reg          zero_core;
+  reg          zero_reg;
+  reg  [95:0]  scenario;
   integer      failures;
-  integer      samples;
+  integer      core_samples;
+  integer      reg_samples;
 
   wire         pix_out_valid;
   wire         pix_out_sof;
@@ -98,59 +108,153 @@ module stp_top_xcheck_tb;
   // Checks
   // ----------------------------------------------------------------------
 
-  task check_output;
+  task check_known;
+    input [255:0] name;
+    input [31:0]  value;
+    begin
+      if (^value === 1'bx) begin
+        failures = failures + 1;
+        if (failures <= 20)
+          $display("XCHECK FAIL %t %0s: %0s is %0b", $realtime, scenario, name, value);
+      end
+    end
+  endtask
+
+  task check_zero;
     input [255:0] name;
     input         value;
     begin
-      if (value !== 1'b0 && value !== 1'b1) begin
+      if (value !== 1'b0) begin
         failures = failures + 1;
         if (failures <= 20)
-          $display("XCHECK FAIL %t: %0s is %b", $realtime, name, value);
+          $display("XCHECK FAIL %t %0s: %0s is %b during its reset", $realtime, scenario, name, value);
       end
     end
   endtask
 
   always @(posedge clk_core) begin
-    if (checking) begin
-      samples = samples + 1;
-      check_output("pix_out_valid", pix_out_valid);
-      check_output("pix_out_sof", pix_out_sof);
-      check_output("pix_out_eol", pix_out_eol);
-      check_output("pix_out_eof", pix_out_eof);
-      check_output("axi_arvalid", axi_arvalid);
-      check_output("axi_rready", axi_rready);
+    if (check_core) begin
+      core_samples = core_samples + 1;
+      check_known("pix_out_valid", pix_out_valid);
+      check_known("pix_out_sof", pix_out_sof);
+      check_known("pix_out_eol", pix_out_eol);
+      check_known("pix_out_eof", pix_out_eof);
+      check_known("pix_out_weight", pix_out_weight);
+      check_known("pix_out_hue_limit", pix_out_hue_limit);
+      check_known("pix_out_sat_cap", pix_out_sat_cap);
+      check_known("axi_arvalid", axi_arvalid);
+      check_known("axi_rready", axi_rready);
+    end
+    if (zero_core) begin
+      check_zero("pix_out_valid", pix_out_valid);
+      check_zero("axi_arvalid", axi_arvalid);
+      check_zero("axi_rready", axi_rready);
     end
   end
 
   always @(posedge clk_reg) begin
-    if (checking)
-      check_output("reg_ack", reg_ack);
+    if (check_reg) begin
+      reg_samples = reg_samples + 1;
+      check_known("reg_ack", reg_ack);
+      check_known("reg_rdata", reg_rdata);
+    end
+    if (zero_reg)
+      check_zero("reg_ack", reg_ack);
   end
 
-  // Checking starts once both resets have held for a few cycles of the
-  // slower clock and goes on past their release.
+  // ----------------------------------------------------------------------
+  // Scenarios
+  // ----------------------------------------------------------------------
+
+  // Power-on (both pins together) is checked while the resets hold and
+  // after their release, and then each reset is applied alone with the
+  // other domain running. A domain that starts unknown and is reset alone
+  // (core_alone, reg_alone) is checked only while its pin holds, since its
+  // outputs may follow the other, unreset domain after the release.
+  task power_on;
+    begin
+      rst_core_n = 1'b0;
+      rst_reg_n  = 1'b0;
+      #(RESET_NS - SETTLE_NS);
+      check_core = 1'b1;
+      check_reg  = 1'b1;
+      zero_core  = 1'b1;
+      zero_reg   = 1'b1;
+      #(SETTLE_NS);
+      zero_core  = 1'b0;
+      rst_core_n = 1'b1;
+      #3.7;
+      zero_reg   = 1'b0;
+      rst_reg_n  = 1'b1;
+      #(AFTER_NS);
+    end
+  endtask
+
+  task reset_core_alone;
+    begin
+      rst_core_n = 1'b0;
+      #(ZERO_NS);
+      zero_core  = 1'b1;
+      #(ALONE_NS - ZERO_NS);
+      zero_core  = 1'b0;
+      rst_core_n = 1'b1;
+      #(AFTER_NS);
+    end
+  endtask
+
+  task reset_reg_alone;
+    begin
+      rst_reg_n  = 1'b0;
+      #(ZERO_NS);
+      zero_reg   = 1'b1;
+      #(ALONE_NS - ZERO_NS);
+      zero_reg   = 1'b0;
+      rst_reg_n  = 1'b1;
+      #(AFTER_NS);
+    end
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
-    failures   = 0;
-    samples    = 0;
-    checking   = 1'b0;
-    rst_core_n = 1'b0;
-    rst_reg_n  = 1'b0;
+    failures     = 0;
+    core_samples = 0;
+    reg_samples  = 0;
+    check_core   = 1'b0;
+    check_reg    = 1'b0;
+    zero_core    = 1'b0;
+    zero_reg     = 1'b0;
+    if (!$value$plusargs("scenario=%s", scenario))
+      scenario = "power_on";
 
-    #(RESET_NS - SETTLE_NS);
-    checking = 1'b1;
-    #(SETTLE_NS);
-    rst_core_n = 1'b1;
-    #3.7;
-    rst_reg_n  = 1'b1;
-    #(AFTER_NS);
+    if (scenario == "power_on") begin
+      power_on;
+      reset_core_alone;
+      reset_reg_alone;
+    end else if (scenario == "core_alone") begin
+      rst_reg_n  = 1'b1;
+      rst_core_n = 1'b0;
+      #(RESET_NS - SETTLE_NS);
+      check_core = 1'b1;
+      zero_core  = 1'b1;
+      #(SETTLE_NS);
+    end else if (scenario == "reg_alone") begin
+      rst_core_n = 1'b1;
+      rst_reg_n  = 1'b0;
+      #(RESET_NS - SETTLE_NS);
+      check_reg  = 1'b1;
+      zero_reg   = 1'b1;
+      #(SETTLE_NS);
+    end else begin
+      $display("XCHECK FAIL unknown scenario %0s", scenario);
+      failures = failures + 1;
+    end
 
-    if (samples == 0)
+    if ((scenario != "reg_alone" && core_samples == 0) || (scenario != "core_alone" && reg_samples == 0))
       failures = failures + 1;
     if (failures == 0)
-      $display("XCHECK PASS %0d core samples", samples);
+      $display("XCHECK PASS %0s: %0d core and %0d register samples", scenario, core_samples, reg_samples);
     else
-      $display("XCHECK FAIL %0d unknown control outputs", failures);
+      $display("XCHECK FAIL %0s: %0d unknown or wrong control outputs", scenario, failures);
     $finish;
   end
 
