@@ -165,9 +165,10 @@ is part of the specification.
      - Each half keeps a 256-bit hit map, and the hits of a tile are merged
        in window order, tile by tile in tile order.
      - the buffer-half model in ``make model`` (merge in tile order);
-       top bench ``test=workload`` compares the boxes with the reference
-       model under random AXI latency, but its hits all merge into one box,
-       so it would not show a merge out of order
+       top bench ``test=box_merge`` (nine overlapping hits in seven tiles
+       of levels 14 to 16 under random AXI latency, whose committed boxes
+       differ under each of six wrong merge orders, and a full table with
+       two boxes dropped)
    * - 16
      - A reset that falls just before a clock edge reaches some flops of a
        multi-bit register and not others, so a register-port request can

@@ -184,4 +184,32 @@ package stp_bench_pkg;
     return {12'(y1), 12'(x1), 12'(y0), 12'(x0)};
   endfunction
 
+  // ----------------------------------------------------------------------
+  // Probe classifier and stage loop
+  // ----------------------------------------------------------------------
+
+  // Every stage of the probe classifier is one edge-x feature over the
+  // window's origin pixel p, with w = h = 1, w0 = -1, w1 = 0 and t = 0, so
+  // f = -p goes left exactly when p is not 0. Leaves of +1 and -1 against
+  // a stage threshold of 1 keep a lane only then. A window with a lit
+  // origin runs all PROBE_STAGES stages and is a hit, and any other window
+  // leaves after the first.
+  localparam int PROBE_STAGES = 16;
+
+  function automatic logic [stp_pkg::FEATURE_BITS-1:0] probe_feature(input int index);
+    stp_pkg::feature_t feature = '0;
+    if (index < PROBE_STAGES) begin
+      feature.kind            = 3'(stp_pkg::FEATURE_TYPE_EDGE_X);
+      feature.unit_width      = 5'd1;
+      feature.unit_height     = 5'd1;
+      feature.weight0         = 4'hF;
+      feature.leaf_left       = 12'd1;
+      feature.leaf_right      = 12'hFFF;
+      feature.stage_last      = 1'b1;
+      feature.stage_threshold = 16'd1;
+      feature.cascade_last    = (index == PROBE_STAGES - 1);
+    end
+    return stp_pkg::FEATURE_BITS'(feature);
+  endfunction
+
 endpackage

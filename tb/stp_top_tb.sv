@@ -198,6 +198,7 @@ module stp_top_tb;
   pyramid_t    pyramid;
   classifier_t reference_classifier;
   classifier_t other_classifier;
+  classifier_t probe_classifier;
   classifier_t model_classifier;
 
   // Requests to the model. Each model function has one call site, as the
@@ -216,37 +217,82 @@ module stp_top_tb;
   tile_entries_t model_entries;
   int          model_tile_step = 16;
 
+  // Merge orders. Order 0 is the design's: tiles in pass order, windows
+  // row by row from the left. The others are orders that a merge out of
+  // order would take, for a run that must show the difference: neighbouring
+  // tiles swapped, tiles reversed, windows column by column, windows
+  // reversed, each row from the right, rows from the bottom.
+  localparam int MERGE_ORDERS = 7;
+
+  int           model_orders = 1;
+  table_t       order_tables [MERGE_ORDERS];
+  logic [255:0] model_maps [$];
+
+  function automatic int tile_in_order(input int order, input int position, input int count);
+    if (order == 1 && (position ^ 1) < count)
+      return position ^ 1;
+    if (order == 2)
+      return count - 1 - position;
+    return position;
+  endfunction
+
+  function automatic int window_in_order(input int order, input int step);
+    if (order == 3)
+      return 16 * (step % 16) + step / 16;
+    if (order == 4)
+      return 255 - step;
+    if (order == 5)
+      return step + 15 - 2 * (step % 16);
+    if (order == 6)
+      return 240 - step + 2 * (step % 16);
+    return step;
+  endfunction
+
   always begin
     int           groups;
     int           group_features;
+    int           index;
+    int           window;
     logic [255:0] hits;
+    table_t       work;
+    tile_t        tile;
 
     @(model_request);
     pass_tiles(model_first, model_last, model_tile_list);
-    model_table         = '0;
+    model_maps.delete();
     model_lane_features = 0;
     model_hits          = 0;
     model_last_hits     = 0;
     model_tiles         = model_tile_list.size();
-    for (int index = 0; index < model_tiles; index++) begin
-      tile_entries(pyramid, model_tile_list[index], model_entries);
-      hits = tile_hit_map(model_classifier, model_entries, model_tile_list[index], groups, group_features);
-      if (index == model_marked_tile)
+    for (int position = 0; position < model_tiles; position++) begin
+      tile_entries(pyramid, model_tile_list[position], model_entries);
+      hits = tile_hit_map(model_classifier, model_entries, model_tile_list[position], groups, group_features);
+      if (position == model_marked_tile)
         hits = '0;
       else
         model_lane_features += longint'(LANES) * longint'(group_features);
       model_hits += $countones(hits);
       model_last_hits = $countones(hits);
-
-      // Window order as merge_map takes it, written out with variable
-      // bounds to keep the merge step out of an unrolled loop
-      for (int j = 0; j < model_tile_step; j++)
-        for (int i = 0; i < model_tile_step; i++)
-          if (hits[16*j + i])
-            model_table = merge_step(model_table, hit_box(int'(model_tile_list[index].level),
-                                                          int'(model_tile_list[index].tile_x),
-                                                          int'(model_tile_list[index].tile_y), i, j));
+      model_maps.push_back(hits);
     end
+
+    // Window order as merge_map takes it, written out with variable
+    // bounds to keep the merge step out of an unrolled loop
+    for (int order = 0; order < model_orders; order++) begin
+      work = '0;
+      for (int position = 0; position < model_tiles; position++) begin
+        index = tile_in_order(order, position, model_tiles);
+        tile  = model_tile_list[index];
+        for (int step = 0; step < model_tile_step * model_tile_step; step++) begin
+          window = window_in_order(order, step);
+          if (model_maps[index][window])
+            work = merge_step(work, hit_box(int'(tile.level), int'(tile.tile_x), int'(tile.tile_y),
+                                            window % 16, window / 16));
+        end
+      end
+      order_tables[order] = work;
+    end
+    model_table = order_tables[0];
     -> model_done;
   end
 
@@ -289,6 +335,30 @@ module stp_top_tb;
       end
       other_classifier[index] = FEATURE_BITS'(feature);
     end
+  endfunction
+
+  function automatic void make_probe_classifier();
+    for (int index = 0; index < FEATURES; index++)
+      probe_classifier[index] = probe_feature(index);
+  endfunction
+
+  // Levels for the probe classifier are blanked and lit in the model's
+  // copy of the pyramid and in the slave's alike
+  localparam logic [7:0] LIT_PIXEL = 8'd200;
+
+  function automatic void blank_level(input int level);
+    int first = level_offset(level) / 16;
+    int last  = (level_offset(level) + level_stride(level) * level_height(level)) / 16;
+    for (int index = first; index < last; index++) begin
+      pyramid[index]          = '0;
+      u_memory.pyramid[index] = '0;
+    end
+  endfunction
+
+  function automatic void light_pixel(input int level, input int x, input int y);
+    int offset = level_offset(level) + y * level_stride(level) + x;
+    pyramid[offset / 16][8 * (offset % 16) +: 8] = LIT_PIXEL;
+    u_memory.pyramid[offset / 16] = pyramid[offset / 16];
   endfunction
 
   // Procedures and their arguments, see the procedure server below
@@ -1278,6 +1348,52 @@ module stp_top_tb;
     run_pass("pass on the classifier kept", 19, 21, PLAIN_BASE, reference_classifier, -1, 40000);
   endtask
 
+  // Nine hits in seven tiles of levels 14 to 16, as (level, x, y), three of
+  // them in one tile and two of those in one window row. Their boxes
+  // overlap so that each of the other merge orders gives other boxes.
+  localparam int MERGE_HITS = 9;
+  localparam int MERGE_HIT_LIST [MERGE_HITS][3] = '{
+    '{14, 1, 19}, '{14, 34, 9}, '{14, 44, 17}, '{14, 58, 0}, '{15, 0, 2},
+    '{15, 1, 9},  '{15, 13, 2}, '{15, 52, 2},  '{16, 44, 11}
+  };
+
+  task automatic test_box_merge();
+    watchdog_cycles = 300000;
+    start_frames();
+    load_classifier(probe_classifier);
+
+    // Overlapping boxes in several tiles and levels, with engines that
+    // finish out of order under random latency
+    for (int level = 14; level <= 16; level++)
+      blank_level(level);
+    for (int index = 0; index < MERGE_HITS; index++)
+      light_pixel(MERGE_HIT_LIST[index][0], MERGE_HIT_LIST[index][1], MERGE_HIT_LIST[index][2]);
+    u_memory.latency_max    = 24;
+    u_memory.ready_permille = 700;
+    u_memory.gap_permille   = 150;
+    model_orders = MERGE_ORDERS;
+    run_pass("overlapping boxes over levels 14 to 16", 14, 16, PLAIN_BASE, probe_classifier, -1, 60000);
+    model_orders = 1;
+    if (model_hits != MERGE_HITS)
+      fail($sformatf("the lit pixels give %0d hits, not %0d", model_hits, MERGE_HITS));
+    for (int order = 1; order < MERGE_ORDERS; order++)
+      if (order_tables[order] == order_tables[0])
+        fail($sformatf("merge order %0d gives the same boxes, so the pass would not show it", order));
+
+    // Eighteen separate boxes at level 8, of which the last two are dropped
+    u_memory.latency_max    = 6;
+    u_memory.ready_permille = 900;
+    u_memory.gap_permille   = 50;
+    blank_level(8);
+    for (int y = 0; y < 3; y++)
+      for (int x = 0; x < 6; x++)
+        light_pixel(8, 24 * x, 24 * y);
+    run_pass("eighteen separate boxes at level 8", 8, 8, PLAIN_BASE, probe_classifier, -1, 60000);
+    if (int'(model_table.count) != BOXES || model_table.dropped != 9'd2)
+      fail($sformatf("level-8 pass: the model keeps %0d boxes and drops %0d", model_table.count,
+                     model_table.dropped));
+  endtask
+
   // Stops at three points of a pass, each followed by a pass that must not
   // see anything of the stopped one
   task automatic stop_pass(input string what, input int first, input int last, input int delay);
@@ -1326,6 +1442,7 @@ module stp_top_tb;
     u_checker.inversion_cycles = INVERSION_CYCLES;
     read_inputs();
     make_other_classifier();
+    make_probe_classifier();
     reset_all();
 
     -> run_start;
@@ -1387,6 +1504,15 @@ module stp_top_tb;
     if (test_name == "load_race") begin
       run_known = 1'b1;
       test_load_race();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "box_merge") begin
+      run_known = 1'b1;
+      test_box_merge();
       -> run_end;
     end
   end

@@ -93,12 +93,25 @@ start, the checker keeps the sums of both box sets for that frame, masks the
 next frame with both models and drops the model that the outputs
 contradict. A frame whose outputs match neither fails the run.
 
+The ``box_merge`` run places its hits with a probe classifier of 16
+stages of one feature each. Every stage is an edge-x feature of 1 x 1 pixel
+at the window origin with w0 = -1, w1 = 0 and t = 0, leaves of +1 and -1
+and a stage threshold of 1. A window whose origin pixel is not 0 therefore
+runs all 16 stages and is a hit, and every other window leaves after the
+first stage. The run blanks the levels of its passes in both copies of the
+pyramid (the model's and the AXI slave's) and lights the origin pixel of
+each hit. For the pass over levels 14 to 16 the model also merges the hits
+in six wrong orders (neighbouring tiles swapped, tiles reversed, windows
+column by column, windows reversed, each row from the right, rows from the
+bottom), and the run fails if any of them gives the committed set of the
+design's order, since the pass could then not tell them apart.
+
 2.3 Runs
 --------
 
 The runs are listed below. Every run streams checked frames for its whole
-length and polls STATUS over the register port while a pass runs. The six
-runs simulate about 550,000 core cycles, which Verilator runs in about 24 s
+length and polls STATUS over the register port while a pass runs. The seven
+runs simulate about 660,000 core cycles, which Verilator runs in about 29 s
 under the sign-off options.
 
 =================  ===============================================================  ==========================
@@ -158,6 +171,13 @@ Run                Sequence and checks                                          
                    start write falls in a pass, with data writes until the pass     section 7
                    has ended and a commit after it, all refused; the next pass
                    must run on the classifier kept
+``box_merge``      probe classifier loaded; a pass over levels 14 to 16 with nine   review finding 15; Skin
+                   hits in seven tiles, three in one tile and two of those in one   Model and Mask, section 5
+                   window row, under AXI latency up to 24 cycles, whose boxes
+                   overlap across tiles and levels into three entries; a pass over
+                   level 8 with eighteen hits 24 pixels apart, of which the first
+                   sixteen boxes are kept and two are dropped with
+                   STATUS.box_overflow
 =================  ===============================================================  ==========================
 
 2.4 Figures
@@ -239,10 +259,6 @@ script's header shows.
 
 The following are not covered by these benches:
 
-- a full table of 16 detected boxes and STATUS.box_overflow at the top.
-  Seventeen separate boxes need hits more than a box width apart, which the
-  reference content gives only on the lowest levels, whose passes do not fit
-  the run budget. Every pass of the top runs merges its hits into one box.
 - register writes to MASK_CFG, MASK_LUMA or WEIGHT in the middle of a frame,
   which the mask reads at different stages, and DET_FLOOR written during an
   inversion. The bench changes the mask settings only between frames.
@@ -250,9 +266,6 @@ The following are not covered by these benches:
   the cycle in which a pass starts, and a ``clk_core`` reset during an
   inversion.
 - a 2,049th CLS_DATA word, which would take a second full load in one run.
-- hit maps handed to the box merge out of tile order. Since every pass
-  merges into one box, the committed set would not show it, and only a
-  hang or a wrong count of lane-features would.
 - ``write_urgent`` of the builder under a known engine load. The workload
   reaches it only as its traffic happens to fall.
 - scan shift, LANES below 4 and clock ratios other than 952 ps to 5 ns.
