@@ -128,3 +128,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after synthesis and stitched into sixteen chains by location, each through one partition chain, after global placement"
+
+# ----------------------------------------------------------------------
+# Goals beyond the locked ones
+# ----------------------------------------------------------------------
+
+# Corner read from the engine's request flop to its return flop, without
+# contention, as the top bench derives it from two passes
+[[goal]]
+figure = "bench_round_trip_cycles"
+max    = 6

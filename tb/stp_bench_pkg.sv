@@ -194,7 +194,8 @@ package stp_bench_pkg;
   // a stage threshold of 1 keep a lane only then. A window with a lit
   // origin runs all PROBE_STAGES stages and is a hit, and any other window
   // leaves after the first.
-  localparam int PROBE_STAGES = 16;
+  localparam int PROBE_STAGES  = 16;
+  localparam int PROBE_CORNERS = 6;
 
   function automatic logic [stp_pkg::FEATURE_BITS-1:0] probe_feature(input int index);
     stp_pkg::feature_t feature = '0;
@@ -211,5 +212,12 @@ package stp_bench_pkg;
     end
     return stp_pkg::FEATURE_BITS'(feature);
   endfunction
+
+  // A context that goes on after a stage decision sends its next request
+  // STAGE_LOOP_EDGES after the last request of the stage. The bank round
+  // trip of MODEL_ROUND_TRIP edges, which the partition bench's bank model
+  // gives without contention, is part of the loop.
+  localparam int STAGE_LOOP_EDGES = 16 + stp_pkg::LANES;
+  localparam int MODEL_ROUND_TRIP = 5;
 
 endpackage

@@ -425,6 +425,53 @@ module stp_engine_tb;
       fail($sformatf("engine without contention issued %0d requests in %0d cycles", requests, busy_cycles));
     if (busy_cycles > 8 * feature_steps + 4 * longint'(groups_done) + 64)
       fail($sformatf("%0d feature steps took %0d cycles, more than eight a step", feature_steps, busy_cycles));
+
+    measure_stage_loop();
+  endtask
+
+  // Request edges of a group that runs alone
+  bit     probe_on = 1'b0;
+  longint probe_edges [$];
+
+  always @(posedge clk_core)
+    if (probe_on && bank_req_valid)
+      probe_edges.push_back(cycle);
+
+  // One group alone under the probe classifier, with every request granted
+  // at once. Each stage waits for its decision, so the feature requests
+  // come in bursts, and the gap after every stage but the first, whose
+  // decision also waits for the variance, is the stage loop.
+  localparam int WINDOW_CORNERS = 4;
+
+  task automatic measure_stage_loop();
+    int gaps [$];
+    int depth;
+
+    for (int index = 0; index < FEATURES; index++)
+      classifier[index] = probe_feature(index);
+    prepare_slots();
+    load_classifier(0);
+    depth = slot_depth[half_tile[0]][0];
+
+    probe_edges.delete();
+    probe_on = 1'b1;
+    send_group(1'b0, 0, 0, 0);
+    drain(20000);
+    probe_on = 1'b0;
+    for (int index = WINDOW_CORNERS + 1; index < probe_edges.size(); index++)
+      if (probe_edges[index] - probe_edges[index - 1] > 1)
+        gaps.push_back(int'(probe_edges[index] - probe_edges[index - 1]));
+
+    if (depth < 4 || gaps.size() != depth - 1) begin
+      fail($sformatf("lone group of %0d stages sent %0d bursts of requests", depth, gaps.size() + 1));
+      return;
+    end
+    $display("stage loop: %0d stages, next request %0d edges after the first and %0d after the last",
+             depth, gaps[0], gaps[gaps.size() - 1]);
+    for (int index = 1; index < gaps.size(); index++)
+      if (gaps[index] != STAGE_LOOP_EDGES)
+        fail($sformatf("stage %0d: next request %0d edges after the last one, the loop is %0d", index + 1,
+                       gaps[index], STAGE_LOOP_EDGES));
   endtask
 
   // Reset with groups in flight, then a clean group and a full tile

@@ -1392,6 +1392,42 @@ module stp_top_tb;
     if (int'(model_table.count) != BOXES || model_table.dropped != 9'd2)
       fail($sformatf("level-8 pass: the model keeps %0d boxes and drops %0d", model_table.count,
                      model_table.dropped));
+
+    measure_round_trip();
+  endtask
+
+  // The bench cannot see the engine's request and return flops, so the
+  // round trip comes from the pass cycles. Two passes over level 21 differ
+  // only in the depth of the lone group of its second tile, which starts
+  // after every other group has finished and the builder has stopped. Each
+  // further stage adds one stage loop, which holds a feature's requests
+  // and one round trip, and the rest of the loop is the engine's own.
+  task automatic measure_round_trip();
+    logic [31:0] cycles [2];
+    int          difference;
+    int          loop_edges;
+
+    u_memory.latency_max    = 0;
+    u_memory.ready_permille = 1000;
+    u_memory.gap_permille   = 0;
+    for (int index = 0; index < 2; index++) begin
+      blank_level(21);
+      if (index == 1)
+        light_pixel(21, 16, 0);
+      run_pass($sformatf("lone group of %0d stages", index == 1 ? PROBE_STAGES : 1), 21, 21, PLAIN_BASE,
+               probe_classifier, -1, 20000);
+      cycles[index] = pass_cycles;
+    end
+
+    difference = int'(cycles[1]) - int'(cycles[0]);
+    loop_edges = difference / (PROBE_STAGES - 1);
+    $display("round trip: passes of %0d and %0d cycles, %0d edges a stage", cycles[0], cycles[1],
+             loop_edges);
+    if (difference != loop_edges * (PROBE_STAGES - 1))
+      fail($sformatf("%0d further stages took %0d cycles, not a whole number of cycles each",
+                     PROBE_STAGES - 1, difference));
+    $display("FIGURE round_trip_cycles %0d",
+             loop_edges - (PROBE_CORNERS - 1) - (STAGE_LOOP_EDGES - MODEL_ROUND_TRIP));
   endtask
 
   // Stops at three points of a pass, each followed by a pass that must not

@@ -177,13 +177,15 @@ Run                Sequence and checks                                          
                    overlap across tiles and levels into three entries; a pass over
                    level 8 with eighteen hits 24 pixels apart, of which the first
                    sixteen boxes are kept and two are dropped with
-                   STATUS.box_overflow
+                   STATUS.box_overflow; two passes over level 21 that give the
+                   round trip (section 2.4)
 =================  ===============================================================  ==========================
 
 2.4 Figures
 -----------
 
-The workload run prints the figures listed below.
+The workload run prints the first three figures listed below, and the
+``box_merge`` run prints the fourth.
 
 ============================  ===============================================================
 Figure                        Source
@@ -192,7 +194,33 @@ Figure                        Source
 ``bank_conflict_permille``    1,000 PERF_CONFLICT_CYCLES / (4 PERF_PASS_CYCLES)
 ``pixel_latency_cycles``      cycles from the first sof at ``pix_in_*`` to its result at
                               ``pix_out_*``
+``round_trip_cycles``         edges from an engine's request flop to its return flop for a
+                              corner read without contention, derived as described below
 ============================  ===============================================================
+
+The bench cannot see inside the design, so the round trip is derived from
+PERF_PASS_CYCLES. The ``box_merge`` run ends with two passes over level 21
+under the probe classifier, with an AXI slave that answers at once and
+never stalls, so that both passes take the same cycles up to the lone
+group of the second tile. That group starts after the four groups of the
+first tile have finished and the builder has stopped, and it runs alone.
+In the first pass its origin pixel is dark and it leaves after one stage.
+In the second the pixel is lit and it runs all 16. Each of the 15 further
+stages adds one stage loop, from the last request flop of a stage to the
+next request flop of the context, and the two pass counts must differ by a
+whole number of loops. A loop holds the five further requests of the
+stage's six-corner feature, one round trip and 11 + LANES edges of the
+engine's own (Cascade Engine datasheet, section 9). The partition bench
+checks the engine's part with a bank model that answers in five edges
+(section 3). The figure is the loop less these two parts. The passes take
+1,477 and 1,852 cycles, which gives a loop of 25 edges and a round trip of
+5.
+
+The goal ``bench_round_trip_cycles`` of the top's sign-off configuration
+(at most 6) fails on a wrong figure. A copy of the RTL under build/ with
+two more register stages on the crossbar's response path passes every run,
+but its passes take 1,479 and 1,884 cycles, which gives 27 edges a stage
+and a round trip of 7, and sign-off fails the goal.
 
 3 Partition Bench
 =================
@@ -225,7 +253,10 @@ Run              Sequence and checks
                  a plain tile written over both halves
 ``throughput``   grants in every cycle in request order: the engine must send a request in at
                  least 90% of its busy cycles and take at most eight cycles a feature step,
-                 which shows that six credits cover the credit loop (review finding 11)
+                 which shows that six credits cover the credit loop (review finding 11); then
+                 one group alone under the probe classifier (section 2.2), whose first request
+                 after each stage decision but the first must come 16 + LANES edges after the
+                 last request of the stage, the stage loop of the top's round trip figure
 ``reset``        six groups in flight, ``rst_n`` for three cycles with the bank model reset
                  alongside, no done afterwards for those groups, a reload, a face group and a
                  full tile
