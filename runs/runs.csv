@@ -7,3 +7,5 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 06,stp_top,global placement,e90178a,-849.3,-95715.8,,,,,,03_top_placement.rst
 07,stp_top,legal placement,e5c0eda,-489.9,-35609.2,,,,,,03_top_placement.rst
 08,stp_top,place,801bbe9,-183.1,-1320.3,,,,11824.7,79064,03_top_placement.rst
+09,stp_top,synthesis,2ba38b6,,,,,,45983.7,78916,05_top_placement_mask.rst
+10,stp_top,place,2ba38b6,3.0,0.0,,,,11808.6,78977,05_top_placement_mask.rst

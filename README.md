@@ -24,8 +24,9 @@ Closed at this stage:
 - the whole design at full size: four `stp_engine` partitions (LANES = 4) and
   the top with 32 fakeram_256x64 macros, with no fakeram_256x128 view in the
   run-time kit (`make checks` shows that such an instance fails to link)
-- the partition placed at the SS corner with 5% derates and 30 ps of
-  uncertainty at 952 ps, with scan chains stitched, setup met
+- both levels placed at the SS corner with 5% derates and 30 ps of
+  uncertainty at 952 ps, with scan chains stitched, setup met (partition
+  +11.7 ps, top +3.0 ps with ideal clocks)
 - both benches pass in sign-off (six top runs, four partition runs), with
   the throughput, conflict and latency figures below; the partition bench
   catches 27 of 30 mutants and 18 of 20 in control logic, and covers every
@@ -35,10 +36,7 @@ Closed at this stage:
 
 Open, each listed in signoff/pending where the sign-off command measures it:
 
-- the top's placement at 952 ps: -183.1 ps and -1,320 ps total on 8
-  endpoints. The worst path does the distance shift, saturation and weight
-  lookup of the mask in one cycle and needs an RTL fix (runs/03)
-- the top's size: 72,257 cells of its own logic against 57,000 allowed by the
+- the top's size: 72,752 cells of its own logic (sign-off size count at 2ba38b6) against 57,000 allowed by the
   locked `cells` = 38,000 (the specification's estimate is 19,000; the locked
   values of both levels are twice the estimates)
 - clock trees, routing, GDS, IR drop, power, coverage and the full
@@ -53,15 +51,15 @@ view only, derated by 10%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 952 ps at SS with OCV | partition +11.7 ps worst setup slack after placement; top -183.1 ps after placement (8 endpoints, the mask's weight lookup) | flow place stage, cc2bbc4 (runs/02); top place stage, 801bbe9 (runs/03) |
-| pixel latency at the pins | at most 12 cycles | 12 | bench `test=workload`, 0abe365 |
-| lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 0abe365 |
-| engine cycles lost to bank conflicts | reported | 192 per mille | bench `test=workload`, 0abe365 |
+| core clock | 952 ps at SS with OCV | partition +11.7 ps worst setup slack after placement; top +3.0 ps after placement | flow place stage, cc2bbc4 (runs/02); top place stage, 2ba38b6 (runs/05) |
+| pixel latency at the pins | at most 12 cycles | 12 | bench `test=workload`, 2ba38b6 |
+| lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 2ba38b6 |
+| engine cycles lost to bank conflicts | reported | 192 per mille | bench `test=workload`, 2ba38b6 |
 | pass time (reference pass at the measured rate) | 8.75 million cycles | 2.46 million | `scripts/pass_figures.py --rate 1.292` |
 | integral read round trip | at most 6 cycles | 5 by design (request flop to return flop, no contention); no committed test measures it yet | Bank Array datasheet |
 | partition cells | 24,000 planned | 24,751 | synthesis, cc2bbc4 (runs/01) |
-| top's own cells | 19,000 planned | 78,911 | synthesis, eea11ff (runs/01) |
-| SLVT share | at most 35% | 19.8% partition, 21.3% top | flow place stage, cc2bbc4 and 801bbe9 |
+| top's own cells | 19,000 planned | 78,916 (72,752 in the sign-off size count) | synthesis, 2ba38b6 (runs/05) |
+| SLVT share | at most 35% | 19.8% partition, 21.0% top | flow place stage, cc2bbc4 and 2ba38b6 |
 | partition utilization | 54% | 53.5% | flow floorplan stage, cc2bbc4 |
 | static IR drop | 2.0% top, 1.0% partition | not run | |
 | routing, DRC, LVS | clean | not run | |
