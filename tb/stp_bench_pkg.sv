@@ -193,7 +193,8 @@ package stp_bench_pkg;
   // f = -p goes left exactly when p is not 0. Leaves of +1 and -1 against
   // a stage threshold of 1 keep a lane only then. A window with a lit
   // origin runs all PROBE_STAGES stages and is a hit, and any other window
-  // leaves after the first.
+  // leaves after the first. The words after the cascade end have the
+  // invalid types 5 to 7, which the engine fetches ahead but never runs.
   localparam int PROBE_STAGES  = 16;
   localparam int PROBE_CORNERS = 6;
 
@@ -209,6 +210,8 @@ package stp_bench_pkg;
       feature.stage_last      = 1'b1;
       feature.stage_threshold = 16'd1;
       feature.cascade_last    = (index == PROBE_STAGES - 1);
+    end else begin
+      feature.kind            = 3'(5 + index % 3);
     end
     return stp_pkg::FEATURE_BITS'(feature);
   endfunction

@@ -408,7 +408,7 @@ module stp_pixel_checker
         for (int h = 0; h < hypotheses; h++)
           stats[h] = accumulate(stats[h], 1'b0,
                                 pixel_in_boxes(hypothesis_boxes[h].boxes, hypothesis_boxes[h].count,
-                                               12'(pixel_x), 12'(pixel_y))
+                                               coordinate(pixel_x), coordinate(pixel_y))
                                 && luma_in_range(pix_in_y, config_now.luma_min, config_now.luma_max),
                                 pix_in_cb, pix_in_cr);
         if (pix_in_eol) begin
@@ -423,6 +423,11 @@ module stp_pixel_checker
     end
     pipe[0] = entry;
   end
+
+  // Coordinates stop at 4095, which lies outside every box
+  function automatic logic [11:0] coordinate(input int unsigned value);
+    return (value > 4095) ? 12'd4095 : 12'(value);
+  endfunction
 
   function automatic void fail_pixel(input string text, input expected_t expected);
     frame_record_t record = frames[expected.frame % FRAME_RING];

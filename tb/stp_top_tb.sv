@@ -821,6 +821,10 @@ module stp_top_tb;
     if (u_checker.latency_measured != PIXEL_LATENCY)
       fail($sformatf("pixel latency at the pins is %0d cycles, the datasheet gives %0d",
                      u_checker.latency_measured, PIXEL_LATENCY));
+
+    // A stop while the second tile waits in its half for the groups of the
+    // first, which only full tiles under the deep reference cascade give
+    stop_pass("stop with the next tile built", 12, 12, 2800);
   endtask
 
   // Reset of the core alone in mid-pass, with pixels flowing and a register
@@ -1241,6 +1245,23 @@ module stp_top_tb;
     value.luma_max = 10'd600;
     write_settings(value);
     skin_case("narrow luma window", u_source.PATTERN_SKIN, -1);
+
+    // Coordinates stop at 4095 in a line of 4,100 pixels and in a frame of
+    // 4,100 lines. Counters that wrapped would bring pixels into the boxes
+    // at 0, and the box that ends at 4095 takes seven pixels of each frame.
+    value = random_settings();
+    value.det_floor = 32'd1;
+    write_settings(value);
+    commit_software_boxes(box_set('{make_box(0, 0, 8, 8), make_box(4088, 0, 4095, 1),
+                                    make_box(0, 4088, 1, 4095)}), 1'b0);
+    u_source.gap_permille = 0;
+    u_source.width        = 4100;
+    u_source.height       = 1;
+    skin_case("line of 4,100 pixels", u_source.PATTERN_SKIN, u_checker.CAUSE_COMPUTED);
+    u_source.width        = 1;
+    u_source.height       = 4100;
+    u_source.line_blank   = 1;
+    skin_case("frame of 4,100 lines", u_source.PATTERN_SKIN, u_checker.CAUSE_COMPUTED);
   endtask
 
   // Software box commits racing frame starts: the commit lands at offsets

@@ -98,9 +98,10 @@ stages of one feature each. Every stage is an edge-x feature of 1 x 1 pixel
 at the window origin with w0 = -1, w1 = 0 and t = 0, leaves of +1 and -1
 and a stage threshold of 1. A window whose origin pixel is not 0 therefore
 runs all 16 stages and is a hit, and every other window leaves after the
-first stage. The run blanks the levels of its passes in both copies of the
-pyramid (the model's and the AXI slave's) and lights the origin pixel of
-each hit. For the pass over levels 14 to 16 the model also merges the hits
+first stage. The words after the cascade end have the invalid types 5 to
+7, which the engine fetches ahead and must never run. The run blanks the
+levels of its passes in both copies of the pyramid (the model's and the AXI
+slave's) and lights the origin pixel of each hit. For the pass over levels 14 to 16 the model also merges the hits
 in six wrong orders (neighbouring tiles swapped, tiles reversed, windows
 column by column, windows reversed, each row from the right, rows from the
 bottom), and the run fails if any of them gives the committed set of the
@@ -111,8 +112,8 @@ design's order, since the pass could then not tell them apart.
 
 The runs are listed below. Every run streams checked frames for its whole
 length and polls STATUS over the register port while a pass runs. The seven
-runs simulate about 660,000 core cycles, which Verilator runs in about 29 s
-under the sign-off options.
+runs simulate about 690,000 core cycles, which Verilator runs in 29 to
+32 s under the sign-off options.
 
 =================  ===============================================================  ==========================
 Run                Sequence and checks                                              Covers
@@ -121,9 +122,9 @@ Run                Sequence and checks                                          
                    CLS_DATA; a pass over level 12 (15 tiles, about 47,000 cycles,   conflict share; review
                    seven or eight tiles through each half) with AXI latency up to   findings 2, 6, 9, 10, 15;
                    16 cycles; boxes and counters against the model; prints the      Bank Array, section 9
-                   three figures and checks the pixel latency at the pins           (done after the drain,
-                                                                                    builder on a free row
-                                                                                    group) as results
+                   three figures and checks the pixel latency at the pins; a        (done after the drain,
+                   second level-12 pass stopped while its second tile waits built   builder on a free row
+                   in its half for the groups of the first                          group) as results
 ``reset_core``     ``rst_core_n`` alone in mid-pass with frames streaming and a     review findings 1 and 2;
                    register write raised during the reset; the write waits and      interface specification,
                    completes after the release on the reset register file; a frame  section 5; Tile Fetch and
@@ -158,9 +159,10 @@ Run                Sequence and checks                                          
                    codes (inverse out of range), a one-pixel box, no box, a box
                    outside the frame, sixteen boxes, a frame start two cycles
                    after the frame end, a default model that is not positive
-                   definite (negative distances), mask disabled and a narrow luma
-                   window; each case checks model_active, model_fallback and
-                   ACTIVE_*
+                   definite (negative distances), mask disabled, a narrow luma
+                   window, a line of 4,100 pixels and a frame of 4,100 lines with
+                   boxes at 0 and up to 4095, since coordinates stop at 4095; each
+                   case checks model_active, model_fallback and ACTIVE_*
 ``sw_boxes``       24 software box commits queued from 30 to 7 cycles before a      review finding 18; Skin
                    frame start, so that they land on both sides of it, with         Model and Mask, section 10
                    staging writes in the middle of frames; the two box sets give
@@ -300,4 +302,3 @@ The following are not covered by these benches:
 - ``write_urgent`` of the builder under a known engine load. The workload
   reaches it only as its traffic happens to fall.
 - scan shift, LANES below 4 and clock ratios other than 952 ps to 5 ns.
-- pixel coordinates near 4095, since test frames are at most 32 pixels wide.
