@@ -1420,11 +1420,13 @@ module stp_top_tb;
   // The bench cannot see the engine's request and return flops, so the
   // round trip comes from the pass cycles. Two passes over level 21 differ
   // only in the depth of the lone group of its second tile, which starts
-  // after every other group has finished and the builder has stopped. Each
+  // after every other group has finished and the builder has stopped, and
+  // so take the same conflict cycles. Each
   // further stage adds one stage loop, which holds a feature's requests
   // and one round trip, and the rest of the loop is the engine's own.
   task automatic measure_round_trip();
     logic [31:0] cycles [2];
+    logic [31:0] conflicts [2];
     int          difference;
     int          loop_edges;
 
@@ -1437,8 +1439,13 @@ module stp_top_tb;
         light_pixel(21, 16, 0);
       run_pass($sformatf("lone group of %0d stages", index == 1 ? PROBE_STAGES : 1), 21, 21, PLAIN_BASE,
                probe_classifier, -1, 20000);
-      cycles[index] = pass_cycles;
+      cycles[index]    = pass_cycles;
+      conflicts[index] = conflict_cycles;
     end
+
+    // No contention for the lone group
+    if (conflicts[1] != conflicts[0])
+      fail($sformatf("the lone group met %0d conflict cycles", int'(conflicts[1]) - int'(conflicts[0])));
 
     difference = int'(cycles[1]) - int'(cycles[0]);
     loop_edges = difference / (PROBE_STAGES - 1);
