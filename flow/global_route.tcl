@@ -8,7 +8,14 @@ load_corners cts
 read_tree_constraints
 set_flow_dont_use
 set_backend_routing_layers
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Capacity
+# Placement reserves a quarter of every layer. Here only 5% is kept back,
+# because the write data of both SRAM pairs and the read multiplexer
+# between them cross from one pair's pin channel to the other's, and no
+# layer up to M4 passes over an SRAM. With 25% the SRAM area overflowed
+# in 1,008 cells, with 10% in 74. Elsewhere the layers are a quarter full.
+set_global_routing_layer_adjustment M2-$top_layer 0.05
 
 # Route
 # Without -allow_congestion the router stops on any overflow, and with it
@@ -16,7 +23,7 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 set congestion $build/reports/grt_congestion.rpt
 file mkdir [file dirname $congestion]
 pin_access
-global_route -congestion_report_file $congestion
+global_route -congestion_iterations 100 -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_clock_arrivals grt_routed
 report_corners grt_routed
@@ -29,7 +36,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $congestion
 check_placement -verbose
 
 estimate_parasitics -global_routing
