@@ -16,7 +16,7 @@ CHAINS = {"stp_engine": 4, "stp_top": 16}
 PARTITION = "stp_engine"
 SHIFT_PERIOD_NS = 10
 CLOCK_TO_Q_NS = 0.05
-EXTRA_CYCLES = 32
+COMPARED_BITS = 64
 TIMEOUT_S = 3600
 
 OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L", "CON", "SN"}
@@ -235,7 +235,7 @@ def trace_chains(module, count, masters, partition_chains=None):
                     break
                 length, parity = partition_chains[chain]
                 flops += length
-                inversions += parity
+                inversions += (parity - length) % 2
                 through.append((name, chain))
                 bits = Connectivity.pin_bits(PARTITION, "scan_out", len(pins.get("scan_out", [])), masters)
                 outputs = dict(zip(bits, pins.get("scan_out", [])))
@@ -511,7 +511,7 @@ def main():
                 print("PASS  flow report: own flops of each chain as stitched (%s)" % ", ".join(map(str, own)))
 
         # Pattern
-        cycles = max(c["length"] for c in chains) * 2 + EXTRA_CYCLES
+        cycles = max(c["length"] for c in chains) + COMPARED_BITS + 1
         generator = random.Random(args.seed)
         pattern = ["".join(generator.choice("01") for _ in range(count)) for _ in range(cycles)]
         pattern_file = os.path.join(work, "pattern.txt")
