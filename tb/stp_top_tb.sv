@@ -1108,6 +1108,25 @@ module stp_top_tb;
     check_active(what, expected_cause);
   endtask
 
+  // A skin frame of the given size, then a small frame masked with its model
+  task automatic long_frame(input string what, input int width, input int height);
+    int unsigned small_width  = u_source.width;
+    int unsigned small_height = u_source.height;
+    int unsigned small_blank  = u_source.line_blank;
+
+    u_source.width      = width;
+    u_source.height     = height;
+    u_source.line_blank = 1;
+    u_source.pattern    = u_source.PATTERN_SKIN;
+    send_frames(1);
+    u_source.width      = small_width;
+    u_source.height     = small_height;
+    u_source.line_blank = small_blank;
+    u_source.pattern    = u_source.PATTERN_RANDOM;
+    send_frames(1);
+    check_active(what, u_checker.CAUSE_COMPUTED);
+  endtask
+
   localparam logic [11:0] UNMAPPED [8] = '{
     12'h05C, 12'h070, 12'h0FC, 12'h180, 12'h300, 12'h3FC, 12'h480, 12'hFFC
   };
@@ -1255,13 +1274,8 @@ module stp_top_tb;
     commit_software_boxes(box_set('{make_box(0, 0, 8, 8), make_box(4088, 0, 4095, 1),
                                     make_box(0, 4088, 1, 4095)}), 1'b0);
     u_source.gap_permille = 0;
-    u_source.width        = 4100;
-    u_source.height       = 1;
-    skin_case("line of 4,100 pixels", u_source.PATTERN_SKIN, u_checker.CAUSE_COMPUTED);
-    u_source.width        = 1;
-    u_source.height       = 4100;
-    u_source.line_blank   = 1;
-    skin_case("frame of 4,100 lines", u_source.PATTERN_SKIN, u_checker.CAUSE_COMPUTED);
+    long_frame("line of 4,100 pixels", 4100, 1);
+    long_frame("frame of 4,100 lines", 1, 4100);
   endtask
 
   // Software box commits racing frame starts: the commit lands at offsets
