@@ -1,0 +1,389 @@
+.. ----------------------------------------------------------------------
+.. checks.rst    Scan, reset, flat timing, clock and cell mix checks
+.. ----------------------------------------------------------------------
+
+==================================================================
+luneville-stp Skin-Tone Protection Block: Check Scripts
+==================================================================
+
+1 Design
+========
+
+The sign-off command judges each level on its own, with the partition at the
+top seen only through its Liberty view, and it neither shifts the scan chains
+nor simulates the reset in four states. The project's own check scripts cover
+those gaps. Each one prints a ``PASS`` or ``FAIL`` line for every item it
+judges, ends with a verdict line and exits with 1 on a failure. A tool that is
+missing, an input file that cannot be read, a report line that cannot be
+parsed, a crash or a time-out also gives ``FAIL``. Each check has a test
+script that runs it on the current design and on inputs made bad on purpose,
+and passes only if every bad input fails on the item that it breaks.
+
+The checks are listed below. Build products go to ``build/checks/``.
+
+================  ================================================  ================================
+Check             Script                                            Bad-input test
+================  ================================================  ================================
+scan shift        ``scripts/scan_shift.py LEVEL``                   ``scripts/test_scan_shift.sh``
+four-state reset  ``scripts/reset_xcheck.sh``                       ``scripts/test_reset_xcheck.sh``
+flat timing       ``scripts/flat_timing.sh SOURCE``                 ``scripts/test_flat_timing.sh``
+clock report      ``scripts/clock_report.sh SOURCE``                ``scripts/test_clock_report.sh``
+cell mix          ``scripts/cell_mix.tcl`` (``LEVEL``, ``DB``)      ``scripts/test_cell_mix.sh``
+================  ================================================  ================================
+
+The flat timing and the clock report read the same netlists and parasitics,
+which ``scripts/flat_timing_views.sh`` prepares from one of the three sources
+listed below.
+
+===========  ========================================================================  ==========
+Source       Netlists and parasitics                                                   Clocks
+===========  ========================================================================  ==========
+``signoff``  ``build/signoff/LEVEL/layout/final.v`` and ``parasitics/CORNER.spef``     propagated
+``routed``   written from ``build/flow/LEVEL/final.odb``, extracted by OpenRCX         propagated
+``placed``   written from ``build/flow/LEVEL/place.odb``, wires estimated from         ideal
+             placement with the platform's layer values
+===========  ========================================================================  ==========
+
+In a sign-off folder, ``slow.spef`` (or ``SS.spef``) is read for SS and
+``fast.spef`` (or ``FF.spef``) for FF. Figures from the ``placed`` source are
+estimates. They rest on estimated wires, ideal clocks and the typical-only
+SRAM view.
+
+2 Scan Shift Simulation
+=======================
+
+2.1 Run
+-------
+
+``scripts/scan_shift.py`` writes the level's netlist from its database with
+OpenROAD (the placed database unless ``--db`` names another, or a netlist
+given by ``--netlist``). At the top it also writes the partition's netlist,
+which fills the four ``stp_engine`` instances. The chains are traced through
+the netlist from ``scan_in[k]`` along SI pins, buffers, inverters and the
+partition's own chains to ``scan_out[k]``, which gives each chain's length
+and inversion parity. Every SDFH flop inverts, and so does every inverter on
+the path.
+
+The netlists are simulated in Icarus with the kit's cell models, the
+project's SRAM model and the project's clock-gate model. The cell models are
+copied to ``build/checks/`` with their timing sections removed, and every
+flop gets a clock-to-output delay of 50 ps, so that flops behind clock gates
+or buffers of different depth cannot race in a zero-delay simulation. The
+generated testbench holds ``scan_en`` at 1, runs both clocks in phase at
+10 ns and drives every other input to 0. A random pattern is shifted into
+all chains at once for as many cycles as the longest chain has flops plus
+65, so that at least 64 known bits leave every chain. Every flop starts
+unknown.
+
+2.2 Pass rule
+-------------
+
+The check passes when all of the following hold:
+
+- every scan flop of the level lies on one of its chains (4 in
+  ``stp_engine``, 16 in ``stp_top``), and at the top chain k passes through
+  chain k mod 4 of ``u_engine``\ *k/4*
+- where the flow's placed database is used, each chain's own flop count
+  equals the count that the flow's place stage logged when it stitched it
+- the first known bit of ``scan_out[k]`` appears after exactly as many
+  cycles as chain k has flops
+- from then on every bit of ``scan_out[k]`` equals the bit shifted in that
+  many cycles earlier, inverted when the chain's parity is odd, and no bit is
+  unknown
+
+2.3 Bad-input test
+------------------
+
+``scripts/test_scan_shift.sh`` runs the check on the placed partition and on
+two copies of its netlist. In the first, the SI pin of one flop is cut open,
+which the trace already reports. In the second, the SE pin of one flop is
+tied low, which only the simulation sees: that flop takes its functional
+input, and its chain shows wrong bits and a wrong length. A missing database
+must also fail.
+
+2.4 Not covered
+---------------
+
+The simulation has no timing, so shift hold is left to the flat timing of
+the shift mode. Capture, the SRAMs and the clock gates' functional enables
+are not exercised, and nothing is said about the test coverage of the
+patterns that a tester would apply.
+
+3 Four-State Reset Simulation
+=============================
+
+3.1 Run
+-------
+
+``scripts/reset_xcheck.sh`` elaborates ``stp_top`` with Yosys (read_slang,
+proc, multiplexer cells mapped to gates), because Icarus cannot read the
+package's unpacked array parameters, and simulates the result in Icarus with
+the SRAM and clock-gate models. Every flop starts unknown, and the inputs
+other than clocks and resets are held at idle values. The testbench
+``tb/stp_top_xcheck_tb.sv`` runs three scenarios, which are listed below.
+
+==============  ===================================================================
+Scenario        Resets
+==============  ===================================================================
+``power_on``    both pins low for 200 ns and released, then ``rst_core_n`` alone
+                for 100 ns, then ``rst_reg_n`` alone for 100 ns, each followed
+                by 400 ns of running
+``core_alone``  ``rst_core_n`` low for 200 ns, ``rst_reg_n`` never asserted
+``reg_alone``   ``rst_reg_n`` low for 200 ns, ``rst_core_n`` never asserted
+==============  ===================================================================
+
+A file given as argument replaces the RTL file of the same name.
+
+3.2 Pass rule
+-------------
+
+The outputs of each domain are sampled on every rising edge of its clock
+from 170 ns into the first reset. In ``power_on`` sampling goes on to the
+end, and in the two other scenarios it covers only the domain whose pin is
+held, because the other domain is never reset. The check passes when no
+sample of the outputs listed below is unknown, and when the outputs named
+for a reset read 0 from 25 ns after their pin falls until it rises.
+
+=================================================================  ============  =======================
+Outputs                                                            Clock         0 during the reset of
+=================================================================  ============  =======================
+``pix_out_valid``                                                  ``clk_core``  ``rst_core_n``
+``pix_out_sof``, ``pix_out_eol``, ``pix_out_eof``                  ``clk_core``
+``pix_out_weight``, ``pix_out_hue_limit``, ``pix_out_sat_cap``     ``clk_core``
+``axi_arvalid``, ``axi_rready``                                    ``clk_core``  ``rst_core_n``
+``reg_ack``                                                        ``clk_reg``   ``rst_reg_n``
+``reg_rdata``                                                      ``clk_reg``
+=================================================================  ============  =======================
+
+3.3 Bad-input test
+------------------
+
+``scripts/test_reset_xcheck.sh`` runs the check on the RTL as written and on
+two copies, one with the reset of ``pix_out_valid`` removed from
+``stp_mask_datapath.sv`` and one with the reset of ``reg_ack`` removed from
+``stp_register_cdc.sv``. Each copy must fail, and its failure must name the
+output whose reset was removed.
+
+3.4 Not covered
+---------------
+
+The simulation is of the elaborated RTL, not of a netlist, and the inputs
+stay idle, so registers that are loaded only by traffic are not seen. The
+AXI address, length and ID outputs and ``scan_out`` are not sampled, since
+they are qualified by ``axi_arvalid`` or by ``scan_en``.
+
+4 Flat Timing
+=============
+
+4.1 Run
+-------
+
+``scripts/flat_timing.sh`` links ``stp_top`` in OpenSTA with the partition's
+netlist in all four instances, reads the top's SPEF and the partition's SPEF
+once for each instance (``read_spef -path``), and reads the SDC of the mode
+(``constraints/stp_top_MODE.sdc``, then ``constraints/stp_top.sdc``) with
+its derates. The functional and the shift mode are timed at the SS and at
+the FF corner, each pair in an sta session of its own
+(``scripts/flat_timing.tcl``). With a built tree, ``clock_tree_built`` is
+set before the SDC is read and every clock is propagated. Every SPEF is
+read once, after the SDC, because loads that the SDC sets on ports are used
+only by parasitics read after them. A second reading is avoided, since
+OpenSTA adds the capacitance of a second reading with ``-path`` to that of
+the first, and a second reading of the top drops the partitions' part of the
+nets that cross. Reports of the worst paths and of the clock skew are written to
+``build/checks/flat_timing/SOURCE/reports/``.
+
+In shift mode OpenSTA passes no clock edge through an ICG whose SE is held
+at 1, so the SE pins of the clock gates are set to 0 in that mode. The gate
+is open either way, so the clock path is the same.
+
+4.2 Pass rule
+-------------
+
+Each session passes when every item listed below passes.
+
+=================  ==================================================================
+Item               Rule
+=================  ==================================================================
+annotation         every driver whose net has a load has full parasitics
+constrained        ``check_setup -verbose`` reports nothing
+setup              worst setup slack of the session at least 0
+hold               worst hold slack of the session at least 0
+=================  ==================================================================
+
+A netlist, SPEF or SDC that cannot be read, a cell without a view other than
+the tap cells, a partition missing from ``u_engine0`` to ``u_engine3``, or an
+SDC line that names nothing fails the session. The check passes only when all
+four sessions pass.
+
+4.3 Bad-input test
+------------------
+
+``scripts/test_flat_timing.sh`` prepares the placed views and runs one
+functional and one shift session at SS on them, which must pass the
+annotation and constrained items. Three bad inputs follow: a copy of the
+partition's SPEF without the section of one flop's output net must fail the
+annotation item, a copy with 1 pF on one node of that net must lower the
+worst setup slack by more than 500 ps and fail the setup item, and a missing
+SPEF must stop the session.
+
+4.4 Not covered
+---------------
+
+The top's own SPEF and the partition's are read as they are, so coupling
+between wires of the top and wires inside a partition is not seen. Recovery,
+removal, pulse width, slew, capacitance and port budgets are judged by
+sign-off per level and are not repeated here.
+
+5 Clock Report
+==============
+
+5.1 Run
+-------
+
+``scripts/clock_report.sh`` prepares the same views as the flat timing and
+runs ``scripts/clock_report.tcl`` in sta for each level at the SS and at the
+FF corner, in the functional mode with propagated clocks. The top is linked
+flat, so the partitions' registers are sinks of its tree. The latency of each
+sink is taken at its rising clock edge, midway between the early and late
+arrival, with the function that the SDC sources for its port budgets. Sinks
+are grouped as the level's own registers, the SRAM clock pins and, at the
+top, the registers of each partition. For each clock and group the report
+gives the number of sinks and the least, mean and greatest latency, and the
+skew between least and greatest.
+
+5.2 Pass rule
+-------------
+
+The report passes when every register clock pin and every SRAM clock pin has
+a clock arrival, when at least one buffer or inverter drives a clock net
+(the tree is built), and when the mean latency of the SRAM clock pins and of
+each partition's registers lies within 5% of the ``clk_core`` period
+(47.6 ps) of the mean of the level's own registers. That bound is the one
+that sign-off applies to the registers on port paths.
+
+5.3 Bad-input test
+------------------
+
+``scripts/test_clock_report.sh`` reports the partition from its routed
+database, or from its placed one until the flow has built a tree, in which
+case only the sinks item is expected to pass. A copy of the netlist with one
+SRAM's clock pin cut and a copy with one flop's clock pin cut must each fail
+the sinks item, naming that pin, and a missing SPEF must stop the report.
+
+5.4 Not covered
+---------------
+
+The report judges mean latencies, not the skew between launching and
+capturing registers of a path, which the flat timing covers through its
+slack. Clock slew and the clock gates' own pins are not reported.
+
+6 Cell Mix
+==========
+
+6.1 Run
+-------
+
+``scripts/cell_mix.tcl`` runs in OpenROAD on one level's database (``LEVEL``
+and, for another than the placed database, ``DB``). Well taps, end caps,
+fillers and decaps are left out, since they carry no logic and fillers would
+take a routed core to 100%. Utilization is the area of the remaining cells
+plus the area of every macro (SRAMs, and the partitions at the top) over the
+core area. The share of each threshold flavour is counted in cells, and the
+SLVT share of the cell area is printed too.
+
+6.2 Pass rule
+-------------
+
+The check passes when SLVT cells are at most 35% of the level's cells. The
+utilization is reported and not judged, since the floorplan check holds the
+placed utilization to its target. Both levels within 35% keep the whole
+block within 35%.
+
+6.3 Bad-input test
+------------------
+
+``scripts/test_cell_mix.sh`` checks the placed partition, then a copy in
+which four cells in ten of the LVT and RVT flavours are swapped to their
+SLVT twins, which keeps every footprint and must fail, and a missing
+database.
+
+6.4 Not covered
+---------------
+
+The share is counted per level. Leakage and the drive strength mix are not
+judged.
+
+7 Results
+=========
+
+The figures below come from the placed partition (commit cc2bbc4), the
+placed top (commit 2ba38b6) and the RTL of commit 2ba38b6. Neither level has a
+clock tree or routing yet, so the timing figures are estimates from placement
+with ideal clocks and the typical-only SRAM view.
+
+7.1 Scan shift and reset
+------------------------
+
+The simulations gave the results listed below.
+
+======================  =====================================================  ======
+Check                   Figures                                                Result
+======================  =====================================================  ======
+scan shift stp_engine   4 chains of 801, 800, 801 and 800 flops, 3,202 scan    PASS
+                        flops, at least 64 bits compared on each chain
+scan shift stp_top      16 chains of 1,672 to 1,674 flops (872 or 873 of the   PASS
+                        top's own and one partition chain), 13,961 scan flops
+                        of the top
+reset, ``power_on``     1,506 ``clk_core`` and 286 ``clk_reg`` samples         PASS
+reset, ``core_alone``   31 ``clk_core`` samples                                PASS
+reset, ``reg_alone``    6 ``clk_reg`` samples                                  PASS
+======================  =====================================================  ======
+
+The top's simulation takes about 13 minutes on one core, and the
+partition's about 2 minutes.
+
+7.2 Flat timing
+---------------
+
+The flat timing of the placed levels gave the worst slacks listed below, in
+ps. Every loaded net was annotated and ``check_setup`` was clean in all four
+sessions.
+
+=======  ======  =============  ============  ======
+Mode     Corner  Setup          Hold          Result
+=======  ======  =============  ============  ======
+func     SS      -0.1           -7.5          FAIL
+func     FF      222.4          -9.4          FAIL
+shift    SS      4,774.0        -7.5          FAIL
+shift    FF      4,841.7        -9.4          FAIL
+=======  ======  =============  ============  ======
+
+The worst setup path runs from ``u_pass_control`` through ``u_dispatcher``
+into the evaluator of ``u_engine2``. It reaches the partition's group input
+after about 515 ps, past the 476 ps (50%) that the partition's constraints
+leave outside. The top's own
+placement, which times the partition through its abstract, gives +3.0 ps.
+The worst hold paths run from ``axi_rdata`` into ``u_tile_fetch``
+(``beat_data``), before any hold repair.
+
+7.3 Clock report
+----------------
+
+The clock report of the placed levels fails on its tree item at both levels
+and corners, as it must before clock tree synthesis. Every register and SRAM
+clock pin has an arrival, but the latencies (about 1.6 ns at SS in the
+partition) are those of the one unbuffered clock net and say nothing about
+the tree, so none is given here.
+
+7.4 Cell mix
+------------
+
+The cell mix of the placed levels is listed below.
+
+============  ==========  ======  ======  ======  ===========  ======
+Level         Cells       LVT     RVT     SLVT    Utilization  Result
+============  ==========  ======  ======  ======  ===========  ======
+stp_engine    24,263      20.8%   59.5%   19.8%   53.5%        PASS
+stp_top       78,977      27.8%   51.2%   21.0%   69.5%        PASS
+============  ==========  ======  ======  ======  ===========  ======
