@@ -25,7 +25,7 @@ stp_top_PLACE_DENSITY    = 0.60
 
 STAGES = synth scan floorplan macros taps pdn pins place
 
-.PHONY: kit $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(STAGES))) stp_engine_abstract
+.PHONY: kit FORCE $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(STAGES))) stp_engine_abstract
 .DELETE_ON_ERROR:
 
 kit: $(KIT)/config.mk
@@ -37,9 +37,16 @@ $(KIT)/config.mk: $(ROOT)/scripts/kit_setup.sh
 # Synthesis
 # ----------------------------------------------------------------------
 
+# Synthesis inputs are judged by content. The design file also holds the
+# bench's settings, whose edits must not synthesize again.
 define synthesis
-$(BUILD)/$(1)/synth.v: $(FLOW)/$(1)/config.mk $(ROOT)/designs/$(1).json \
-                       $$(shell python3 $(FLOW)/design_files.py $(ROOT)/designs/$(1).json 2>/dev/null) | $(KIT)/config.mk $(2)
+$(BUILD)/$(1)/synth.inputs: FORCE
+	mkdir -p $(BUILD)/$(1)
+	python3 $(FLOW)/design_files.py --stamp $(ROOT)/designs/$(1).json $(FLOW)/$(1)/config.mk > $$@.new
+	cmp -s $$@.new $$@ || mv $$@.new $$@
+	rm -f $$@.new
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs | $(KIT)/config.mk $(2)
 	mkdir -p $(BUILD)/$(1)/logs
 	rm -rf $(BUILD)/$(1)/orfs
 	$(MAKE) -C $$(FLOW_HOME) DESIGN_CONFIG=$(FLOW)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
