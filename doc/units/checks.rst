@@ -231,7 +231,9 @@ SPEF must stop the session.
 ---------------
 
 The top's own SPEF and the partition's are read as they are, so coupling
-between wires of the top and wires inside a partition is not seen. Recovery,
+between wires of the top and wires inside a partition is not seen. With a
+built tree, the SDC picks the reference register of the port budgets from
+clock latencies without wire parasitics, because the SPEF is read after it. Recovery,
 removal, pulse width, slew, capacitance and port budgets are judged by
 sign-off per level and are not repeated here.
 
