@@ -5,7 +5,8 @@
 
 # clock_report.sh signoff|routed|placed, with the sources of
 # scripts/flat_timing_views.sh. The top is timed flat with its four
-# partitions. JOBS sessions run at a time.
+# partitions. LEVELS limits the levels reported, and JOBS sessions run at
+# a time.
 
 set -euo pipefail
 
@@ -28,8 +29,14 @@ case "$kind" in
 signoff|routed|placed) ;;
 *) fail "give signoff, routed or placed" ;;
 esac
+levels=${LEVELS:-stp_engine stp_top}
+for level in $levels; do
+    case $level in stp_engine|stp_top) ;; *) fail "no level $level" ;; esac
+done
+views=stp_engine
+[[ " $levels " == *" stp_top "* ]] && views="stp_top stp_engine"
 mkdir -p "$work"
-"$root/scripts/flat_timing_views.sh" "$kind" "$work/views" || fail "no views to report"
+LEVELS=$views "$root/scripts/flat_timing_views.sh" "$kind" "$work/views" || fail "no views to report"
 
 # One sta session for each level and corner
 run_session() {
@@ -40,7 +47,10 @@ run_session() {
         >"$work/${level}_$corner.log" 2>&1
 }
 
-sessions=(stp_engine:SS stp_engine:FF stp_top:SS stp_top:FF)
+sessions=()
+for level in $levels; do
+    sessions+=("$level:SS" "$level:FF")
+done
 running=0
 for session in "${sessions[@]}"; do
     rm -f "$work/${session%%:*}_${session##*:}.log"

@@ -11,8 +11,9 @@
 # placed   netlists of the placed databases, wires estimated from
 #          placement, clocks ideal
 #
-# TOP_DB and PARTITION_DB name other databases. OUT receives LEVEL.v,
-# LEVEL_CORNER.spef for SS and FF, and the files propagated and kind.
+# TOP_DB and PARTITION_DB name other databases, and LEVELS limits the
+# levels (both by default). OUT receives LEVEL.v, LEVEL_CORNER.spef for SS
+# and FF, and the files propagated and kind.
 
 set -euo pipefail
 
@@ -20,6 +21,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 kind=${1:-}
 out=${2:-}
 limit=${TIMEOUT:-1800}
+levels=${LEVELS:-stp_top stp_engine}
 
 fail() {
     echo "flat_timing_views: $1"
@@ -27,12 +29,15 @@ fail() {
 }
 
 [ -n "$out" ] || fail "give signoff, routed or placed, and a folder"
+for level in $levels; do
+    case $level in stp_top|stp_engine) ;; *) fail "no level $level" ;; esac
+done
 mkdir -p "$out"
 rm -f "$out"/*.v "$out"/*.spef "$out/propagated" "$out/kind"
 
 case "$kind" in
 signoff)
-    for level in stp_top stp_engine; do
+    for level in $levels; do
         if [ $level = stp_top ]; then folder=${TOP_OUT:-$root/build/signoff/stp_top}; else folder=${PARTITION_OUT:-$root/build/signoff/stp_engine}; fi
         [ -f "$folder/layout/final.v" ] || fail "no netlist $folder/layout/final.v"
         ln -s "$folder/layout/final.v" "$out/$level.v"
@@ -56,7 +61,7 @@ routed|placed)
     stage=place
     [ "$kind" = routed ] && stage=final
     pids=()
-    for level in stp_top stp_engine; do
+    for level in $levels; do
         if [ $level = stp_top ]; then database=${TOP_DB:-$root/build/flow/stp_top/$stage.odb}; else database=${PARTITION_DB:-$root/build/flow/stp_engine/$stage.odb}; fi
         [ -f "$database" ] || fail "no database $database"
         (cd "$root" && LEVEL=$level DB=$database OUT=$out timeout "$limit" \
@@ -68,7 +73,7 @@ routed|placed)
     done
     expected=estimated
     [ "$kind" = routed ] && expected=extracted
-    for level in stp_top stp_engine; do
+    for level in $levels; do
         written=$(cat "$out/$level.kind")
         [ "$written" = "$expected" ] || fail "$level has $written parasitics, a $kind database should give $expected ones"
         for corner in SS FF; do

@@ -245,7 +245,10 @@ sign-off per level and are not repeated here.
 
 ``scripts/clock_report.sh`` prepares the same views as the flat timing and
 runs ``scripts/clock_report.tcl`` in sta for each level at the SS and at the
-FF corner, in the functional mode with propagated clocks. The top is linked
+FF corner, in the functional mode with propagated clocks. ``LEVELS`` limits
+it to one level, and ``PARTITION_DB`` or ``TOP_DB`` names another database
+than the stage's own, for example the partition's database after clock tree
+synthesis. The top is linked
 flat, so the partitions' registers are sinks of its tree. The latency of each
 sink is taken at its rising clock edge, midway between the early and late
 arrival, with the function that the SDC sources for its port budgets. Sinks
