@@ -101,19 +101,20 @@ runs all 16 stages and is a hit, and every other window leaves after the
 first stage. The words after the cascade end have the invalid types 5 to
 7, which the engine fetches ahead and must never run. The run blanks the
 levels of its passes in both copies of the pyramid (the model's and the AXI
-slave's) and lights the origin pixel of each hit. For the pass over levels 14 to 16 the model also merges the hits
-in six wrong orders (neighbouring tiles swapped, tiles reversed, windows
-column by column, windows reversed, each row from the right, rows from the
-bottom), and the run fails if any of them gives the committed set of the
-design's order, since the pass could then not tell them apart.
+slave's) and lights the origin pixel of each hit. For the pass over levels
+14 to 16 the model also merges the hits in six wrong orders (neighbouring
+tiles swapped, tiles reversed, windows column by column, windows reversed,
+each row from the right, rows from the bottom), and the run fails if any of
+them gives the committed set of the design's order, since the pass could
+then not tell them apart.
 
 2.3 Runs
 --------
 
 The runs are listed below. Every run streams checked frames for its whole
 length and polls STATUS over the register port while a pass runs. The seven
-runs simulate about 690,000 core cycles, which Verilator runs in 29 to
-32 s under the sign-off options.
+runs simulate about 680,000 core cycles, which Verilator runs in 29 to
+35 s under the sign-off options, depending on the load of the machine.
 
 =================  ===============================================================  ==========================
 Run                Sequence and checks                                              Covers
@@ -210,13 +211,14 @@ In the first pass its origin pixel is dark and it leaves after one stage.
 In the second the pixel is lit and it runs all 16. Each of the 15 further
 stages adds one stage loop, from the last request flop of a stage to the
 next request flop of the context, and the two pass counts must differ by a
-whole number of loops. A loop holds the five further requests of the
-stage's six-corner feature, one round trip and 11 + LANES edges of the
-engine's own (Cascade Engine datasheet, section 9). The partition bench
-checks the engine's part with a bank model that answers in five edges
-(section 3). The figure is the loop less these two parts. The passes take
-1,477 and 1,852 cycles, which gives a loop of 25 edges and a round trip of
-5.
+whole number of loops. Both passes must also count the same conflict
+cycles, which shows that the lone group met no contention. A loop holds
+the five further requests of the stage's six-corner feature, one round trip
+and 11 + LANES edges of the engine's own (Cascade Engine datasheet, section
+9). The partition bench checks the engine's part with a bank model that
+answers in five edges (section 3). The figure is the loop less these two
+parts. The passes take 1,477 and 1,852 cycles, which gives a loop of 25
+edges and a round trip of 5.
 
 The goal ``bench_round_trip_cycles`` of the top's sign-off configuration
 (at most 6) fails on a wrong figure. A copy of the RTL under build/ with
@@ -287,7 +289,49 @@ RTL file of the same name. With the reset of ``pix_out_valid`` deleted from
 a copy of ``stp_mask_datapath.sv`` under build/ the check fails, as the
 script's header shows.
 
-5 Not Tested
+5 Coverage and Mutants
+======================
+
+Sign-off measures line and branch coverage over all runs of a level and
+draws its mutants over the level's RTL. The results listed below were
+measured at commit 8fe8960, whose RTL is that of commit 2ba38b6.
+
+============  =====================  =====================  ==================  ==================
+Level         Lines                  Branches               Mutants, all        Mutants, control
+============  =====================  =====================  ==================  ==================
+stp_engine    100 % (499 of 499)     100 % (165 of 165)     27 of 30 (bar 26)   18 of 20 (bar 14)
+stp_top       99.9 % (1974 of 1976)  99.7 % (711 of 713)    28 of 30 (bar 26)   16 of 20 (bar 14)
+============  =====================  =====================  ==================  ==================
+
+The two points of ``stp_top`` that no run reaches are guards in
+``stp_box_merge`` that no input can open: the scale of a hit map above
+level 21, which pass control never hands over, and the default arm of the
+state machine. The surviving mutants are listed below with the reason that
+no run fails on them.
+
+======================================================  ======  ================================================
+Mutant                                                  Level   Why no run fails
+======================================================  ======  ================================================
+``~rst_n`` stuck at 0 in a variance gate enable         both    the registers are loaded at every group start,
+                                                                so the reset through the gate is never needed
+``type_valid`` stuck at 1 in the axis weights           engine  an invalid type reads the window origin at every
+                                                                corner, and its coefficients still cancel
+``~context_q`` stuck at 1 in the evaluator's choice     engine  context 1 always goes first, which changes the
+                                                                order of decisions but not a result
+term register gate enable stuck at 1                    engine  the register also loads in idle cycles, whose
+                                                                values are never added
+``lane_q[1]`` inverted when the evaluator goes idle     engine  the lane count is reloaded before its next use
+``conflict[3]`` stuck at 0 in PERF_CONFLICT_CYCLES      top     the bench has no model of conflict cycles and
+                                                                only bounds the counter
+``read_done`` stuck at 1 in a bank group                top     the read register also loads after idle cycles,
+                                                                and the crossbar takes it only after a read
+slot ring pointer bit 1 inverted in a slot-free test    top     the engine waits for an older slot to free, so
+                                                                it only slows down
+``partial_valid_q`` stuck at 1 in a squarer             top     the stage also computes in idle cycles, whose
+                                                                results are never taken
+======================================================  ======  ================================================
+
+6 Not Tested
 ============
 
 The following are not covered by these benches:
