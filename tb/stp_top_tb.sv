@@ -1435,9 +1435,9 @@ module stp_top_tb;
   // round trip comes from the pass cycles. Two passes over level 21 differ
   // only in the depth of the lone group of its second tile, which starts
   // after every other group has finished and the builder has stopped, and
-  // so take the same conflict cycles. Each
-  // further stage adds one stage loop, which holds a feature's requests
-  // and one round trip, and the rest of the loop is the engine's own.
+  // so take the same conflict cycles. Each further stage adds one stage
+  // loop, which holds a feature's requests and one round trip, and the rest
+  // of the loop is the engine's own.
   task automatic measure_round_trip();
     logic [31:0] cycles [2];
     logic [31:0] conflicts [2];
