@@ -32,18 +32,15 @@ if {![info exists ::scan_free]} {
 set_max_delay $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core] -ignore_clock_latency
 
 # Hold cannot be met between unrelated edges. The synchronizers and the
-# held-data protocol make it unnecessary. The flow's own sessions keep it,
-# because the scan chains cross between the clocks and shift with both in
-# phase, so those hops need hold repair.
-if {![info exists ::scan_free]} {
-    # No hold check between unrelated edges, as above
-    set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-}
+# held-data protocol make it unnecessary.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # Return levels and read data into clk_reg, bounded as above
 set_max_delay $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg] -ignore_clock_latency
 
-# No hold check between unrelated edges, except in the flow, as above
+# No hold check between unrelated edges, as above. The flow's own sessions
+# keep this one, because a scan chain that changes clock does so from
+# clk_core to clk_reg, and shifts with both clocks in phase.
 if {![info exists ::scan_free]} {
     # No hold check between unrelated edges, as above
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
