@@ -147,10 +147,10 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(3)
 	        $(KIT)/lef/fakeram_256x64.lef $(2)
 	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
 	    -rd in_files="$(wildcard $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds) $(3)" -rd seal_file= \
-	    -rd out_file=$$@.part -rd tech_file=$(BUILD)/$(1)/final.lyt -rd layer_map= \
+	    -rd out_file=$(BUILD)/$(1)/final.part.gds -rd tech_file=$(BUILD)/$(1)/final.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || \
 	    (tail -n 20 $(BUILD)/$(1)/logs/gds.log; false)
-	mv $$@.part $$@
+	mv $(BUILD)/$(1)/final.part.gds $$@
 	grep -E "ERROR|WARN" $(BUILD)/$(1)/logs/gds.log || true
 endef
 
@@ -180,7 +180,7 @@ $(eval $(call gds_rule,stp_top,$(VIEWS)/stp_engine.lef,$(BUILD)/stp_engine/final
 
 # One session a corner, each from the extracted parasitics of the final
 # stage, and the SS session also writes the LEF
-$(VIEWS)/stp_engine.lef $(VIEWS)/stp_engine_SS.lib $(VIEWS)/stp_engine_FF.lib &: \
+$(VIEWS)/stp_engine.lef $(VIEWS)/stp_engine_SS.lib $(VIEWS)/stp_engine_TT.lib $(VIEWS)/stp_engine_FF.lib &: \
         $(BUILD)/stp_engine/final.odb $(FLOW)/views.tcl $(FLOW)/common.tcl $(FLOW)/backend.tcl
 	mkdir -p $(VIEWS)
 	for corner in TT FF SS; do \

@@ -55,12 +55,13 @@ proc load_corners {stage} {
 }
 
 # The platform gives M8 and M9 no resistance, which stops power analysis
-# (PSM-0021), so they take the extraction rules' values.
+# (PSM-0021), so they take the extraction rules' resistance and the
+# capacitance of M7. Only the top's supply straps use them.
 proc set_upper_layer_rc {} {
     set tech [ord::get_db_tech]
     foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
         if {[$tech findLayer $layer] ne "NULL"} {
-            set_layer_rc -layer $layer -resistance $resistance -capacitance 1.5e-1
+            set_layer_rc -layer $layer -resistance $resistance -capacitance 1.4703e-1
         }
     }
 }

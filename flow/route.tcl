@@ -16,8 +16,6 @@ set violations $build/reports/route_drc.rpt
 file mkdir [file dirname $violations]
 detailed_route \
     -output_drc $violations \
-    -bottom_routing_layer M2 \
-    -top_routing_layer $top_layer \
     -drc_report_iter_step 10 \
     -verbose 1
 

@@ -45,9 +45,9 @@ check_constraints
 set views $build/views
 file mkdir $views
 write_timing_model -library_name stp_engine_$corner -cell_name stp_engine $views/stp_engine_$corner.lib
-report_clock_arrivals views_$corner
-puts [format "views_%s: setup %.1f ps, hold %.1f ps" $corner \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
+set label views_[string tolower $corner]
+report_clock_arrivals $label
+puts [format "%s: setup %.1f ps, hold %.1f ps" $label [sta::worst_slack -max] [sta::worst_slack -min]]
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/stp_engine.lef

@@ -42,6 +42,11 @@ Stage          Script                      Content
 ``pins``       flow/LEVEL/pins.tcl         pin plan
 ``place``      flow/place.tcl              global placement, scan chains, repair, legal placement
 ``abstract``   flow/abstract.tcl           partition LEF and Liberty (SS, TT, FF), one corner a session
+``cts``        flow/cts.tcl                clock tree, SRAM clocks, setup and hold repair at SS and FF
+``grt``        flow/global_route.tcl       global route, repair on its parasitics
+``route``      flow/route.tcl              detailed route, antenna check
+``final``      flow/finish.tcl             fill, ``final.odb``, DEF, netlist, SPEF, then ``final.gds``
+``views``      flow/views.tcl              routed partition LEF and Liberty (SS, TT, FF), one corner a session
 =============  ==========================  ==========================================================
 
 Synthesis maps at the WC corner with ``ASAP7_USE_VT = LVT RVT SLVT`` (LVT
@@ -369,3 +374,133 @@ The partition's worst path runs from ``u_evaluator/e1_multiplicand_q`` to
 top misses on eight endpoints, all of them ``u_mask_datapath/s7_weight``,
 whose path starts at ``u_register_block/dist_shift`` and takes the distance
 shift, the saturation to 63 and the 64-entry weight lookup in one cycle.
+
+10 Clock tree
+=============
+
+10.1 Tree
+---------
+
+The ``cts`` stage builds one tree for ``clk_core`` with
+``clock_tree_synthesis``. Its buffers are LVT (BUFx4, BUFx6f, BUFx8 and
+BUFx12f, with BUFx12f at the root), sinks are clustered 16 at most within
+40 um, and the tree is estimated on the clock layers of the level with their
+own resistance (M4 and M5 in the partition, about 20 ohm/um, where the
+platform's ``setRC.tcl`` gives 51 ohm/um). The builder's dummy loads are not
+used, because with two corners loaded it finds no physical cell for them
+(CTS-0118). The tree of each clock gate is built below the gate, and the
+gates themselves are sinks of the register tree.
+
+10.2 SRAM clocks
+----------------
+
+The tree builder puts macros on a tree of their own, which clocks them well
+before their flops. The stage therefore takes the clock pins of all
+fakeram_256x64 instances off ``clk_core`` before the tree is built. Once it
+is built, each SRAM gets a buffer of its own, placed beside its clock pin,
+of the same cell as the nearest leaf buffer of the register tree that is
+not behind a clock gate. The flops next to the SRAMs are all behind clock
+gates, which must never gate an SRAM, and the nearest ungated leaf lies 70
+to 95 um away. The new buffer is fed from the net one level above that leaf
+buffer, since fed from the leaf's own net it clocked the SRAM 55 ps after
+the flops' mean.
+
+The latencies after the tree are listed below (partition, estimated wires).
+
+=========  ================  ================  ==================
+Corner     Flops, mean       Flops, range      SRAM clock pins
+=========  ================  ================  ==================
+SS         252.2 ps          228.4 to 287.3    284.7 to 287.3 ps
+FF         142.2 ps          127.7 to 177.9    175.6 to 177.9 ps
+=========  ================  ================  ==================
+
+10.3 Repair at both corners
+---------------------------
+
+From the ``cts`` stage on, every stage loads the SS and the FF corner
+(``define_corners SS FF``) with all Liberty files of each, fakeram_256x64
+included and, at the top, the partition's routed views. After the tree the
+stage sets ``clock_tree_built`` and reads the SDC again, so that clocks are
+propagated and the port budgets count from the mean clock arrival. Setup is
+then repaired with a margin of 5 ps and hold with a margin of 10 ps, and the
+cells are legalized. The hold margin leaves room for the partition's hold
+being read a few ps worse at the top than alone. The inputs of
+fakeram_256x64 need about 50 ps of hold, and their hold buffers are placed
+in the pin channel of each SRAM pair.
+
+11 Routing
+==========
+
+11.1 Global route
+-----------------
+
+Signals are routed on M2 to the level's top layer (M5 in the partition, M7
+at the top) and the clock on the level's clock layers (M4 and M5 in the
+partition, M6 and M7 at the top), and M1 serves only for pin access. The
+global router keeps 5% of every layer back, where placement keeps 25%.
+Every layer of the partition is less than a third full, but no layer up to
+M4 crosses an SRAM, and the write data of both SRAM pairs and the read
+multiplexer between them run from one pair's pin channel to the other's.
+With 25% reserved, 1,008 cells over the SRAMs overflowed, and with 10%, 74.
+The router is run without ``-allow_congestion``, so any overflow stops the
+stage, also after the incremental route that follows repair.
+
+Parasitics are then estimated from the global route, setup and hold are
+repaired again at both corners, and the nets that repair touched are routed
+again incrementally.
+
+11.2 Detailed route
+-------------------
+
+The detailed router runs with the thread count of the make command
+(``THREADS``). The stage fails when the router leaves any violation, or any
+net unrouted. ``check_antennas`` is run and its count is written to the
+log, although ASAP7's technology LEF has no antenna rules.
+
+12 Final stage and GDS
+======================
+
+The ``final`` stage places fill and decap cells of all three flavours,
+connects every supply pin (``global_connect``), and writes ``final.odb``,
+``final.def`` and the netlist ``final.v`` before extraction, since
+``extract_parasitics`` drops the router's patches. It then extracts with the
+kit's ``rcx_patterns.rules``, writes ``final.spef``, reads it for both
+corners, and reports timing.
+
+The GDS ``final.gds`` is merged by KLayout with ORFS's ``def2stream.py``
+from ``final.def`` and the kit's cell GDS files. The technology file
+``final.lyt`` is generated from the platform's ``asap7.lyt`` next to the DEF,
+because its LEF paths count from the DEF's folder, and a DEF streamed from
+elsewhere loses its vias with only a warning. The kit ships no GDS for
+fakeram_256x64, so that cell alone is allowed to stay empty in the stream.
+At the top, the partition's ``final.gds`` is merged as well.
+
+13 Routed partition views
+=========================
+
+The ``views`` stage writes the LEF of the routed partition and one Liberty
+file a corner (SS, TT and FF) to ``build/flow/stp_engine/views/``. Each corner
+is written in an OpenROAD session of its own, with only that corner's
+Liberty files loaded, because with several loaded every view takes the slow
+corner's clock-to-output and hides hold misses at the top. Each session
+reads ``final.spef`` and the partition's SDC with propagated clocks. The
+SDC's ``set_driving_cell`` is applied to every input except the clock
+source, since ``write_timing_model`` counts the clock port's driving cell
+into every arc, while the top drives ``clk_core`` from its own tree. The
+clock-tree arcs of the model are kept.
+
+The views of the placed partition in ``build/flow/stp_engine/abstract/``
+serve the top's synthesis and placement and are left as they are. From the
+``cts`` stage on, the top reads the partition's Liberty from the routed
+views instead. Its tree builder takes the partition's clock latency from
+their clock-tree arcs and balances it against the top's own registers, so
+that paths into and out of the partition are timed with the partition's
+real insertion delay. The top's back end is run as follows:
+
+.. code-block:: text
+
+   make -C flow THREADS=4 stp_engine_views
+   make -C flow THREADS=4 stp_top_cts
+   make -C flow THREADS=4 stp_top_grt
+   make -C flow THREADS=4 stp_top_route
+   make -C flow THREADS=4 stp_top_final
