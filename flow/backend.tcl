@@ -101,13 +101,13 @@ proc sram_clock_pins {} {
     return $pins
 }
 
-# A net of the tree is on the register tree when no clock gate lies between
-# it and the clock port.
-proc ungated_clock_net {net} {
-    while {1} {
+# A net of the tree is on the register tree of the clock net when only
+# buffers and inverters lie between the two, and no clock gate.
+proc ungated_clock_net {net clock_net} {
+    while {$net ne $clock_net} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return [expr {[llength [$net getBTerms]] > 0}]
+            return 0
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
@@ -120,6 +120,7 @@ proc ungated_clock_net {net} {
         }
         set net [$input getNet]
     }
+    return 1
 }
 
 # Buffers that drive leaf nets of the register tree
@@ -135,7 +136,7 @@ proc register_leaf_buffers {clock_net} {
                 incr flops
             }
         }
-        if {$flops > 0 && [ungated_clock_net $net]} {
+        if {$flops > 0 && [ungated_clock_net $net $clock_net]} {
             lappend buffers [$driver getInst]
         }
     }
