@@ -1,0 +1,186 @@
+.. ----------------------------------------------------------------------
+.. 04_engine_backend.rst    Clock tree and routing of the partition
+.. ----------------------------------------------------------------------
+
+=========================================
+Run 04: Partition Clock Tree and Routing
+=========================================
+
+1 Clock tree
+============
+
+The partition's placed database of run 02 (24,263 cells, +11.7 ps at SS)
+was taken through the ``cts`` stage with four threads, timed at SS and FF
+at once. The tree builder gives macros a tree of their own, so the clock
+pins of the four SRAMs were taken off ``clk_core`` before the tree and hung
+on the register tree after it.
+
+1.1 SRAM clocks
+---------------
+
+In the first attempt each SRAM was to join the nearest leaf net of the
+register tree that is not behind a clock gate. All four landed on one leaf
+97 to 151 um away, and the tree report read:
+
+.. code-block:: text
+
+   cts_tree: clk_core SS latency mean 250.4 ps, min 228.4, max 534.7, 3206 pins
+   cts_tree: clk_core SS SRAM u_feature_store/g_deep[0].u_store_high/u_macro/clk 534.7 ps
+   cts_tree: SS setup -147.4 ps (tns -2681.6), hold -313.8 ps
+
+The SRAMs were clocked 280 ps after the flops' mean, and hold repair started
+on -314 ps at their inputs, so the run was stopped. Two causes were found.
+The leaf search read the leaf buffers' positions from the wrong list
+elements, so its distances were meaningless. With that mended, the nearest
+of the sixteen ungated leaves still lies 70 to 95 um from the SRAMs,
+because every flop beside them is behind a clock gate (the feature buffers
+and the raw word register), and a clock gate must not gate an SRAM.
+
+Each SRAM therefore gets a buffer of its own beside its clock pin, a copy of
+the nearest ungated leaf buffer. Fed from that leaf buffer's own net, it
+clocked the SRAMs at 306 to 309 ps (55 ps after the mean of 252 ps), because
+of the long wire it adds to that net. Fed from one level further up, they
+are clocked at 285 to 287 ps, which lies inside the flops' range.
+
+1.2 Repair
+----------
+
+The stage's own lines were:
+
+.. code-block:: text
+
+   cts_tree: clk_core SS latency mean 252.2 ps, min 228.4, max 287.3, 3206 pins
+   cts_tree: clk_core FF latency mean 142.2 ps, min 127.7, max 177.9, 3206 pins
+   cts_tree: SS setup -145.9 ps (tns -2680.1), hold -65.1 ps
+   cts_tree: FF setup 137.1 ps (tns 0.0), hold -72.1 ps
+   cts: SS setup 5.5 ps (tns 0.0), hold 19.7 ps
+   cts: FF setup 172.9 ps (tns 0.0), hold 9.7 ps
+   cells: 27777, area 3710.5 um2, LVT 19.6%, RVT 62.9%, SLVT 17.5%
+
+The setup misses after the tree (65 endpoints) all ended on enable inputs
+of clock gates, such as ``u_feature_store/g_buffer[0].u_buffer_gate``, whose
+clock pins sit at the top of their own subtree and are clocked about 120 ps
+before the flops. Repair sized 95 cells and added 11 buffers. Hold repair
+added 2,213 buffers on 2,178 endpoints, mostly the SRAMs' inputs (about
+50 ps of hold each) and scan paths between neighbouring flops, which raised
+the cell area by 10%.
+
+2 Global route
+==============
+
+2.1 Overflow
+------------
+
+The first global route, with the 25% layer reserve of placement, stopped
+with congestion:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 1,008 overflowing cells of the congestion report, 973 had no
+capacity at all, and all of them lay over the west SRAM pair, where no
+layer up to M4 is free. The nets in them join the two SRAM pairs' pin
+channels. The low and the high halves of both depth halves share their
+write data, so each write net has pins in both channels, and the placer had
+put the read multiplexer of both depth halves (430 cells) in the 3.5 um gap
+between the pairs, with wires into both channels. Every layer of the
+partition was less than a third full.
+
+Global routes were tried on the tree's database without constraints, with
+the results below.
+
+==========================================================  ================
+Setting                                                     Overflow (cells)
+==========================================================  ================
+25% reserve on M2 to M5                                     1,008
+10% reserve                                                 74 (3 nets)
+M1 added, 25% reserve                                       359
+gap between the pairs blocked and emptied, 10% reserve      394
+5% reserve, 100 congestion iterations                       0
+0% reserve                                                  0
+==========================================================  ================
+
+Blocking the gap moved its 430 cells to the mouths of the channels, where
+the congestion grew, and the stage's placement check then also failed on
+the end caps inside the blockage, so that change was dropped. The stage
+keeps 5% of every layer back and allows 100 congestion iterations.
+
+2.2 Timing
+----------
+
+With the global route's parasitics, before and after repair:
+
+.. code-block:: text
+
+   grt_routed: clk_core SS latency mean 258.1 ps, min 231.3, max 300.6, 3206 pins
+   grt_routed: SS setup -72.9 ps (tns -1230.8), hold 21.6 ps
+   grt_routed: FF setup 170.8 ps (tns 0.0), hold 2.4 ps
+   grt: SS setup 3.9 ps (tns 0.0), hold 23.2 ps
+   grt: FF setup 170.8 ps (tns 0.0), hold 6.9 ps
+   cells: 27988, area 3731.1 um2, LVT 19.5%, RVT 62.9%, SLVT 17.6%
+
+The worst path ran from ``u_feature_store/threshold_magnitude_q[0]`` to
+``u_feature_store/g_buffer[1].threshold_square_q[21]``. Its start flop (an
+SDFHx1, which the flow may not resize) drove 14 loads with a slew of 422 ps,
+and it was clocked at 305 ps, behind a clock gate, against 233 ps at the end
+flop. Repair buffered the start and sized 81 cells, and hold repair added
+154 buffers. The incremental route after repair ended without overflow.
+
+3 Detailed route
+================
+
+Detailed routing started on the global route of section 2 with four
+threads. The router's own lines so far were:
+
+.. code-block:: text
+
+   [INFO DRT-0166] Complete pin access.
+   [INFO DRT-0267] cpu time = 00:25:29, elapsed time = 00:06:24
+   [INFO DRT-0199]   Number of violations = 8012.
+   [INFO DRT-0267] cpu time = 01:43:10, elapsed time = 00:26:18
+   [INFO DRT-0199]   Number of violations = 1422.
+   [INFO DRT-0267] cpu time = 02:26:15, elapsed time = 00:37:16
+
+Each of the first iterations took 26 to 37 minutes. The violations fell
+from 8,012 to 1,422 in the first repair iteration, and the second was still
+running when this record was written. The pace is probably set by the SRAM
+pin channels, which the global route was allowed to fill with only 5% of
+each layer kept back. The final stage and the routed views are run by make
+once the route has ended.
+
+4 Figures
+=========
+
+The partition's figures from placement to global route are listed below.
+Setup is the worst slack at SS and hold the worst slack at FF, both with the
+stage's own parasitics (placement estimate up to ``cts``, global route at
+``grt``).
+
+=========================  ==========  ============  ==========  ==========
+Figure                     ``place``   ``cts_tree``  ``cts``     ``grt``
+=========================  ==========  ============  ==========  ==========
+setup slack (SS)           +11.7 ps    -145.9 ps     +5.5 ps     +3.9 ps
+total negative slack       0           -2,680 ps     0           0
+hold slack (FF)            (ideal)     -72.1 ps      +9.7 ps     +6.9 ps
+global route overflow                                            0
+cells                      24,263                    27,777      27,988
+cell area                  3,377 um2                 3,711 um2   3,731 um2
+=========================  ==========  ============  ==========  ==========
+
+5 Open
+======
+
+The following were not done or not checked in this run:
+
+- Detailed routing had not ended, so the router's violation count, the
+  antenna check, the extracted timing of the ``final`` stage, the GDS, the
+  routed views and the sign-off items are not in this record.
+- The kit has no GDS of fakeram_256x64, so the four SRAMs stay empty cells
+  in ``final.gds``, and a DRC or LVS of the partition cannot see them.
+- Hold repair added 2,213 buffers at the tree, 10% of the cell area. Which
+  share served the SRAM inputs and which the scan paths was not counted.
+- The SRAMs are clocked some 30 ps after the flops' mean at SS, and the
+  clock gates about 120 ps before it. Neither was judged against sign-off's
+  limits on port registers.
+- The top's back-end stages were not run.
