@@ -8,7 +8,7 @@ FLOW     = $(MAKE) -C $(ROOT)/flow THREADS=$(THREADS)
 LEVELS   = stp_engine stp_top
 
 .PHONY: ci test lint checks bench mutants early floorplan_check model kit \
-        synth place abstract sources signoff clean
+        synth place abstract sources signoff signoff_engine signoff_top own_checks clean
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -45,7 +45,7 @@ mutants:
 
 early:
 	signoff run $(ROOT)/signoff/stp_engine.toml --early $(ROOT)/build/flow/stp_engine/place.odb
-	signoff run $(ROOT)/signoff/stp_top.toml --early $(ROOT)/build/flow/stp_top/synth.v
+	signoff run $(ROOT)/signoff/stp_top.toml --early $(ROOT)/build/flow/stp_top/synth.v -D views=abstract
 
 floorplan_check:
 	$(ROOT)/scripts/test_check_floorplan.sh
@@ -72,6 +72,48 @@ sources: $(ROOT)/build/flow/stp_top/pdn.odb
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/partition_sources.tcl
 	cd $(ROOT) && TOP_ODB=$< OUTPUT=$(ROOT)/signoff/stp_top_power.toml \
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/top_sources.tcl
+
+# ----------------------------------------------------------------------
+# Sign-off (outside CI)
+# ----------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, the sign-off command on each
+# and the project's own checks. It takes hours, so it runs outside CI.
+# Every part runs, and the target fails at the end if any part failed.
+signoff:
+	$(MAKE) kit
+	$(MAKE) -k signoff_engine signoff_top own_checks
+
+# The partition's run keeps the default folder, where the top's run
+# looks for its verdict.
+signoff_engine:
+	$(FLOW) stp_engine_final stp_engine_views
+	signoff run $(ROOT)/signoff/stp_engine.toml
+
+signoff_top:
+	$(FLOW) stp_engine_views stp_top_final
+	signoff run $(ROOT)/signoff/stp_top.toml
+
+# The project's own checks, each on the routed databases and the parasitics
+# of the sign-off runs
+own_checks:
+	mkdir -p $(ROOT)/build/checks
+	rm -f $(ROOT)/build/checks/failed
+	python3 $(ROOT)/scripts/scan_shift.py stp_engine --db $(ROOT)/build/flow/stp_engine/final.odb \
+	    || touch $(ROOT)/build/checks/failed
+	python3 $(ROOT)/scripts/scan_shift.py stp_top --db $(ROOT)/build/flow/stp_top/final.odb \
+	    --partition-db $(ROOT)/build/flow/stp_engine/final.odb || touch $(ROOT)/build/checks/failed
+	$(ROOT)/scripts/reset_xcheck.sh || touch $(ROOT)/build/checks/failed
+	$(ROOT)/scripts/flat_timing.sh signoff || touch $(ROOT)/build/checks/failed
+	$(ROOT)/scripts/clock_report.sh signoff || touch $(ROOT)/build/checks/failed
+	for level in $(LEVELS); do \
+	    cd $(ROOT) && LEVEL=$$level DB=$(ROOT)/build/flow/$$level/final.odb \
+	        openroad -no_init -no_splash -exit $(ROOT)/scripts/cell_mix.tcl || touch $(ROOT)/build/checks/failed; \
+	done
+	python3 $(ROOT)/scripts/pass_figures.py --rate $$(python3 -c "import json; \
+	    print(json.load(open('$(ROOT)/build/signoff/stp_top/report.json'))['figures']['bench_lane_features_per_kcycle'] / 1000)") \
+	    || touch $(ROOT)/build/checks/failed
+	test ! -e $(ROOT)/build/checks/failed
 
 # ----------------------------------------------------------------------
 # Protocol models (outside CI)

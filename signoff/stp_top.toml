@@ -7,6 +7,9 @@
 include = ["signoff/stp_top.limits.toml", "signoff/stp_top_power.toml"]
 design  = "designs/stp_top.json"
 
+[vars]
+views = "views"
+
 [files]
 synth = "build/flow/stp_top/synth.v"
 odb   = "build/flow/stp_top/final.odb"
@@ -76,12 +79,14 @@ lef   = "build/kit/asap7/lef/fakeram_256x64.lef"
 lib   = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib"
 model = ["model/fakeram_256x64.v"]
 
-# The partition, hardened once and placed four times
+# The partition, hardened once and placed four times, by the views of its
+# routed database (one corner a session). CI routes no partition, so its
+# early run of the top passes -D views=abstract, the placed partition's.
 [[macro]]
 name = "stp_engine"
-lef  = "build/flow/stp_engine/abstract/stp_engine.lef"
+lef  = "build/flow/stp_engine/$views/stp_engine.lef"
 gds  = "build/flow/stp_engine/final.gds"
-lib  = { slow = "build/flow/stp_engine/abstract/stp_engine_SS.lib", typical = "build/flow/stp_engine/abstract/stp_engine_TT.lib", fast = "build/flow/stp_engine/abstract/stp_engine_FF.lib" }
+lib  = { slow = "build/flow/stp_engine/$views/stp_engine_SS.lib", typical = "build/flow/stp_engine/$views/stp_engine_TT.lib", fast = "build/flow/stp_engine/$views/stp_engine_FF.lib" }
 
 # ----------------------------------------------------------------------
 # Crossings
