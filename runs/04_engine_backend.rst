@@ -142,10 +142,12 @@ threads. The router's own lines so far were:
    [INFO DRT-0199]   Number of violations = 1422.
    [INFO DRT-0267] cpu time = 02:26:15, elapsed time = 00:37:16
    [INFO DRT-0199]   Number of violations = 1089.
+   [INFO DRT-0199]   Number of violations = 413.
 
 Each of the first iterations took 23 to 37 minutes. The violations fell
-from 8,012 to 1,422 in the first repair iteration but only to 1,089 in the
-second, and the third was running when this record was written. The pace
+from 8,012 to 1,422 in the first repair iteration, to 1,089 in the second
+and to 413 in the third, which took 12 minutes, and the fourth was running
+when this record was written. The pace
 and the slow fall are probably set by the SRAM pin channels, which the
 global route was allowed to fill with only 5% of each layer kept back. If
 the route ends clean, the final stage and the routed views are run by make
