@@ -9,3 +9,6 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 08,stp_top,place,801bbe9,-183.1,-1320.3,,,,11824.7,79064,03_top_placement.rst
 09,stp_top,synthesis,2ba38b6,,,,,,45983.7,78916,05_top_placement_mask.rst
 10,stp_top,place,2ba38b6,3.0,0.0,,,,11808.6,78977,05_top_placement_mask.rst
+11,stp_engine,cts,3ef4448,5.5,0.0,9.7,,,3710.5,27777,04_engine_backend.rst
+12,stp_engine,global route,3ef4448,,,,1008,,,,04_engine_backend.rst
+13,stp_engine,global route,1a613d1,3.9,0.0,6.9,0,,3731.1,27988,04_engine_backend.rst

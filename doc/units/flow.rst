@@ -360,20 +360,21 @@ the partition has a tree. Nothing has been routed.
 =========================  ==================  ==================
 Figure                     ``stp_engine``      ``stp_top``
 =========================  ==================  ==================
-cells after synthesis      24,747              78,799
-scan flops and chains      3,202 in 4          13,994 in 16
-cells after placement      24,263              79,064
-SLVT share                 19.8%               21.3%
-placed utilization         54.1%               69.8%
-worst setup slack (SS)     +11.7 ps            -183.1 ps
-total negative slack       0                   -1,320 ps
+cells after synthesis      24,747              78,916
+scan flops and chains      3,202 in 4          13,960 in 16
+cells after placement      24,263              78,977
+SLVT share                 19.8%               21.0%
+placed utilization         54.1%               69.2%
+worst setup slack (SS)     +11.7 ps            +3.0 ps
+total negative slack       0                   0
 =========================  ==================  ==================
 
 The partition's worst path runs from ``u_evaluator/e1_multiplicand_q`` to
 ``u_evaluator/u_scaled/partial_q``, inside the evaluator's multiplier. The
-top misses on eight endpoints, all of them ``u_mask_datapath/s7_weight``,
-whose path starts at ``u_register_block/dist_shift`` and takes the distance
-shift, the saturation to 63 and the 64-entry weight lookup in one cycle.
+top's worst path ends in ``u_mask_datapath/s4_cr_part1``, a partial product
+of mask stage 4, after the distance shift and saturation moved into the
+cycle of the final add of mask stage 6 (commit 2ba38b6). Before that change
+the top missed by 183.1 ps on the weight lookup.
 
 10 Clock tree
 =============
