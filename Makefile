@@ -8,7 +8,7 @@ FLOW     = $(MAKE) -C $(ROOT)/flow THREADS=$(THREADS)
 LEVELS   = stp_engine stp_top
 
 .PHONY: ci test lint checks bench mutants early floorplan_check model kit \
-        synth place abstract sources signoff signoff_engine signoff_top own_checks clean
+        synth place abstract sources signoff signoff_engine signoff_top own_checks check_tests check_tests_quick clean
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -19,7 +19,7 @@ LEVELS   = stp_engine stp_top
 ci:
 	$(MAKE) kit
 	$(MAKE) -j 4 --output-sync=target lint checks bench mutants place
-	$(MAKE) early floorplan_check
+	$(MAKE) early floorplan_check check_tests_quick
 
 test: kit lint checks bench
 
@@ -104,16 +104,27 @@ own_checks:
 	python3 $(ROOT)/scripts/scan_shift.py stp_top --db $(ROOT)/build/flow/stp_top/final.odb \
 	    --partition-db $(ROOT)/build/flow/stp_engine/final.odb || touch $(ROOT)/build/checks/failed
 	$(ROOT)/scripts/reset_xcheck.sh || touch $(ROOT)/build/checks/failed
-	$(ROOT)/scripts/flat_timing.sh signoff || touch $(ROOT)/build/checks/failed
-	$(ROOT)/scripts/clock_report.sh signoff || touch $(ROOT)/build/checks/failed
+	JOBS=2 $(ROOT)/scripts/flat_timing.sh signoff || touch $(ROOT)/build/checks/failed
+	JOBS=2 $(ROOT)/scripts/clock_report.sh signoff || touch $(ROOT)/build/checks/failed
 	for level in $(LEVELS); do \
-	    cd $(ROOT) && LEVEL=$$level DB=$(ROOT)/build/flow/$$level/final.odb \
-	        openroad -no_init -no_splash -exit $(ROOT)/scripts/cell_mix.tcl || touch $(ROOT)/build/checks/failed; \
+	    (cd $(ROOT) && LEVEL=$$level DB=$(ROOT)/build/flow/$$level/final.odb \
+	        openroad -no_init -no_splash -exit $(ROOT)/scripts/cell_mix.tcl) || touch $(ROOT)/build/checks/failed; \
 	done
 	python3 $(ROOT)/scripts/pass_figures.py --rate $$(python3 -c "import json; \
 	    print(json.load(open('$(ROOT)/build/signoff/stp_top/report.json'))['figures']['bench_lane_features_per_kcycle'] / 1000)") \
 	    || touch $(ROOT)/build/checks/failed
 	test ! -e $(ROOT)/build/checks/failed
+
+# Each own check on inputs made bad on purpose. The quick ones also run in
+# CI, after the partition is placed.
+check_tests_quick:
+	$(ROOT)/scripts/test_reset_xcheck.sh
+	$(ROOT)/scripts/test_cell_mix.sh
+
+check_tests: check_tests_quick
+	$(ROOT)/scripts/test_scan_shift.sh
+	$(ROOT)/scripts/test_flat_timing.sh
+	$(ROOT)/scripts/test_clock_report.sh
 
 # ----------------------------------------------------------------------
 # Protocol models (outside CI)
