@@ -123,7 +123,7 @@ stp_top_CLOCK_LAYERS    = M6 M7
 
 BACKEND_STAGES = cts grt route final
 
-.PHONY: $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(BACKEND_STAGES))) stp_engine_views
+.PHONY: $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(BACKEND_STAGES))) stp_engine_views stp_engine_early_views
 
 # backend_rule LEVEL STAGE SCRIPT INPUT [EXTRA PREREQUISITES]
 define backend_rule
@@ -192,3 +192,13 @@ $(VIEWS)/stp_engine.lef $(VIEWS)/stp_engine_SS.lib $(VIEWS)/stp_engine_TT.lib $(
 	done
 
 stp_engine_views: $(VIEWS)/stp_engine.lef
+
+# Early views from the global-routed partition, by which the top's tree
+# can be built while the partition is routed (PARTITION_VIEWS)
+stp_engine_early_views: $(BUILD)/stp_engine/grt.odb $(FLOW)/views.tcl
+	mkdir -p $(BUILD)/stp_engine/views_grt
+	for corner in FF SS; do \
+	    (cd $(ROOT) && LEVEL=stp_engine CORNER=$$corner VIEWS_FROM=grt TOP_LAYER=$(stp_engine_TOP_LAYER) \
+	        CLOCK_LAYERS="$(stp_engine_CLOCK_LAYERS)" $(OPENROAD) $(FLOW)/views.tcl) \
+	        > $(BUILD)/stp_engine/logs/views_grt_$$corner.log 2>&1 || exit 1; \
+	done

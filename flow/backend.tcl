@@ -6,6 +6,14 @@
 # abstract of the placed partition that the top was placed with.
 set partition_views $root/build/flow/stp_engine/views
 
+# PARTITION_VIEWS names earlier views, such as those of the partition's
+# global-routed database, so that the top's tree can be built while the
+# partition is still being routed. Later top stages then read the routed
+# views.
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set partition_views $::env(PARTITION_VIEWS)
+}
+
 set top_layer     $::env(TOP_LAYER)
 set clock_layers  $::env(CLOCK_LAYERS)
 set rcx_rules     $kit/rcx_patterns.rules

@@ -11,12 +11,18 @@ if {![grt::have_routes]} {
 }
 
 # Detailed route
-# The thread count comes from the session's -threads.
+# The thread count comes from the session's -threads. ROUTE_PASSES caps
+# the router's passes for a first run that must reach sign-off in time. A
+# capped run saves its database with the violations left, and sign-off
+# lists them; an uncapped run stops on any violation.
 set violations $build/reports/route_drc.rpt
 file mkdir [file dirname $violations]
+set capped [info exists ::env(ROUTE_PASSES)]
+set passes [expr {$capped ? $::env(ROUTE_PASSES) : 64}]
 detailed_route \
     -output_drc $violations \
     -drc_report_iter_step 10 \
+    -droute_end_iter $passes \
     -verbose 1
 
 # Router violations
@@ -32,7 +38,7 @@ if {[file exists $violations]} {
     close $channel
 }
 puts "route: $count router violations"
-if {$count > 0} {
+if {$count > 0 && !$capped} {
     error "detailed routing left $count violations"
 }
 

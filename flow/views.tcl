@@ -7,11 +7,20 @@ source [file join [file dirname [info script]] backend.tcl]
 
 # One corner a session: with several loaded, every view would take the
 # slow corner's clock-to-output and hide hold misses at the top.
+# VIEWS_FROM = grt writes early views from the global-routed database,
+# with wires estimated from its routes, into views_grt.
 set corner $::env(CORNER)
-read_db $build/final.odb
+set early [expr {[info exists ::env(VIEWS_FROM)] && $::env(VIEWS_FROM) eq "grt"}]
+if {$early} {
+    read_db $build/grt.odb
+} else {
+    read_db $build/final.odb
+}
 read_libraries $corner
 set_upper_layer_rc
-read_spef $build/final.spef
+if {!$early} {
+    read_spef $build/final.spef
+}
 
 # Clock port driver
 # write_timing_model counts the clock port's driving cell into every arc,
@@ -41,8 +50,12 @@ rename set_driving_cell {}
 rename constraints_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 check_constraints
+if {$early} {
+    set_backend_routing_layers
+    estimate_parasitics -global_routing
+}
 
-set views $build/views
+set views [expr {$early ? "$build/views_grt" : "$build/views"}]
 file mkdir $views
 write_timing_model -library_name stp_engine_$corner -cell_name stp_engine $views/stp_engine_$corner.lib
 set label views_[string tolower $corner]
