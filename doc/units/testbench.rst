@@ -276,18 +276,12 @@ Run              Sequence and checks
 4 Four-State Reset Check
 ========================
 
-``scripts/reset_xcheck.sh`` elaborates ``stp_top`` with Yosys (read_slang,
-proc, mux cells mapped to gates), since Icarus cannot read the package's
-unpacked array parameters, and simulates the result in Icarus with the SRAM
-and clock-gate models. Every flop starts at X and the data inputs are held
-at known idle values. From 170 ns into a 200 ns reset of both domains until
-400 ns after the release, ``pix_out_valid``, ``pix_out_sof``,
-``pix_out_eol``, ``pix_out_eof``, ``axi_arvalid`` and ``axi_rready`` are
-sampled on every ``clk_core`` edge and ``reg_ack`` on every ``clk_reg`` edge,
-and the script fails on any X or Z. A file given as argument replaces the
-RTL file of the same name. With the reset of ``pix_out_valid`` deleted from
-a copy of ``stp_mask_datapath.sv`` under build/ the check fails, as the
-script's header shows.
+``scripts/reset_xcheck.sh`` simulates a Yosys elaboration of ``stp_top`` in
+Icarus, with every flop starting at X, and fails on any control output that
+is unknown after reset. It runs three cases: both resets at power-on, the
+core reset alone and the register reset alone. Its cases, the outputs it
+samples and its bad-input test are given in the Check Scripts datasheet,
+section on the four-state reset check.
 
 5 Coverage and Mutants
 ======================
