@@ -14,7 +14,9 @@ flow's ``cts`` and ``grt`` stages with eight threads. The partition's
 routed views did not exist yet, so both stages timed the four partitions by
 early views written from the partition's global-routed database (the
 flow's ``stp_engine_early_views``, with ``PARTITION_VIEWS`` pointing at
-them). Those views give the partition a clock insertion of 214 ps (SS, mean
+them). Both stages ran from a driver that set the views in the same way
+as ``PARTITION_VIEWS`` of commit 1b816ce, before that variable was
+committed, so 1b816ce is the commit that rebuilds them. Those views give the partition a clock insertion of 214 ps (SS, mean
 over its 3,206 clock pins) and 127 ps (FF).
 
 A first tree (a trial with the abstract of the placed partition) timed hold
