@@ -35,7 +35,7 @@ checks:
 
 bench:
 	for level in $(LEVELS); do \
-	    signoff run $(ROOT)/signoff/$$level.toml --only lock,design,bench --out $(ROOT)/build/signoff/$$level.bench || exit 1; \
+	    signoff run $(ROOT)/signoff/$$level.toml --only lock,design,bench,coverage --out $(ROOT)/build/signoff/$$level.bench || exit 1; \
 	done
 
 mutants:

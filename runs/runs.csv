@@ -14,3 +14,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 13,stp_engine,global route,1a613d1,3.9,0.0,6.9,0,,3731.1,27988,04_engine_backend.rst
 14,stp_top,cts,1b816ce,-1.1,-1.3,7.7,,,13178.4,93990,06_top_backend.rst
 15,stp_top,global route,1b816ce,-34.0,-82.2,0.3,0,,13485.6,97622,06_top_backend.rst
+16,both,RTL freeze,2ba38b6,,,,,,,,07_rtl_freeze.rst
