@@ -14,10 +14,11 @@ hardened cascade-engine partitions (`stp_engine`) and a top (`stp_top`).
 
 ## Status
 
-The block is **not signed off**. The RTL, both benches, the reference model,
-the two protocol models, the constraints and the flow through placement are
-in place. Routing, GDS, the full sign-off run and `make signoff` are not done
-yet.
+The block is **not signed off**. The RTL is frozen at commit 2ba38b6
+(runs/07). Both levels are placed with setup met, the partition is routed
+through a first, capped detailed route to GDS, and the top has its clock
+tree and global route. The figures below come from the commits named in
+the table; the state of the sign-off items is listed in signoff/pending.
 
 Closed at this stage:
 
@@ -27,20 +28,29 @@ Closed at this stage:
 - both levels placed at the SS corner with 5% derates and 30 ps of
   uncertainty at 952 ps, with scan chains stitched, setup met (partition
   +11.7 ps, top +3.0 ps with ideal clocks)
-- both benches pass in sign-off (six top runs, four partition runs), with
-  the throughput, conflict and latency figures below; the partition bench
-  catches 27 of 30 mutants and 18 of 20 in control logic, and covers every
-  line and branch of the partition's RTL; the top bench catches 27 of 30
-  and 16 of 20
+- both benches pass in sign-off (seven top runs, four partition runs), with
+  coverage of 100% of lines and branches in the partition and 99.9% and
+  99.7% at the top, and 27 of 30 mutants (18 of 20 in control logic) caught
+  in the partition, 28 of 30 (16 of 20) at the top
+- the throughput, conflict, latency and round-trip figures below
+- the project's own checks, each with its bad-input test: scan shift
+  through every chain, the four-state reset check, flat timing across the
+  hierarchy, the clock report and the cell mix (`make check_tests`)
 - both Murphi models pass (`make model`)
 
-Open, each listed in signoff/pending where the sign-off command measures it:
+Open:
 
-- the top's size: 72,752 cells of its own logic (sign-off size count at 2ba38b6) against 57,000 allowed by the
-  locked `cells` = 38,000 (the specification's estimate is 19,000; the locked
-  values of both levels are twice the estimates)
-- clock trees, routing, GDS, IR drop, power, coverage and the full
-  `signoff run` of both levels
+- the partition's detailed route was capped at six passes to reach
+  sign-off in this pass, so it keeps router violations, and its sign-off run
+  lists what fails (signoff/pending)
+- the top's detailed route, GDS and sign-off run: the top ends this pass at
+  global route with -34.0 ps of setup slack at SS and +0.3 ps of hold at FF
+  (runs/06), timed against early views of the partition
+- the top's size: 72,752 cells of its own logic (sign-off size count at
+  2ba38b6) against 57,000 allowed by the locked `cells` = 38,000 (the
+  specification's estimate is 19,000; the locked values of both levels are
+  twice the estimates)
+- `make signoff` has not yet been run from a clean checkout
 
 ## Targets and results
 
@@ -51,16 +61,16 @@ view only, derated by 10%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 952 ps at SS with OCV | partition +11.7 ps worst setup slack after placement; top +3.0 ps after placement | flow place stage, cc2bbc4 (runs/02); top place stage, 2ba38b6 (runs/05) |
+| core clock | 952 ps at SS with OCV | partition +3.9 ps setup, +6.9 ps hold (FF) after global route; top -34.0 ps setup, +0.3 ps hold after global route | flow grt stage, 1a613d1 (runs/04); 1b816ce (runs/06) |
 | pixel latency at the pins | at most 12 cycles | 12 | bench `test=workload`, 2ba38b6 |
 | lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 2ba38b6 |
 | engine cycles lost to bank conflicts | reported | 192 per mille | bench `test=workload`, 2ba38b6 |
 | pass time (reference pass at the measured rate) | 8.75 million cycles | 2.46 million | `scripts/pass_figures.py --rate 1.292` |
-| integral read round trip | at most 6 cycles | 5 by design (request flop to return flop, no contention); no committed test measures it yet | Bank Array datasheet |
+| integral read round trip | at most 6 cycles | 5 (request flop to return flop, no contention, derived by the top bench from two passes) | bench `test=workload`, sign-off goal, 8fe8960 |
 | partition cells | 24,000 planned | 24,751 | synthesis, cc2bbc4 (runs/01) |
 | top's own cells | 19,000 planned | 78,916 (72,752 in the sign-off size count) | synthesis, 2ba38b6 (runs/05) |
-| SLVT share | at most 35% | 19.8% partition, 21.0% top | flow place stage, cc2bbc4 and 2ba38b6 |
-| partition utilization | 54% | 53.5% | flow floorplan stage, cc2bbc4 |
+| SLVT share | at most 35% | 17.6% partition after global route, 17.5% top after global route | flow grt stage, 1a613d1 (runs/04) and 1b816ce (runs/06) |
+| partition utilization | 54% | 53.5% at the floorplan (outlines at the freeze in runs/07) | flow floorplan stage, cc2bbc4 |
 | static IR drop | 2.0% top, 1.0% partition | not run | |
 | routing, DRC, LVS | clean | not run | |
 
@@ -79,11 +89,15 @@ The test command, which CI runs through `.ci/run`:
 | `make kit` | builds the run-time ASAP7 platform under build/kit without any fakeram_256x128 view |
 | `make lint` | Verilator lint of the whole RTL |
 | `make checks` | the project's own short checks (pyramid tables, classifier compiler, kit set-up) |
-| `make bench` | `signoff run --only lock,design,bench` on both levels |
+| `make bench` | `signoff run --only lock,design,bench,coverage` on both levels |
 | `make mutants` | the sign-off mutant runs of both levels |
 | `make place` | synthesis and placement of the partition, synthesis of the top |
 | `make early` | `signoff run --early` on both levels |
 | `make floorplan_check` | the floorplan and scan check of the placed partition, with its bad-input test |
+| `make check_tests_quick` | the bad-input tests of the reset check and the cell mix (in CI) |
+| `make check_tests` | the bad-input tests of every own check |
+| `make sources` | the IR feed points of both levels, from the top's power grid |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each and the own checks (hours, outside CI) |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
 
 ## Tools
