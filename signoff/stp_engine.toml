@@ -77,3 +77,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after synthesis and stitched into four chains by location after global placement"
+
+# ----------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------
+
+# The feature format uses bits 88:0 of the 128-bit load word, and the
+# feature store keeps only those, so bits 127:89 are reserved and unread.
+[[allow]]
+what   = "unread_input"
+names  = ["feat_wr_data[89]", "feat_wr_data[90]", "feat_wr_data[91]", "feat_wr_data[92]", "feat_wr_data[93]", "feat_wr_data[94]", "feat_wr_data[95]", "feat_wr_data[96]", "feat_wr_data[97]", "feat_wr_data[98]", "feat_wr_data[99]", "feat_wr_data[100]", "feat_wr_data[101]", "feat_wr_data[102]", "feat_wr_data[103]", "feat_wr_data[104]", "feat_wr_data[105]", "feat_wr_data[106]", "feat_wr_data[107]", "feat_wr_data[108]", "feat_wr_data[109]", "feat_wr_data[110]", "feat_wr_data[111]", "feat_wr_data[112]", "feat_wr_data[113]", "feat_wr_data[114]", "feat_wr_data[115]", "feat_wr_data[116]", "feat_wr_data[117]", "feat_wr_data[118]", "feat_wr_data[119]", "feat_wr_data[120]", "feat_wr_data[121]", "feat_wr_data[122]", "feat_wr_data[123]", "feat_wr_data[124]", "feat_wr_data[125]", "feat_wr_data[126]", "feat_wr_data[127]"]
+reason = "bits 127:89 of the feature load word are reserved in the feature format; the feature store keeps bits 88:0"
