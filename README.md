@@ -8,9 +8,9 @@ saturation-gain cap from its Mahalanobis distance to that model. The block is
 built for the ASAP7 kit at 1.05 GHz, with 32 fakeram_256x64 macros, as four
 hardened cascade-engine partitions (`stp_engine`) and a top (`stp_top`).
 
-![Placed stp_engine partition: four SRAMs in two mirrored pairs along the north edge, logic below](doc/images/stp_engine_place.png)
+![Routed stp_engine partition: four SRAMs in two mirrored pairs along the north edge, logic below](doc/images/stp_engine_route.png)
 
-*The placed partition (89.9 x 133.9 um), from the flow at commit cc2bbc4.*
+*The routed partition (89.9 x 133.9 um), from the flow's final stage at commit 1b816ce (a capped detailed route of six passes).*
 
 ## Status
 
