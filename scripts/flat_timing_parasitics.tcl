@@ -44,7 +44,16 @@ foreach net [[ord::get_db_block] getNets] {
 # Netlist and wires
 file mkdir $out
 file delete -force $out/$level.spef $out/$level.kind
-write_verilog $out/$level.v
+# Fill and decap cells have no timing view, so they stay out of the netlist
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $out/$level.v
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
