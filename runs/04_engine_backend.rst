@@ -146,12 +146,72 @@ threads. The router's own lines so far were:
 
 Each of the first iterations took 23 to 37 minutes. The violations fell
 from 8,012 to 1,422 in the first repair iteration, to 1,089 in the second
-and to 413 in the third, which took 12 minutes, and the fourth was running
-when this record was written. The pace
-and the slow fall are probably set by the SRAM pin channels, which the
-global route was allowed to fill with only 5% of each layer kept back. If
-the route ends clean, the final stage and the routed views are run by make
-after it. A route still running at 20:30 UTC is stopped.
+and to 413 in the third, and the fourth stood at 318 when the run was
+stopped with the session that started it, before it ended. The pace and
+the slow fall are probably set by the SRAM pin channels, which the global
+route was allowed to fill with only 5% of each layer kept back.
+
+The route was then run again from the same global route with seven threads
+and capped at six passes (``ROUTE_PASSES=5``, commit 1b816ce), so that the
+partition could reach sign-off in this pass. It ended with:
+
+.. code-block:: text
+
+   route: 303 router violations
+   route: saved with 303 violations after 5 passes
+   route: 0 antenna violations
+
+The final stage (fill, netlist, extraction with OpenRCX, GDS) and the
+routed views followed. With the extracted parasitics the stage read:
+
+.. code-block:: text
+
+   final: SS setup 0.4 ps (tns 0.0), hold 14.6 ps
+   final: FF setup 183.3 ps (tns 0.0), hold 6.0 ps
+
+3.1 Sign-off
+------------
+
+The partition's sign-off was run in four parts on this database, with an
+output folder each (checks lock to goals; the logic checks; the layout and
+timing checks; DRC and LVS), and the structure check again after the
+reserved bits of the feature word were listed. Every check of the command
+ran except the mutants, which last ran at commit 8fe8960 on the same RTL
+(27 of 30, 18 of 20). The results are listed below.
+
+===============================  ========  =================================================================
+Check                            Result    Figure or cause
+===============================  ========  =================================================================
+lock, design, bench, coverage    pass      coverage 100% of lines and branches
+size                             pass
+gatesim, equiv, rtl              pass      gate-level bench on the synthesized and final netlists
+structure                        pass      with bits 127:89 of ``feat_wr_data`` listed as reserved
+crossings                        pass
+placement, macros, grid          pass
+slack                            pass      setup +0.7 ps, hold +6.0 ps, in both modes at SS and FF
+corners, parasitics, clocks      pass
+sdc, constrained, exceptions     pass
+power                            pass      28.96 mW on the workload
+drc                              pass      the kit's deck; the SRAMs have no GDS and are empty cells
+ir                               fail      1.052% on VDD against 1.0%
+routing                          fail      the 303 router violations, in 21 rule and layer items
+lvs                              fail      38 shorts at the same places
+electrical                       fail      slew over 0.32 ns on 22 pins (SS) and 29 (FF) in the feature
+                                           store by the SRAM channel; 96 ports with no buffer
+record                           fail      no runs/signoff.csv yet
+===============================  ========  =================================================================
+
+The project's own checks on the routed partition passed: the scan shift
+through the four chains of 801, 800, 801 and 800 flops, the clock report
+(SRAM clock pins at 255.9 ps against the registers' mean of 227.5 ps at
+SS, register skew 46.6 ps) and the cell mix (56.6% utilization after
+routing, SLVT 17.6% of cells).
+
+The misses point to two causes. The SRAM pin channel is too narrow for the
+write data and the read multiplexer that cross between the pairs, which
+gives the router's violations, the shorts and the slews. The flow does not
+yet buffer ports. Both are flow changes for the next pass, and the IR miss
+of 0.05% goes with the channel's grid.
 
 4 Figures
 =========
@@ -177,9 +237,8 @@ cell area                  3,377 um2                 3,711 um2   3,731 um2
 
 The following were not done or not checked in this run:
 
-- Detailed routing had not ended, so the router's violation count, the
-  antenna check, the extracted timing of the ``final`` stage, the GDS, the
-  routed views and the sign-off items are not in this record.
+- The detailed route was capped at six passes and keeps 303 violations.
+  An uncapped route to zero violations was not run.
 - The kit has no GDS of fakeram_256x64, so the four SRAMs stay empty cells
   in ``final.gds``, and a DRC or LVS of the partition cannot see them.
 - Hold repair added 2,213 buffers at the tree, 10% of the cell area. Which
@@ -187,4 +246,4 @@ The following were not done or not checked in this run:
 - The SRAMs are clocked some 30 ps after the flops' mean at SS, and the
   clock gates about 120 ps before it. Neither was judged against sign-off's
   limits on port registers.
-- The top's back-end stages were not run.
+- The top's back-end stages are recorded in run 06.

@@ -15,3 +15,5 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 14,stp_top,cts,1b816ce,-1.1,-1.3,7.7,,,13178.4,93990,06_top_backend.rst
 15,stp_top,global route,1b816ce,-34.0,-82.2,0.3,0,,13485.6,97622,06_top_backend.rst
 16,both,RTL freeze,2ba38b6,,,,,,,,07_rtl_freeze.rst
+17,stp_engine,detailed route (capped),1b816ce,,,,0,303,,,04_engine_backend.rst
+18,stp_engine,final and sign-off,e1fc64b,0.7,0.0,6.0,0,303,3731.1,27988,04_engine_backend.rst
