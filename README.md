@@ -61,7 +61,7 @@ view only, derated by 10%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 952 ps at SS with OCV | partition +3.9 ps setup, +6.9 ps hold (FF) after global route; top -34.0 ps setup, +0.3 ps hold after global route | flow grt stage, 1a613d1 (runs/04); 1b816ce (runs/06) |
+| core clock | 952 ps at SS with OCV | partition signed off in both modes at SS and FF with extracted parasitics: setup +0.7 ps, hold +6.0 ps; top -34.0 ps setup, +0.3 ps hold after global route | partition sign-off, e1fc64b (runs/04); top grt stage, 1b816ce (runs/06) |
 | pixel latency at the pins | at most 12 cycles | 12 | bench `test=workload`, 2ba38b6 |
 | lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 2ba38b6 |
 | engine cycles lost to bank conflicts | reported | 192 per mille | bench `test=workload`, 2ba38b6 |
@@ -70,9 +70,10 @@ view only, derated by 10%).
 | partition cells | 24,000 planned | 24,751 | synthesis, cc2bbc4 (runs/01) |
 | top's own cells | 19,000 planned | 78,916 (72,752 in the sign-off size count) | synthesis, 2ba38b6 (runs/05) |
 | SLVT share | at most 35% | 17.6% partition after global route, 17.5% top after global route | flow grt stage, 1a613d1 (runs/04) and 1b816ce (runs/06) |
-| partition utilization | 54% | 53.5% at the floorplan (outlines at the freeze in runs/07) | flow floorplan stage, cc2bbc4 |
-| static IR drop | 2.0% top, 1.0% partition | not run | |
-| routing, DRC, LVS | clean | not run | |
+| partition utilization | 54% | 53.5% at the floorplan, 56.6% after routing (outlines at the freeze in runs/07) | flow floorplan stage, cc2bbc4; `scripts/cell_mix.tcl` on the routed partition |
+| power (workload) | reported | partition 28.96 mW; top not run | partition sign-off, e1fc64b (runs/04) |
+| static IR drop | 2.0% top, 1.0% partition | partition 1.052% (fed at the 143 points under the top's M8 straps); top not run | partition sign-off, e1fc64b (runs/04) |
+| routing, DRC, LVS | clean | partition: 303 router violations after a capped route, the kit's DRC deck clean, 38 shorts in LVS; top not routed | partition sign-off, e1fc64b (runs/04) |
 
 The conflict figure and the rate come from the workload run, which streams
 the 15 tiles of pyramid level 12 with pixels flowing (200,365 cycles at the
