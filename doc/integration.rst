@@ -205,9 +205,12 @@ shifts. The SRAM macros are not on the chains and have no built-in self-test.
 9 Not Yet Delivered
 ===================
 
-At this stage the flow runs through placement at both levels and writes the
-partition's abstract from its placed database. Clock tree synthesis, routing,
-the GDS, the SPEF, the top's LEF and Liberty, the IR and power runs and
-sign-off have not been done, so no level is signed off and no routed timing,
-IR, DRC or LVS figure exists. The partition's Liberty views rest on estimated
-wires and the macros' typical-only view, and are estimates.
+The partition is routed to GDS with a first, capped detailed route, and its
+routed LEF and Liberty views (SS, TT and FF, one session each) are written.
+Its sign-off run leaves router violations, LVS shorts at the same places,
+slew misses by the SRAM pin channel, unbuffered ports and an IR drop of
+1.052% open (runs/04). The top has its clock tree and global route, timed
+against early views of the partition, and has no detailed route, GDS, SPEF,
+LEF or Liberty yet (runs/06). No level is signed off. The SRAMs have a
+typical view only, so every timing figure that rests on them is an
+estimate.
