@@ -32,13 +32,13 @@ SDC, functional mode              constraints/stp_top_func.sdc and       deliver
                                   constraints/stp_top.sdc
 SDC, shift mode                   constraints/stp_top_shift.sdc and      delivered
                                   constraints/stp_top.sdc
-partition LEF and Liberty         flow/abstract.tcl                      from the placed partition, with
-(SS, TT, FF)                                                             estimated wires
-top and partition databases       flow/                                  through placement only
-gate netlist                      flow/ (synthesis and scan stages)      before clock tree and routing
+partition LEF and Liberty         flow/views.tcl                         from the routed partition, one
+(SS, TT, FF)                                                             session a corner
+partition database, netlist,      flow/ (stages cts to final)            routed with a capped route,
+SPEF and GDS                                                             303 router violations
+top database                      flow/ (stages up to grt)               through global route
+top netlist, SPEF and GDS                                                not built
 top LEF and Liberty per corner                                           not built
-SPEF                                                                     not built
-GDS                                                                      not built
 ================================  =====================================  =================================
 
 The kit set-up script copies the ORFS ASAP7 platform and removes every view
