@@ -110,3 +110,13 @@ SLVT share                 21.0%                     17.7%                      
   larger buffers near the root was not tried.
 - Setup misses by 34 ps on the global route's parasitics, in the mask
   datapath's stage 4 partial products and the bank enables.
+
+6 Picture
+=========
+
+The top after global route is drawn below: the four partitions along the
+north edge, the row of 16 bank SRAMs under them, the logic to the south,
+and the M8 and M9 straps over all.
+
+.. image:: ../doc/images/stp_top_grt.png
+   :width: 450
