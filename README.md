@@ -105,7 +105,8 @@ The test command, which CI runs through `.ci/run`:
 
 The project needs the installed `signoff` command (version 1.6d), which is its
 sign-off, OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in),
-Verilator 5, Icarus Verilog 13, Python 3 and, for `make model`, rumur. Only a
+Verilator 5, Icarus Verilog 13, KLayout (GDS and layout pictures), Python 3
+and, for `make model`, rumur. Only a
 `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 ## Documents
