@@ -25,7 +25,7 @@ stp_top_PLACE_DENSITY    = 0.60
 
 STAGES = synth scan floorplan macros taps pdn pins place
 
-.PHONY: kit FORCE $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(STAGES))) stp_engine_abstract
+.PHONY: kit FORCE $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(STAGES))) stp_engine_abstract stp_top_regrid
 .DELETE_ON_ERROR:
 
 kit: $(KIT)/config.mk
@@ -83,7 +83,7 @@ $(eval $(call stage_rule,$(1),scan,$(FLOW)/scan.tcl,$(BUILD)/$(1)/synth.v,$(2)))
 $(eval $(call stage_rule,$(1),floorplan,$(FLOW)/$(1)/floorplan.tcl,$(BUILD)/$(1)/scan.odb))
 $(eval $(call stage_rule,$(1),macros,$(FLOW)/$(1)/macros.tcl,$(BUILD)/$(1)/floorplan.odb))
 $(eval $(call stage_rule,$(1),taps,$(FLOW)/taps.tcl,$(BUILD)/$(1)/macros.odb))
-$(eval $(call stage_rule,$(1),pdn,$(FLOW)/$(1)/pdn.tcl,$(BUILD)/$(1)/taps.odb))
+$(eval $(call stage_rule,$(1),pdn,$(FLOW)/$(1)/pdn.tcl,$(BUILD)/$(1)/taps.odb,$(wildcard $(FLOW)/$(1)/grid.tcl)))
 $(eval $(call stage_rule,$(1),pins,$(FLOW)/$(1)/pins.tcl,$(BUILD)/$(1)/pdn.odb))
 $(eval $(call stage_rule,$(1),place,$(FLOW)/place.tcl,$(BUILD)/$(1)/pins.odb,$(FLOW)/scan_chains.tcl $(wildcard $(ROOT)/constraints/$(1)*.sdc)))
 
@@ -99,6 +99,13 @@ endef
 
 $(eval $(call level_stages,stp_engine,))
 $(eval $(call level_stages,stp_top,$(ABSTRACT)/stp_engine.lef))
+
+# The top's grid drawn again on a later stage's database, named by STAGE,
+# so that a grid change reaches it without placing it again
+stp_top_regrid:
+	cd $(ROOT) && LEVEL=stp_top STAGE=$(STAGE) $(OPENROAD) $(FLOW)/regrid.tcl \
+	    > $(BUILD)/stp_top/logs/regrid_$(STAGE).log 2>&1 || (tail -n 20 $(BUILD)/stp_top/logs/regrid_$(STAGE).log; false)
+	grep -E "^[a-z_]+: " $(BUILD)/stp_top/logs/regrid_$(STAGE).log || true
 
 # ----------------------------------------------------------------------
 # Partition abstract
@@ -121,7 +128,7 @@ stp_engine_abstract: $(ABSTRACT)/stp_engine.lef
 stp_engine_CLOCK_LAYERS = M4 M5
 stp_top_CLOCK_LAYERS    = M6 M7
 
-BACKEND_STAGES = cts grt route final
+BACKEND_STAGES = cts grt route eco final
 
 .PHONY: $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(BACKEND_STAGES))) stp_engine_views stp_engine_early_views
 
@@ -158,11 +165,13 @@ define backend_stages
 $(eval $(call backend_rule,$(1),cts,$(FLOW)/cts.tcl,$(BUILD)/$(1)/place.odb,$(2)))
 $(eval $(call backend_rule,$(1),grt,$(FLOW)/global_route.tcl,$(BUILD)/$(1)/cts.odb,$(2)))
 $(eval $(call backend_rule,$(1),route,$(FLOW)/route.tcl,$(BUILD)/$(1)/grt.odb))
-$(eval $(call backend_rule,$(1),final,$(FLOW)/finish.tcl,$(BUILD)/$(1)/route.odb,$(2)))
+$(eval $(call backend_rule,$(1),eco,$(FLOW)/eco.tcl,$(BUILD)/$(1)/route.odb,$(2)))
+$(eval $(call backend_rule,$(1),final,$(FLOW)/finish.tcl,$(BUILD)/$(1)/eco.odb,$(2)))
 
 $(1)_cts: $(BUILD)/$(1)/cts.odb
 $(1)_grt: $(BUILD)/$(1)/grt.odb
 $(1)_route: $(BUILD)/$(1)/route.odb
+$(1)_eco: $(BUILD)/$(1)/eco.odb
 $(1)_final: $(BUILD)/$(1)/final.gds
 endef
 
