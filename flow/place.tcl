@@ -34,6 +34,11 @@ if {$level eq "stp_top"} {
 }
 check_constraints
 
+# Port buffers
+# Every port that switches gets a buffer of its own beside its pin, so that
+# the block's pins see one known cell.
+buffer_ports
+
 # Electrical repair and legal placement
 estimate_parasitics -placement
 repair_design

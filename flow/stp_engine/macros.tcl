@@ -58,6 +58,34 @@ foreach pair [dict values $pairs] origin $origins {
     place_macro -macro_name [$east getName] -location [list [expr {$x + $width + $channel}] $y] -orientation R0
 }
 
+# Soft blockages
+# An SRAM pin is reached only through its pair's channel and the channel's
+# south mouth, since no layer up to M4 crosses an SRAM. Logic in the
+# channels, in the mouths and in the gap between the pairs took the tracks
+# that those nets need, and the first detailed route kept 303 violations at
+# one mouth. Global placement keeps out of these areas, and repair may
+# still put buffers there.
+set mouth  [expr {round(4.32 * $units)}]
+set core_y [[$block getCoreArea] yMax]
+set areas  {}
+foreach pair [dict values $pairs] {
+    set west [[lindex $pair 0] getBBox]
+    set east [[lindex $pair 1] getBBox]
+    lappend areas [list [$west xMax] [$west yMin] [$east xMin] $core_y]
+    lappend areas [list [expr {[$west xMax] - $mouth}] [expr {[$west yMin] - $mouth}] \
+        [expr {[$east xMin] + $mouth}] [$west yMin]]
+}
+if {$arrangement eq "row"} {
+    set first  [[lindex [dict values $pairs] 0 1] getBBox]
+    set second [[lindex [dict values $pairs] 1 0] getBBox]
+    lappend areas [list [$first xMax] [$first yMin] [$second xMin] $core_y]
+}
+foreach area $areas {
+    set blockage [odb::dbBlockage_create $block {*}$area]
+    $blockage setSoft
+    puts [format "macros: soft blockage %.3f %.3f %.3f %.3f" {*}[lmap value $area {expr {double($value) / $units}}]]
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lassign [$inst getLocation] x y
