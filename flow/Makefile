@@ -128,7 +128,7 @@ stp_engine_abstract: $(ABSTRACT)/stp_engine.lef
 stp_engine_CLOCK_LAYERS = M4 M5
 stp_top_CLOCK_LAYERS    = M6 M7
 
-BACKEND_STAGES = cts grt route eco final
+BACKEND_STAGES = cts grt route final
 
 .PHONY: $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(BACKEND_STAGES))) stp_engine_views stp_engine_early_views
 
@@ -165,13 +165,11 @@ define backend_stages
 $(eval $(call backend_rule,$(1),cts,$(FLOW)/cts.tcl,$(BUILD)/$(1)/place.odb,$(2)))
 $(eval $(call backend_rule,$(1),grt,$(FLOW)/global_route.tcl,$(BUILD)/$(1)/cts.odb,$(2)))
 $(eval $(call backend_rule,$(1),route,$(FLOW)/route.tcl,$(BUILD)/$(1)/grt.odb))
-$(eval $(call backend_rule,$(1),eco,$(FLOW)/eco.tcl,$(BUILD)/$(1)/route.odb,$(2)))
-$(eval $(call backend_rule,$(1),final,$(FLOW)/finish.tcl,$(BUILD)/$(1)/eco.odb,$(2)))
+$(eval $(call backend_rule,$(1),final,$(FLOW)/finish.tcl,$(BUILD)/$(1)/route.odb,$(2)))
 
 $(1)_cts: $(BUILD)/$(1)/cts.odb
 $(1)_grt: $(BUILD)/$(1)/grt.odb
 $(1)_route: $(BUILD)/$(1)/route.odb
-$(1)_eco: $(BUILD)/$(1)/eco.odb
 $(1)_final: $(BUILD)/$(1)/final.gds
 endef
 

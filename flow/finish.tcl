@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
-load_corners eco
+load_corners route
 
 # Fill
 set fillers {}
