@@ -154,8 +154,9 @@ levels count 3 mW for every SRAM macro.
 Item                           Value
 =============================  =====================================================================
 supply pins of the top         M9 straps
-top grid                       M5 straps under M8 straps, pairs at most 20 um apart over every
-                               partition, and M9; M6 and M7 carry no supply
+top grid                       M5 straps under M8 straps (pairs 18.16 um apart, the first 3.52 um
+                               above each partition's south edge), and M9; M6 and M7 carry no
+                               supply
 partition grid                 M1 and M2 rails, M5 straps, which are its supply pins
 IR drop limit, top             2.0% of the supply
 IR drop limit, partition       1.0% of the supply
@@ -164,8 +165,10 @@ IR drop limit, partition       1.0% of the supply
 The drops of the two levels add, so the limits share the 3% allowed for each
 rail. The partition's IR run is fed only at the top's M5 to M6 vias on its
 M5 pins, under the top's M8 straps, and only at the points that all four
-copies share (143 a rail), so the drop along its M5 straps falls inside its
-own share.
+copies share (142 for VDD and 163 for VSS), so the drop along its M5 straps
+falls inside its own share. A partition draws most of its current at its
+south edge, where its port registers and buffers are, so the M8 pattern is
+set so that its first crossing lies 3.52 um above that edge.
 
 The top's IR run assumes the bump array listed below. The chip must feed
 the top's M9 straps at least this densely for the 2.0% to hold.
