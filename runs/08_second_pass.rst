@@ -1,0 +1,146 @@
+.. ----------------------------------------------------------------------
+.. 08_second_pass.rst    Partition pin channels, top grid and top route
+.. ----------------------------------------------------------------------
+
+==================================================
+Run 08: Partition Pin Channels, Top Grid and Route
+==================================================
+
+1 Partition
+===========
+
+1.1 Cause
+---------
+
+The capped route of run 04 left 303 violations, nearly all within 3 um of
+one corner, where the mouth of the west pair's pin channel meets the east
+macro of that pair (x 24 to 27 um, y 88 to 91 um). The SRAM pins stand
+0.288 um apart over the whole 42 um edge, and the read data leave from its
+lowest 18 um, so every net of a channel turns south at that mouth. The
+cells around the channels in the routed database of run 04 were counted as
+below.
+
+.. code-block:: text
+
+   area                 region     cells     share
+   west channel         365 um2    48 um2    13%
+   west mouth           173 um2    37 um2    21%
+   east mouth           173 um2    84 um2    49%
+   between the mouths   151 um2    94 um2    62%
+
+The hold buffers in front of the SRAM inputs were not the cause: only 35
+of the 644 lay in the west channel. Clocking the SRAMs earlier, so that
+their inputs need fewer hold buffers, was tried as well. Moving each SRAM's
+clock buffer up the register tree reached the root's net at 41 to 57 ps
+before the registers' mean, and the added wire raised the registers' mean
+by 24 ps, which would have moved every port of the partition, so it was
+dropped.
+
+1.2 Fix
+-------
+
+Soft blockages now cover both pin channels, a band 4.32 um deep and
+4.32 um wider at each side under each channel mouth, and the gap between
+the pairs (commit e391b6b). Global placement keeps logic out of them, and
+repair may still put buffers there. Placement also buffers every port
+(303 input and 40 output buffers), which sign-off's electrical check
+requires.
+
+.. code-block:: text
+
+   place: worst slack 16.4 ps, total negative slack 0.0 ps
+   cells: 24643, area 3404.4 um2, LVT 22.0%, RVT 58.6%, SLVT 19.5%
+   cts: SS setup 2.2 ps (tns 0.0), hold 19.4 ps
+   cts: FF setup 183.4 ps (tns 0.0), hold 10.0 ps
+   grt: SS setup 5.3 ps (tns 0.0), hold 18.6 ps
+   grt: FF setup 177.9 ps (tns 0.0), hold 10.0 ps
+   cells: 28152, area 3740.2 um2, LVT 20.6%, RVT 61.8%, SLVT 17.5%
+
+Global route ended without overflow with the same 5% reserve as in run 04.
+Hold repair at the tree added 1,850 buffers (2,213 in run 04).
+
+2 Top Grid
+==========
+
+Two faults of the top's grid were found before its detailed route.
+
+- The M5 to M8 via stacks used pdngen's default V6 array, whose cuts stand
+  34 nm apart against the deck's 45 nm (V6.S.1-2-3). They now take a cut
+  pitch of 0.078 um, which leaves one column of 20 cuts under a 1.6 um
+  strap.
+- The partition's IR miss of run 04 (7.36 mV on VDD, 1.05%) lay at its
+  south edge, 16 um below its first feed point. The partition draws most of
+  its current there, at its port registers and buffers. M8 now runs at
+  18.16 um and is phased so that a strap pair crosses every partition
+  3.52 um (VSS) and 6.72 um (VDD) above its south edge, and the first pair
+  also lies 3.84 um above the core's south edge.
+
+The grid commands moved into the top's ``grid.tcl``. Instead of placing
+the top again, the global-routed database of run 06 was given the new grid
+by ``make -C flow stp_top_regrid STAGE=grt`` (``regrid.tcl``: the old
+grid ripped up and ``grid.tcl`` drawn again). Cells and global routes are
+unchanged. On VDD, the M5 to M8 stacks went from 863 arrays of 24 x 2 or
+13 x 2 V6 cuts to 855 arrays of 20 x 1 or 11 x 1, and the M8 straps from
+14 to 15. The
+partition's feed points were generated again from the new grid (142 for
+VDD and 163 for VSS).
+
+1.3 Detailed Route
+------------------
+
+The partition was routed from that global route with six threads, capped
+at 40 passes. The router's own lines were:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6551.
+   [INFO DRT-0199]   Number of violations = 808.
+   [INFO DRT-0199]   Number of violations = 447.
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 0 router violations
+
+It ended clean after five passes and 55 minutes, against 303 violations
+after six passes in run 04. The final stage (fill, extraction) and the
+routed views followed:
+
+.. code-block:: text
+
+   final: SS setup 4.1 ps (tns 0.0), hold 17.5 ps
+   final: FF setup 187.2 ps (tns 0.0), hold 5.4 ps
+   views_ss: clk_core default latency mean 193.4 ps, min 173.0, max 221.2, 3206 pins
+   views_ff: clk_core default latency mean 115.9 ps, min 101.2, max 144.2, 3206 pins
+
+1.4 Sign-off
+------------
+
+The first whole run of the command (with ``--record``, which wrote
+``runs/signoff.csv``) passed every check and failed only the five pending
+rows of run 04, under which nothing failed any more. With those rows
+removed, the second whole run ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS stp_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its main figures are listed below.
+
+=================================  ==========================================
+Figure                             Value
+=================================  ==========================================
+setup slack, func, SS              +4.1 ps
+hold slack, func, FF               +5.4 ps
+clock skew, port registers (SS)    20.6 ps (limit 47.6 ps)
+clock slew (TT)                    29.8 ps (limit 60 ps)
+worst slew (SS)                    0.295 ns (limit 0.32 ns)
+router violations, DRC, LVS        0, 0, 0
+static IR drop                     VDD 0.861% (6.02 mV), VSS 0.549% (3.84 mV)
+power on the workload              29.06 mW (23.83 mW in the four SRAMs)
+placed cells                       28,152
+utilization                        57.2%
+mutants                            27 of 30, 18 of 20
+coverage                           100% of lines and branches
+=================================  ==========================================
+
+The worst VDD drop moved from the south edge (run 04) to the clock buffer
+of one SRAM at the north edge, 9 um above the last feed point.
