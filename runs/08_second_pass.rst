@@ -144,3 +144,68 @@ coverage                           100% of lines and branches
 
 The worst VDD drop moved from the south edge (run 04) to the clock buffer
 of one SRAM at the north edge, 9 um above the last feed point.
+
+3 Top Detailed Route
+====================
+
+The regridded global route of the top (run 06, no overflow, -34.0 ps at
+SS against the partition's early views) was routed with eight threads,
+capped at 40 passes, beside the partition's run. The first pass took 85
+minutes and ended with:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 58243.
+
+The second pass stood at 49,855 violations at 20% after 22 minutes. At
+that pace the route could not end, and be signed off, within this pass, and
+the router saves nothing before it ends, so the run was stopped. It was
+started again with twelve threads and capped at its first pass
+(``ROUTE_PASSES=0``), which ended after 60 minutes with the same count,
+since the router is deterministic at a fixed setting. The stage saved the
+database with its violations:
+
+.. code-block:: text
+
+   route: 42672 router violations
+   route: 0 antenna violations
+
+The report lists 42,672 markers (each rule's list stops at 10,000), mostly
+on M2 (23,733) and M3 (8,858), spread over the standard-cell rows south of
+the partitions. Shorts and end-of-line keep-outs lead. They are what a
+first pass leaves, not a hot spot, and the later passes that would clear
+them were not run.
+
+3.1 Final Stage
+---------------
+
+Fill, extraction and the GDS followed on the routed database. Against the
+partition's routed views the top read:
+
+.. code-block:: text
+
+   final: clk_core SS latency mean 495.9 ps, min 205.1, max 643.8, 13897 pins
+   final: clk_reg SS latency mean 193.9 ps, min 181.9, max 197.9, 84 pins
+   final: SS setup -82.0 ps (tns -6799.5), hold -34.6 ps
+   final: FF setup 159.0 ps (tns 0.0), hold -28.5 ps
+
+The tree and the repairs of run 06 timed the partitions by early views
+from the partition of run 04; its routed views of this run differ at every
+port (port buffers, a new tree), and the unfinished route adds detours and
+shorts to the extraction. No repair followed: a routed ECO was tried on
+the partition of run 04 (section 4) and did not work.
+
+4 Routed ECO
+============
+
+A stage between the detailed route and the final stage was written and
+tried on the partition's routed database of run 04: port buffers (94 input
+and 40 output), 11 slew buffers, 7 resized cells and 47 hold buffers, the
+wires of the 398 touched nets destroyed, an incremental global route, then
+the detailed router. The router rerouted every net against the old wires
+and stood at 521,756 violations at 60% of its first pass, with OpenRCX
+extraction run in the same session. A second try read the parasitics from
+a SPEF instead; it was stopped at 20% of its first pass to free the cores,
+before it showed either way. The stage was dropped (commit 75b1e16), so
+repairs happen before the detailed route in this flow, and whether an ECO
+route works on these databases is open.

@@ -17,3 +17,12 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 16,both,RTL freeze,2ba38b6,,,,,,,,07_rtl_freeze.rst
 17,stp_engine,detailed route (capped),1b816ce,,,,0,303,,,04_engine_backend.rst
 18,stp_engine,final and sign-off,e1fc64b,0.7,0.0,6.0,0,303,3731.1,27988,04_engine_backend.rst
+19,stp_engine,placement,e391b6b,16.4,0.0,,,,3404.4,24643,08_second_pass.rst
+20,stp_engine,cts,e391b6b,2.2,0.0,10.0,,,3728.1,28030,08_second_pass.rst
+21,stp_engine,global route,e391b6b,5.3,0.0,10.0,0,,3740.2,28152,08_second_pass.rst
+22,stp_engine,detailed route,75b1e16,,,,0,0,,,08_second_pass.rst
+23,stp_engine,final and sign-off (PASS),75b1e16,4.1,0.0,5.4,0,0,3740.2,28152,08_second_pass.rst
+24,stp_top,grid redrawn at global route,2f9d4e1,,,,0,,,,08_second_pass.rst
+25,stp_top,detailed route (stopped in pass 2),2f9d4e1,,,,0,58243,,,08_second_pass.rst
+26,stp_top,detailed route (one pass),75b1e16,,,,0,42672,,,08_second_pass.rst
+27,stp_top,final and sign-off parts,75b1e16,-82.0,-6799.5,-28.5,0,42672,,97622,08_second_pass.rst
