@@ -209,3 +209,61 @@ a SPEF instead; it was stopped at 20% of its first pass to free the cores,
 before it showed either way. The stage was dropped (commit 75b1e16), so
 repairs happen before the detailed route in this flow, and whether an ECO
 route works on these databases is open.
+
+5 Top Sign-off
+==============
+
+The sign-off command ran on the top in four parts with an output folder
+each: the RTL checks (lock, design, bench, coverage, mutants, size, goals)
+while the top was routed, then the logic checks, the layout and timing
+checks (in the default folder, which the own flat timing reads) and the
+decks, side by side. The results are listed below.
+
+===============================  ========  ==============================================================
+Check                            Result    Figure or cause
+===============================  ========  ==============================================================
+lock, design, bench, coverage    pass      coverage 99.9% of lines, 99.7% of branches
+mutants                          pass      28 of 30, 16 of 20
+goals                            pass      round trip within 6 cycles
+size                             open      72,752 cells against 57,000
+gatesim                          pass      bench on the synthesized and the final netlist
+equiv                            open      the 16 partition scan inputs, stitched after synthesis
+rtl                              open      212 RTL registers without a partner of the same name;
+                                           1,813 next states unproved
+structure                        open      10 constant outputs and 2 unread inputs not yet listed;
+                                           16 undriven buffer inputs left by placement's repair
+crossings                        open      first synchronizer stages on scan chains; held_wdata at
+                                           scan_out[9]; reset inputs unmatched
+placement, grid, power           pass      232.6 mW on the workload (211.9 mW in partitions and SRAMs)
+levels                           pass      the partition's whole run passes on this GDS and RTL
+parasitics, corners              pass
+sdc, constrained, exceptions     pass
+macros                           open      the partition LEF of the layout differs from the routed
+                                           views' LEF in 11 items (implant-layer obstructions)
+slack                            open      func setup -82.0 ps (SS), hold -34.6 ps (SS), -28.5 ps (FF);
+                                           shift hold -345 ps, output hold -122 ps at scan_out[9]
+clocks                           open      clock slew 177 ps (TT) on 84 pins in u_bank_array
+electrical                       open      slew over 0.32 ns on 356 pins (SS); 63 unbuffered ports
+ir                               open      VDD 6.77%, VSS 11.12% against 2.0%
+routing                          open      47,509 violations in sign-off's count, 39 of 44 items
+lvs                              open      2,800 shorts from the unfinished route
+record                           open      no recorded figures for the top yet
+===============================  ========  ==============================================================
+
+The IR map puts 15 to 25 mV of drop over the whole band between the banks
+and the partitions, and about 45 mV at the partitions' supply pins, where
+each partition's 29.06 mW enters. The top's grid (M5 at 10.8 um, M8 at
+18.16 um, M9 at 38.88 um) and the assumed bumps are too sparse for the
+top's current, and the next pass must strengthen them. The VSS maximum of
+77.9 mV lies just below the partition row at its west end and was not
+traced further.
+
+6 Own Checks
+============
+
+The project's own checks on the routed levels gave the figures of the
+checks datasheet, section 7: the scan shift passes on both routed
+netlists, the cell mix passes at both levels (SLVT 17.5% each), the clock
+report passes in the partition and fails its alignment item at the top,
+and the flat timing fails in both modes (func setup -81.5 ps at SS, hold
+-56.2 ps at SS; shift hold -345.2 ps).

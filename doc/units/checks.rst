@@ -322,10 +322,10 @@ judged.
 7 Results
 =========
 
-The figures below come from the placed partition (commit cc2bbc4), the
-placed top (commit 2ba38b6) and the RTL of commit 2ba38b6. Neither level has a
-clock tree or routing yet, so the timing figures are estimates from placement
-with ideal clocks and the typical-only SRAM view.
+The figures below come from the routed partition and from the top after
+one detailed-route pass, both built at commit 75b1e16 and timed with the
+parasitics of their sign-off runs, and from the RTL of commit 2ba38b6
+(run 08).
 
 7.1 Scan shift and reset
 ------------------------
@@ -337,58 +337,74 @@ Check                   Figures                                                R
 ======================  =====================================================  ======
 scan shift stp_engine   4 chains of 801, 800, 801 and 800 flops, 3,202 scan    PASS
                         flops, at least 64 bits compared on each chain
-scan shift stp_top      16 chains of 1,672 to 1,674 flops (872 or 873 of the   PASS
-                        top's own and one partition chain), 13,961 scan flops
-                        of the top
+scan shift stp_top      16 chains of 1,672 to 1,674 flops (the top's own and   PASS
+                        one partition chain each), 13,961 scan flops of the
+                        top
 reset, ``power_on``     1,506 ``clk_core`` and 286 ``clk_reg`` samples         PASS
 reset, ``core_alone``   31 ``clk_core`` samples                                PASS
 reset, ``reg_alone``    6 ``clk_reg`` samples                                  PASS
 ======================  =====================================================  ======
 
 The top's simulation takes about 13 minutes on one core, and the
-partition's about 2 minutes.
+partition's about 2 minutes. The reset figures are those of the RTL of
+commit 2ba38b6 and were not run again in run 08, which changed no RTL.
 
 7.2 Flat timing
 ---------------
 
-The flat timing of the placed levels gave the worst slacks listed below, in
-ps. Every loaded net was annotated and ``check_setup`` was clean in all four
-sessions.
+The flat timing of the routed levels gave the worst slacks listed below,
+in ps. The top's route is unfinished (42,672 router violations), so these
+figures include its detours and shorts.
 
 =======  ======  =============  ============  ======
 Mode     Corner  Setup          Hold          Result
 =======  ======  =============  ============  ======
-func     SS      -0.1           -7.5          FAIL
-func     FF      222.4          -9.4          FAIL
-shift    SS      4,774.0        -7.5          FAIL
-shift    FF      4,841.7        -9.4          FAIL
+func     SS      -81.5          -56.2         FAIL
+func     FF      185.3          -39.3         FAIL
+shift    SS      4,678.3        -345.2        FAIL
+shift    FF      4,822.1        -225.1        FAIL
 =======  ======  =============  ============  ======
 
-The worst setup path runs from ``u_pass_control`` through ``u_dispatcher``
-into the evaluator of ``u_engine2``. It reaches the partition's group input
-after about 515 ps, past the 476 ps (50%) that the partition's constraints
-leave outside. The top's own
-placement, which times the partition through its abstract, gives +3.0 ps.
-The worst hold paths run from ``axi_rdata`` into ``u_tile_fetch``
-(``beat_data``), before any hold repair.
+The worst setup path runs from ``u_register_cdc`` (``access_address``) into
+the register block. The worst functional hold misses are top scan inputs
+fed from a partition's scan output, such as the bank queue slot
+``g_queue[3]/g_slot[4]``. The worst shift-mode hold miss is the path from
+``request_level`` into the first stage of the register-port synchronizer,
+which the top's scan stitching put on a chain.
 
 7.3 Clock report
 ----------------
 
-The clock report of the placed levels fails on its tree item at both levels
-and corners, as it must before clock tree synthesis. Every register and SRAM
-clock pin has an arrival, but the latencies (about 1.6 ns at SS in the
-partition) are those of the one unbuffered clock net and say nothing about
-the tree, so none is given here.
+The clock latencies at SS are listed below, in ps.
+
+==========  ============================  ======  ======  ======  ======
+Level       Sinks                         Min     Mean    Max     Result
+==========  ============================  ======  ======  ======  ======
+stp_engine  3,202 registers               203.8   224.3   244.9   PASS
+stp_engine  4 SRAM clock pins             252.2   252.7   253.1
+stp_top     13,877 own registers          436.9   496.0   643.8   FAIL
+stp_top     32 SRAM clock pins            436.1   482.1   511.3
+stp_top     u_engine0 registers           387.6   408.1   428.8
+stp_top     u_engine1 registers           432.6   453.1   473.8
+stp_top     u_engine2 registers           396.4   416.9   437.5
+stp_top     u_engine3 registers           462.0   482.5   503.1
+==========  ============================  ======  ======  ======  ======
+
+The partition passes at SS and FF. The top fails its alignment item: the
+registers of ``u_engine0`` and ``u_engine2`` arrive 87.9 and 79.1 ps before
+the mean of the top's own registers at SS (53.7 ps for ``u_engine2`` at
+FF), against the bound of 47.6 ps. The top's tree was balanced against
+early views of the partition with a mean insertion of 214 ps at SS, and the
+routed partition has 193 ps.
 
 7.4 Cell mix
 ------------
 
-The cell mix of the placed levels is listed below.
+The cell mix of the routed levels is listed below.
 
-============  ==========  ======  ======  ======  ===========  ======
-Level         Cells       LVT     RVT     SLVT    Utilization  Result
-============  ==========  ======  ======  ======  ===========  ======
-stp_engine    24,263      20.8%   59.5%   19.8%   53.5%        PASS
-stp_top       78,977      27.8%   51.2%   21.0%   69.5%        PASS
-============  ==========  ======  ======  ======  ===========  ======
+============  ==========  ======  ===========  ======
+Level         Cells       SLVT    Utilization  Result
+============  ==========  ======  ===========  ======
+stp_engine    28,152      17.5%   56.7%        PASS
+stp_top       97,622      17.5%   71.1%        PASS
+============  ==========  ======  ===========  ======
