@@ -34,10 +34,10 @@ SDC, shift mode                   constraints/stp_top_shift.sdc and      deliver
                                   constraints/stp_top.sdc
 partition LEF and Liberty         flow/views.tcl                         from the routed partition, one
 (SS, TT, FF)                                                             session a corner
-partition database, netlist,      flow/ (stages cts to final)            routed with a capped route,
-SPEF and GDS                                                             303 router violations
-top database                      flow/ (stages up to grt)               through global route
-top netlist, SPEF and GDS                                                not built
+partition database, netlist,      flow/ (stages cts to final)            routed clean, signed off
+SPEF and GDS
+top database, netlist, SPEF and   flow/ (stages cts to final)            detailed route stopped after
+GDS                                                                      one pass, not signed off
 top LEF and Liberty per corner                                           not built
 ================================  =====================================  =================================
 
@@ -208,12 +208,13 @@ shifts. The SRAM macros are not on the chains and have no built-in self-test.
 9 Not Yet Delivered
 ===================
 
-The partition is routed to GDS with a first, capped detailed route, and its
-routed LEF and Liberty views (SS, TT and FF, one session each) are written.
-Its sign-off run leaves router violations, LVS shorts at the same places,
-slew misses by the SRAM pin channel, unbuffered ports and an IR drop of
-1.052% open (runs/04). The top has its clock tree and global route, timed
-against early views of the partition, and has no detailed route, GDS, SPEF,
-LEF or Liberty yet (runs/06). No level is signed off. The SRAMs have a
-typical view only, so every timing figure that rests on them is an
-estimate.
+The partition is routed clean to GDS and signed off (SIGNOFF PASS), and
+its routed LEF and Liberty views (SS, TT and FF, one session each) are
+written (runs/08). The top is taken to GDS through a detailed route stopped
+after its first pass, with its tree and repairs timed against earlier
+partition views. Its sign-off run leaves router violations, LVS shorts,
+timing and clock-alignment misses, an IR drop of 6.8% (VDD) and 11.1%
+(VSS) against 2.0%, synchronizer stages on scan chains and unbuffered ports
+open (signoff/pending). The top's LEF and Liberty views are not built. The
+SRAMs have a typical view only, so every timing figure that rests on them
+is an estimate.
