@@ -246,6 +246,9 @@ clocks                           open      clock slew 177 ps (TT) on 84 pins in 
 electrical                       open      slew over 0.32 ns on 356 pins (SS); 63 unbuffered ports
 ir                               open      VDD 6.77%, VSS 11.12% against 2.0%
 routing                          open      47,509 violations in sign-off's count, 39 of 44 items
+drc                              open      24 of 27 rule items on 216 of 1,080 windows: the route's
+                                           markers, and M6 pads over 640 nm (256) and V7 enclosure (75)
+                                           at the grid's M5-to-M8 stacks
 lvs                              open      2,800 shorts from the unfinished route
 record                           open      no recorded figures for the top yet
 ===============================  ========  ==============================================================
@@ -257,6 +260,14 @@ each partition's 29.06 mW enters. The top's grid (M5 at 10.8 um, M8 at
 top's current, and the next pass must strengthen them. The VSS maximum of
 77.9 mV lies just below the partition row at its west end and was not
 traced further.
+
+The DRC deck also finds the grid's M5-to-M8 via stacks at fault: their M6
+and M7 pads take the 1.6 um width of the M8 strap, while M6 may be at most
+640 nm wide across its direction (M6.W.2), and their V7 cuts lack M7
+enclosure (V7.M7.EN.1). V6 spacing markers remain as well (83), the first
+of them beside a stack, so the cut pitch set in this run did not clear that
+rule on its own. The stacks need M6 and M7 straps or smaller pads, and the
+deck should run on the grid alone before the next route.
 
 6 Own Checks
 ============
