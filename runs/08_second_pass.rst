@@ -278,3 +278,38 @@ netlists, the cell mix passes at both levels (SLVT 17.5% each), the clock
 report passes in the partition and fails its alignment item at the top,
 and the flat timing fails in both modes (func setup -81.5 ps at SS, hold
 -56.2 ps at SS; shift hold -345.2 ps).
+
+7 Figures
+=========
+
+The partition's figures from placement to sign-off are listed below, with
+setup at SS and hold at FF from each stage's own parasitics.
+
+=========================  ==========  ==========  ==========  ============
+Figure                     ``place``   ``cts``     ``grt``     sign-off
+=========================  ==========  ==========  ==========  ============
+setup slack (SS)           +16.4 ps    +2.2 ps     +5.3 ps     +4.1 ps
+hold slack (FF)            (ideal)     +10.0 ps    +10.0 ps    +5.4 ps
+router violations                                              0
+cells                      24,643      28,030      28,152      28,152
+cell area                  3,404 um2   3,728 um2   3,740 um2   3,740 um2
+=========================  ==========  ==========  ==========  ============
+
+8 Open
+======
+
+The following were not done or not checked in this run:
+
+- The top's detailed route ran one pass. A route to zero violations, the
+  repairs against the routed partition views that should precede it, port
+  buffers at the top and a re-stitch of its scan chains around the
+  synchronizers need the top to be placed again, which this run did not do.
+- The top's grid must be strengthened for IR and its via stacks redrawn
+  for DRC; neither was tried.
+- The top's LEF and Liberty views were not written.
+- The DRC deck ran on 216 of the top's 1,080 windows, the sign-off
+  command's own sample.
+- The reset check was not run again, since no RTL changed.
+- ``make signoff`` was not run from a clean checkout. Both levels were
+  built stage by stage in the build folder, and the top's global-routed
+  database was regridded rather than placed again.
