@@ -179,6 +179,13 @@ them were not run.
 3.1 Final Stage
 ---------------
 
+The top after its first detailed-route pass is shown below (396.1 x
+265.7 um): the four partitions along the north edge, the sixteen bank
+SRAMs under them, and the top's own logic in the south half.
+
+.. image:: ../doc/images/stp_top_route.png
+   :width: 600
+
 Fill, extraction and the GDS followed on the routed database. Against the
 partition's routed views the top read:
 

@@ -62,9 +62,9 @@ Open (signoff/pending gives each with its figure):
   twice the estimates)
 - `make signoff` has not yet been run from a clean checkout
 
-![Routed top: four partitions along the north edge, sixteen bank SRAMs below them, logic in the south half](doc/images/stp_top_route.png)
-
-*The top (396.1 x 265.7 um) after its first detailed-route pass, from the flow's final stage at commit 75b1e16.*
+The figures of this section come from stage-by-stage runs at commit
+75b1e16 in one build folder (runs/08), not from a `make signoff` run. The
+top's layout picture is in runs/08.
 
 ## Targets and results
 
