@@ -237,8 +237,10 @@ gatesim                          pass      bench on the synthesized and the fina
 equiv                            open      the 16 partition scan inputs, stitched after synthesis
 rtl                              open      212 RTL registers without a partner of the same name;
                                            1,813 next states unproved
-structure                        open      10 constant outputs and 2 unread inputs not yet listed;
-                                           16 undriven buffer inputs left by placement's repair
+structure                        open      16 undriven buffer inputs left by placement's repair; the
+                                           10 constant outputs and 2 unread inputs that it also
+                                           found are now listed under [[allow]], and a rerun of
+                                           this check alone leaves only the undriven pins
 crossings                        open      first synchronizer stages on scan chains; held_wdata at
                                            scan_out[9]; reset inputs unmatched
 placement, grid, power           pass      232.6 mW on the workload (211.9 mW in partitions and SRAMs)

@@ -135,6 +135,20 @@ stage  = "layout"
 reason = "flops are swapped for scan flops after synthesis and stitched into sixteen chains by location, each through one partition chain, after global placement"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "tile reads start on a 16-byte beat and take at most three beats, so the low four address bits and the top six length bits are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port addresses 32-bit words, so the two byte-offset bits of its byte address are ignored"
+
+# ----------------------------------------------------------------------
 # Goals beyond the locked ones
 # ----------------------------------------------------------------------
 
