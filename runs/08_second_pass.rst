@@ -242,7 +242,8 @@ structure                        open      16 undriven buffer inputs left by pla
                                            found are now listed under [[allow]], and a rerun of
                                            this check alone leaves only the undriven pins
 crossings                        open      first synchronizer stages on scan chains; held_wdata at
-                                           scan_out[9]; reset inputs unmatched
+                                           scan_out[9]; a stale entry for the reset inputs in shift
+                                           mode, which the check does not search, was removed
 placement, grid, power           pass      232.6 mW on the workload (211.9 mW in partitions and SRAMs)
 levels                           pass      the partition's whole run passes on this GDS and RTL
 parasitics, corners              pass

@@ -118,12 +118,6 @@ from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each retimed for assertion and release by two flops of its own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_reg_n"]
-modes  = ["shift"]
-reason = "in shift mode the scan multiplexers select the chain, so the reset synchronizers shift scan data"
-
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
