@@ -265,7 +265,7 @@ pad size                       16 x 16 um
 pads of one rail               50 um apart along every M9 strap of that rail
 offset between the rails       25 um along the straps
 feed points of a pad           five, 4 um apart, on every strap under the pad
-pad rows                       phased so that the middle of the partitions' supply pins lies
+pad rows                       phased so that the middle of the partition row lies
                                midway between a VDD row and a VSS row (*for update*)
 =============================  =====================================================================
 

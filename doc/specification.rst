@@ -408,7 +408,7 @@ listed below, with the place at which the IR run draws each one.
 ==================  =============  ==========  ==============================================
 Load                Power          Current     Drawn at
 ==================  =============  ==========  ==============================================
-partition, each     29.06 mW       41.5 mA     middle of each of its 21 full-height M5 pins
+partition, each     29.06 mW       41.5 mA     middle of each of its 366 M5 pin pieces
 SRAM, each          3.0 + 3.0 mW   8.6 mA      middle of each of its 56 M4 bars
 top logic           20.7 mW        30 mA       cells, at most 1.8 W/mm^2 over 20 um squares
 ==================  =============  ==========  ==============================================
@@ -442,24 +442,26 @@ are unchanged. An M5 to M8 stack is a column of single cuts 0.112 um apart
 along the crossing, each with its own M6 and M7 pad, because no M6 shape may
 be taller than 0.64 um and the M7 pads of single cuts need that pitch.
 
-The partitions set the rest. The IR run draws a partition's 41.5 mA where
-its pins are least well fed, at their middles, so the M8 pattern is set from
-the partition's pins. Its first pair crosses each partition 3.52 um above the
-south edge, and a later pair stands astride the pin middle with its inner
-edges about 0.5 um from it. The pitch is the largest that allows both at the
+The partitions set the rest. The M8 pattern is set from the partition's
+outline. Its first pair crosses each partition 3.52 um above the
+south edge, and a later pair stands astride the middle of its height (and
+of its M5 straps) with its inner edges about 0.5 um from it. The pitch is the largest that allows both at the
 1.0 um spacing of wide M8 and is at most 20 um (15.48 um for the current
-partition). The pad rows of both rails are phased so that the pin middle
-lies 12.5 um from a row of each. Phased from the die's origin, the rail
+partition). The pad rows of both rails are phased so that the middle of
+the partition row lies 12.5 um from a row of each. Phased from the die's origin, the rail
 whose rows fell farther from the middle dropped up to 2.6 mV more.
 
-The partition remains the binding load. Its drop is taken at the middle of
-its pins and is mostly the M5 pin between that middle and the nearest
-crossing, and the M8 and M9 straps that carry the whole partition's current
-to that one row. With whole pins it is 15 to 18 mV, over the 14 mV share.
-The 2.0% therefore holds only if the partition's view draws each supply pin
-as eight pieces, so that the IR run spreads the partition's current along
-the pin. The drop at the partition is then about 4 mV, and the top's worst
-drop is that of an SRAM or of the band, under 12 mV.
+The partition remains the binding load. With whole pins the IR run would
+take its drop at the middle of each pin, mostly along the M5 pin between
+that middle and the nearest crossing, and on the M8 and M9 straps that carry
+the whole partition's current to that one row. That was 15 to 18 mV, over
+the 14 mV share, and the M5 part of it is the partition's own, counted in
+its own IR run. The partition's LEF therefore gives each M5 supply strap as
+3 um pieces centred on the crossings, at the feed points of the partition's
+IR run (183 on each rail, nine on most straps), and the rest of each strap
+lies under the M5 obstruction. The top's IR run then draws the partition's
+current where it enters. In an own estimate with eight pieces a pin, the
+top's drop was about 0.8% and 0.9% (runs/09).
 
 The core's M5 straps stop half a keep-out (0.54 um) from a macro, inside the
 1.08 um keep-out of the rows, so that the rail on the keep-out's edge always

@@ -62,6 +62,80 @@ set label views_[string tolower $corner]
 report_clock_arrivals $label
 puts [format "%s: setup %.1f ps, hold %.1f ps" $label [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# ----------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------
+
+# Supply pins
+# The top's grid joins the M5 supply straps only where its M8 straps cross
+# them, at the partition's IR feed points. The LEF therefore gives each
+# strap as 3 um pieces centred on those points, so that the top's IR run
+# draws the partition's current where it enters. The drop along M5
+# between crossings is in the partition's own IR run, fed at the same
+# points. The rest of each strap stays under the M5 obstruction.
+proc feed_points {file net} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp "sources\.$net = \\\[(.*?)\n\\\]" $text -> body]} {
+        error "no sources.$net in $file"
+    }
+    set points {}
+    foreach {-> layer x y} [regexp -all -inline {\["(M[0-9]+)", ([0-9.]+), ([0-9.]+)\]} $body] {
+        lappend points [list $layer $x $y]
+    }
+    if {[llength $points] == 0} {
+        error "sources.$net in $file holds no point"
+    }
+    return $points
+}
+
+proc cut_supply_pins {net points half_length} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} {
+        error "no $net pin on [$block getName]"
+    }
+    set straps {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set reach [expr {round($half_length * $units)}]
+    set pieces 0
+    set used {}
+    foreach point $points {
+        lassign $point layer_name x y
+        set x [expr {round($x * $units)}]
+        set y [expr {round($y * $units)}]
+        set found 0
+        foreach strap $straps {
+            lassign $strap layer x_low y_low x_high y_high
+            if {[$layer getName] ne $layer_name} continue
+            if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} continue
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer $x_low [expr {max($y_low, $y - $reach)}] \
+                $x_high [expr {min($y_high, $y + $reach)}]
+            $bpin setPlacementStatus FIRM
+            dict set used $strap 1
+            incr pieces
+            set found 1
+            break
+        }
+        if {!$found} {
+            error "$net feed point $point lies on no supply strap"
+        }
+    }
+    puts [format "views_supply: %s %d pieces on %d of %d straps" $net $pieces [dict size $used] [llength $straps]]
+}
+
 if {$corner eq "SS"} {
+    set sources [file join $root signoff stp_engine_power.toml]
+    foreach net {VDD VSS} {
+        cut_supply_pins $net [feed_points $sources $net] 1.5
+    }
     write_abstract_lef -bloat_occupied_layers $views/stp_engine.lef
 }

@@ -9,10 +9,9 @@
 # 2 um wide, so each rail's M9 is a bundle of straps under a column of
 # pads, and a pad feeds every strap under it at five points, 4 um apart.
 #
-# The IR run draws each partition's current at the middle of its supply
-# pins, so the pad rows nearest that line decide the drop. The rows are
-# phased so that the line lies midway between a VDD row and a VSS row,
-# 12.5 um from each, wherever the floorplan puts the partition row.
+# The rows are phased so that the middle of the partition row lies midway
+# between a VDD row and a VSS row, 12.5 um from each, wherever the
+# floorplan puts that row.
 
 set database $::env(TOP_ODB)
 set output   $::env(OUTPUT)
@@ -31,29 +30,20 @@ lappend lines "# Feed points of the top's IR run under the assumed bump array."
 lappend lines ""
 lappend lines "\[power\]"
 
-# Pad rows from the partitions' pin middle
-set pin_low  {}
-set pin_high {}
+# Pad rows from the middle of the partition row
+set middle {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] ne "stp_engine"} continue
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} continue
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend pin_low  [expr {[[$inst getBBox] yMin] + [$box yMin]}]
-                lappend pin_high [expr {[[$inst getBBox] yMin] + [$box yMax]}]
-            }
-        }
-    }
+    if {[[$inst getMaster] getName] ne "stp_engine"} continue
+    set box [$inst getBBox]
+    lappend middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
-if {[llength $pin_low] == 0} {
-    error "no partition supply pins in $database"
+if {[llength $middle] == 0} {
+    error "no partition in $database"
 }
-set middle [expr {([tcl::mathfunc::min {*}$pin_low] + [tcl::mathfunc::max {*}$pin_high]) / 2.0 / $units}]
+set middle [lindex [lsort -unique -real $middle] 0]
 set first_row [list VDD [expr {fmod($middle - $bump_pitch / 4, $bump_pitch)}] \
                     VSS [expr {fmod($middle + $bump_pitch / 4, $bump_pitch)}]]
-puts [format "pad rows: VDD from %.3f um, VSS from %.3f um, partition pin middle at %.3f um" \
+puts [format "pad rows: VDD from %.3f um, VSS from %.3f um, partition row middle at %.3f um" \
     [dict get $first_row VDD] [dict get $first_row VSS] $middle]
 foreach net_name {VDD VSS} {
     set straps {}

@@ -12,11 +12,11 @@ set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_y [expr {double([[$block getCoreArea] yMin]) / $units}]
 
-# Partition row and supply pin middle
-# The partition's M5 supply pins run its full height, and the top's IR
-# run draws the partition's whole current at the middle of each pin. The
-# M8 pair nearest that middle therefore carries it, so the pattern below
-# places one pair astride the middle of the pins' span.
+# Partition row and middle
+# The partition's LEF gives its supply pins only where the M8 straps cross
+# them, at the feed points of its own IR run, which were taken from this
+# pattern. The pattern places one M8 pair astride the middle of the
+# partition's height, which is also the middle of its full M5 straps.
 set rows {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "stp_engine"} {
@@ -29,27 +29,12 @@ if {[llength $rows] != 1} {
     error "expected the partitions in one row, found rows at $rows"
 }
 set partition_y [lindex $rows 0]
-
-set pin_low  {}
-set pin_high {}
-foreach mterm [$partition getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} continue
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            lappend pin_low  [$box yMin]
-            lappend pin_high [$box yMax]
-        }
-    }
-}
-if {[llength $pin_low] == 0} {
-    error "no supply pins on [$partition getName]"
-}
-set pin_middle [expr {([tcl::mathfunc::min {*}$pin_low] + [tcl::mathfunc::max {*}$pin_high]) / 2.0 / $units}]
+set pin_middle  [expr {double([$partition getHeight]) / 2 / $units}]
 
 # M8 pattern
 # The first pair crosses every partition 3.52 um above its south edge,
 # where its port registers and buffers draw most current, and a later
-# pair stands astride the pin middle, its inner edges about 0.5 um from
+# pair stands astride the partition middle, its inner edges about 0.5 um from
 # it. The pitch is the largest multiple of 0.02 um within 20 um that
 # allows that at the spacing of wide M8 (1.0 um), and the spacing then
 # takes up the rounding. Straps are 2.0 um, the widest that M8 allows.
