@@ -8,7 +8,7 @@ FLOW     = $(MAKE) -C $(ROOT)/flow THREADS=$(THREADS)
 LEVELS   = stp_engine stp_top
 
 .PHONY: ci test lint checks bench mutants early floorplan_check model conflict kit \
-        synth place abstract sources signoff signoff_engine signoff_top own_checks check_tests check_tests_quick clean \
+        synth place abstract sources signoff engine_views signoff_engine signoff_top own_checks check_tests check_tests_quick clean \
         handoff
 
 # ----------------------------------------------------------------------
@@ -92,19 +92,26 @@ sources: $(ROOT)/build/flow/stp_top/pdn.odb
 
 # Every level from a clean checkout to GDS, the sign-off command on each
 # and the project's own checks. It takes hours, so it runs outside CI.
-# Every part runs, and the target fails at the end if any part failed.
+# Once the partition's views are written, its sign-off run goes on beside
+# the top's flow, which has its own thread count. Every part runs, and the
+# target fails at the end if any part failed.
+TOP_THREADS ?= 14
+
 signoff:
 	$(MAKE) kit
-	$(MAKE) -k signoff_engine signoff_top own_checks
+	$(MAKE) -k -j 2 signoff_engine signoff_top; status=$$?; \
+	    $(MAKE) own_checks || status=1; exit $$status
+
+engine_views:
+	$(FLOW) stp_engine_final stp_engine_views
 
 # The partition's run keeps the default folder, where the top's run
 # looks for its verdict.
-signoff_engine:
-	$(FLOW) stp_engine_final stp_engine_views
+signoff_engine: engine_views
 	signoff run $(ROOT)/signoff/stp_engine.toml
 
-signoff_top:
-	$(FLOW) stp_engine_views stp_top_final
+signoff_top: engine_views
+	$(MAKE) -C $(ROOT)/flow THREADS=$(TOP_THREADS) stp_top_final
 	signoff run $(ROOT)/signoff/stp_top.toml
 
 # The project's own checks, each on the routed databases and the parasitics

@@ -138,6 +138,13 @@ stp_top_CLOCK_LAYERS    = M6 M7
 
 BACKEND_STAGES = cts grt route final
 
+# The top's last timing misses are repaired on its routed database, and
+# its final stage starts from that ECO. The partition is finished as
+# routed.
+stp_engine_FINAL_FROM  = route
+stp_top_FINAL_FROM     = eco
+stp_top_ECO_CHANGES    = $(FLOW)/stp_top/eco_edits.tcl
+
 .PHONY: $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(BACKEND_STAGES))) stp_engine_views stp_engine_early_views
 
 # backend_rule LEVEL STAGE SCRIPT INPUT [EXTRA PREREQUISITES]
@@ -145,7 +152,8 @@ define backend_rule
 $(BUILD)/$(1)/$(2).odb: $(4) $(3) $(FLOW)/common.tcl $(FLOW)/backend.tcl $(5)
 	mkdir -p $(BUILD)/$(1)/logs
 	cd $(ROOT) && LEVEL=$(1) TOP_LAYER=$($(1)_TOP_LAYER) CLOCK_LAYERS="$($(1)_CLOCK_LAYERS)" \
-	    CELL_PADDING=$($(1)_CELL_PADDING) $(OPENROAD) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
+	    CELL_PADDING=$($(1)_CELL_PADDING) FINAL_FROM=$($(1)_FINAL_FROM) ECO_CHANGES=$($(1)_ECO_CHANGES) \
+	    $(OPENROAD) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
 	    (tail -n 20 $(BUILD)/$(1)/logs/$(2).log; false)
 	grep -E "^[a-z_]+: " $(BUILD)/$(1)/logs/$(2).log || true
 endef
@@ -173,13 +181,20 @@ define backend_stages
 $(eval $(call backend_rule,$(1),cts,$(FLOW)/cts.tcl,$(BUILD)/$(1)/place.odb,$(2)))
 $(eval $(call backend_rule,$(1),grt,$(FLOW)/global_route.tcl,$(BUILD)/$(1)/cts.odb,$(2)))
 $(eval $(call backend_rule,$(1),route,$(FLOW)/route.tcl,$(BUILD)/$(1)/grt.odb))
-$(eval $(call backend_rule,$(1),final,$(FLOW)/finish.tcl,$(BUILD)/$(1)/route.odb,$(2)))
-$(eval $(call backend_rule,$(1),eco,$(FLOW)/eco.tcl,$(BUILD)/$(1)/route.odb,$(BUILD)/$(1)/final.odb $(2)))
+$(eval $(call backend_rule,$(1),final,$(FLOW)/finish.tcl,$(BUILD)/$(1)/$($(1)_FINAL_FROM).odb,$(2)))
+$(eval $(call backend_rule,$(1),eco,$(FLOW)/eco.tcl,$(BUILD)/$(1)/route.odb,$(BUILD)/$(1)/route.spef $($(1)_ECO_CHANGES) $(2)))
+
+$(BUILD)/$(1)/route.spef: $(BUILD)/$(1)/route.odb $(FLOW)/extract.tcl $(FLOW)/common.tcl $(FLOW)/backend.tcl $(2)
+	cd $(ROOT) && LEVEL=$(1) TOP_LAYER=$($(1)_TOP_LAYER) CLOCK_LAYERS="$($(1)_CLOCK_LAYERS)" \
+	    $(OPENROAD) $(FLOW)/extract.tcl > $(BUILD)/$(1)/logs/extract.log 2>&1 || \
+	    (tail -n 20 $(BUILD)/$(1)/logs/extract.log; false)
+	grep -E "^[a-z_]+: " $(BUILD)/$(1)/logs/extract.log || true
 
 $(1)_cts: $(BUILD)/$(1)/cts.odb
 $(1)_grt: $(BUILD)/$(1)/grt.odb
 $(1)_route: $(BUILD)/$(1)/route.odb
 $(1)_final: $(BUILD)/$(1)/final.gds
+$(1)_eco: $(BUILD)/$(1)/eco.odb
 endef
 
 # The top's back end times the partitions by their routed views.
@@ -193,9 +208,11 @@ $(eval $(call gds_rule,stp_top,$(VIEWS)/stp_engine.lef,$(BUILD)/stp_engine/final
 # ----------------------------------------------------------------------
 
 # One session a corner, each from the extracted parasitics of the final
-# stage, and the SS session also writes the LEF
+# stage, and the SS session also writes the LEF, whose supply pins are cut
+# to the IR feed points that the top's grid gives the partition
 $(VIEWS)/stp_engine.lef $(VIEWS)/stp_engine_SS.lib $(VIEWS)/stp_engine_TT.lib $(VIEWS)/stp_engine_FF.lib &: \
-        $(BUILD)/stp_engine/final.odb $(FLOW)/views.tcl $(FLOW)/common.tcl $(FLOW)/backend.tcl
+        $(BUILD)/stp_engine/final.odb $(FLOW)/views.tcl $(FLOW)/common.tcl $(FLOW)/backend.tcl \
+        $(ROOT)/signoff/stp_engine_power.toml
 	mkdir -p $(VIEWS)
 	for corner in TT FF SS; do \
 	    (cd $(ROOT) && LEVEL=stp_engine CORNER=$$corner TOP_LAYER=$(stp_engine_TOP_LAYER) \

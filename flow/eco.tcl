@@ -11,11 +11,11 @@ set_cell_padding
 set_backend_routing_layers
 
 # Parasitics
-# The SPEF of the finished database holds the wires of route.odb, so it is
-# read rather than extracted again. Extraction would drop the router's
-# patches before the router sees them.
-set spef $build/final.spef
-if {[info exists ::env(ECO_SPEF)]} {
+# The SPEF of the routed database is written in a session of its own
+# (extract.tcl), because extraction would drop the router's patches
+# before the router sees them.
+set spef $build/route.spef
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     set spef $::env(ECO_SPEF)
 }
 foreach corner {SS FF} {
@@ -63,7 +63,7 @@ foreach net [routable_nets] {
 # Edits
 # ECO_CHANGES names a Tcl file of edits. Without it, hold is repaired.
 global_route -start_incremental
-if {[info exists ::env(ECO_CHANGES)]} {
+if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
     source $::env(ECO_CHANGES)
 } else {
     repair_timing -hold -hold_margin $hold_margin
@@ -124,13 +124,17 @@ puts "eco: $unrouted nets without wires"
 # Nets that keep their wires are held in place for the first three
 # passes, which route only the nets without wires. Later passes repair
 # violations and may move any net near one.
+# With no net touched the routed wires stand, and the router, which
+# would check the whole design again, is not run.
 set violations $build/reports/eco_drc.rpt
 file mkdir [file dirname $violations]
 file delete $violations
-detailed_route \
-    -output_drc $violations \
-    -droute_end_iter 64 \
-    -verbose 1
+if {[dict size $touched] > 0} {
+    detailed_route \
+        -output_drc $violations \
+        -droute_end_iter 64 \
+        -verbose 1
+}
 set count 0
 if {[file exists $violations]} {
     set channel [open $violations]

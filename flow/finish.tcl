@@ -4,7 +4,14 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
-load_corners route
+
+# FINAL_FROM names the stage that is finished: the routed database, or
+# the routed ECO made on it.
+set from route
+if {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne ""} {
+    set from $::env(FINAL_FROM)
+}
+load_corners $from
 
 # Fill
 set fillers {}
