@@ -39,3 +39,8 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 38,stp_top,clock tree (routed partition views),dd501de,-77.4,-961.2,9.1,,,13132.4,92973,10_clock_layers.rst
 39,stp_engine,routed ECO trial: hold repair to 12 ps (not signed off),dd501de,6.4,0.0,11.2,,0,3763.4,28471,10_clock_layers.rst
 40,stp_top,global route and repair (stopped at legalization: DPL-0036),dd501de,-29.8,,8.9,0,,,,10_clock_layers.rst
+41,stp_engine,sign-off from an empty build folder with the pieced supply pins (PASS),ba5c964,4.1,0.0,5.4,0,0,3740.2,28152,11_pieced_supply_pins.rst
+42,stp_top,placement (pieced partition view),ba5c964,-94.0,-153.3,,,,11991.4,81110,11_pieced_supply_pins.rst
+43,stp_top,clock tree,ba5c964,-77.4,-961.2,9.1,,,13132.4,92973,11_pieced_supply_pins.rst
+44,stp_top,global route and repair (ended),ba5c964,-29.8,-53.3,-1.0,0,,13386.7,94562,11_pieced_supply_pins.rst
+45,stp_top,detailed route pass 1 (running),ba5c964,,,,,6579,,,11_pieced_supply_pins.rst

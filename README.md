@@ -15,18 +15,20 @@ hardened cascade-engine partitions (`stp_engine`) and a top (`stp_top`).
 ## Status
 
 The partition `stp_engine` is **signed off**: SIGNOFF PASS in a whole run
-from an empty build folder at commit e3f54b5 (runs/10), with the IR feed
-points of the current top grid, as at dab776e (runs/09) and 75b1e16
-(runs/08). The top is **not signed off**. The RTL is frozen at commit
-2ba38b6 (runs/07).
+from an empty build folder with the flow of commit ba5c964 (runs/11), as
+at e3f54b5 (runs/10), dab776e (runs/09) and 75b1e16 (runs/08). The top is
+**not signed off**. The RTL is frozen at commit 2ba38b6 (runs/07).
 
 The top has been rebuilt on the 54% outline of the freeze, with a power
 grid, clock tree and scan stitching designed against the faults of its
-first route (runs/09). It has been placed, given its tree and routed
-globally without overflow. Its global route is now resistance-aware, which
-keeps the clock nets on M6 and M7 and left -33.6 ps of setup before the
-stage's repair, against -688 ps in run 09 (runs/10). It has no detailed
-route, GDS or sign-off run yet. Every open check is listed in
+first route (runs/09). In runs/11 it was built again from an empty build
+folder with the flow of commit ba5c964: placed, given its tree, and
+routed globally without overflow, with setup -29.8 ps at SS and hold
+-1.0 ps at FF on estimated wires after the stage's repair. Its detailed
+route left 30,728 violations after the first pass and 6,579 after the
+second, and had not ended when this was written; most of the rest are
+M6 markers at the grid's via stacks over the bank row. It has no
+finished route, GDS or sign-off run yet. Every open check is listed in
 signoff/pending with its last figure.
 
 Closed at this stage:
@@ -56,9 +58,13 @@ Open:
 - the top's route, DRC, LVS, IR drop, timing, electrical, clock, crossing,
   structure and macro checks, which need its routed database; the own flat
   timing and clock report on the routed top
-- the top's IR drop: the new grid reaches about 2.1 to 2.5% in an own
-  estimate against 2.0%, worst where sign-off draws each partition's current
-  at the middle of its full-height supply pins (runs/09)
+- the top's IR drop: with whole partition supply pins the new grid reached
+  about 2.1 to 2.5% in an own estimate against 2.0% (runs/09); the
+  partition's LEF now gives those pins as pieces at the top's M8 crossings
+  (runs/11), which is not yet judged by sign-off
+- the top's M5-to-M8 via stacks put a column of M6 pads every 2.7 um
+  inside each M8 strip over the bank row, where the crossbar's wires have
+  M6 alone, and leave most of the top's detailed-route markers (runs/11)
 - hold repair at the top's tree adds about 10,000 buffers, most of them on
   scan inputs between flops under different clock gates
 - the top's clock insertion is about 400 ps (mean at SS), and on its
@@ -70,7 +76,9 @@ Open:
   (runs/10 shows the rebuilt top after its tree)
 
 The figures of this section come from stage-by-stage runs in one build
-folder at the commits named, not from a `make signoff` run.
+folder at the commits named, not from a `make signoff` run. The top's
+figures of runs/11 come from the stages of `make signoff` run by hand in
+the same order from an empty build folder.
 
 ## Targets and results
 
@@ -125,7 +133,7 @@ The test command, which CI runs through `.ci/run`:
 | `make check_tests_quick` | the bad-input tests of the reset check and the cell mix (in CI) |
 | `make check_tests` | the bad-input tests of every own check |
 | `make sources` | the IR feed points of both levels, from the top's power grid |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each and the own checks (hours, outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each and the own checks (hours, outside CI); the partition flow runs on THREADS (8), the top's on TOP_THREADS (14), beside the partition's sign-off run |
 | `make conflict` | the conflict share and lane-feature rate of each engine over a 40,000-cycle window of the reference tiles (outside sign-off) |
 | `make handoff` | the hand-off views of both levels from their final stage into build/handoff, without running the flow: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, the SDC of each mode and a listing |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
