@@ -151,6 +151,19 @@ time of pass 0                85 min           33 min
 The first pass did not reach the aim of 10,000, but the second pass cut
 the count by a factor of 4.7, where run 08's second pass had cut it by
 1.4. The M2 end-of-line markers of the band fell from 8,283 to 1,254.
+The next two passes took 19 and 10 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5197.
+   [INFO DRT-0199]   Number of violations = 1216.
+   Viol/Layer          M2     M3     V3     M4     M6     M7
+   Metal Spacing        1      5      0      1    792      1
+   Short                1      1      0      1    376      0
+   eolKeepOut          15      6      0      0      2      0
+
+After four passes (1 h 47 min) 1,170 of the 1,216 markers are M6
+spacing and shorts, the kind that section 3.3 traces to the grid.
 
 3.3 Where the markers lie
 -------------------------
