@@ -163,7 +163,11 @@ The next two passes took 19 and 10 minutes:
    eolKeepOut          15      6      0      0      2      0
 
 After four passes (1 h 47 min) 1,170 of the 1,216 markers are M6
-spacing and shorts, the kind that section 3.3 traces to the grid.
+spacing and shorts, the kind that section 3.3 traces to the grid. The
+count then fell to 104 and stood at 69 for passes 7, 8 and 9 (about 6
+minutes each). All 69 are M6 spacing (44) and shorts (25) between signal
+wires and the supply pads of the stacks, 68 of them inside M8 strips over
+the bank row.
 
 3.3 Where the markers lie
 -------------------------
@@ -203,3 +207,26 @@ M7 pads above it, so that M6 inside the strip is one clean obstruction,
 or the global route is told that M6 inside those strips over the bank row
 has no capacity. Each must be judged at global route and on the grid's
 DRC and IR before the next detailed route.
+
+One of these was tried on the tree's database while the route ran: an
+initial global route (as in the stage, without repair) with M6 capacity
+set to zero in the 96 pieces of M8 strips that lie over an SRAM
+(``set_global_routing_region_adjustment``). It ended without overflow
+(M6 at 15.2% of its resources) and with setup -39.5 ps at SS against
+-33.6 ps in the stage. It kept M6 guides in those strips nearly as
+before, counted over every net's guides:
+
+=====================================  ===========  ==============
+M6 guides                              stage (grt)  zero capacity
+=====================================  ===========  ==============
+over the bank row                      8,044        7,376
+touching an M8 strip over an SRAM      1,088        1,046
+nets with such a guide                 563          524
+=====================================  ===========  ==============
+
+The strips (2 um) are narrower than the router's cells, so the
+adjustment removes capacity only where a cell lies wholly inside a strip,
+and the guides still cross them. The flow was not changed. The grid's own
+change (fewer stacks over the banks, or one M6 strap under each M8 strap)
+remains the fix to judge next.
+
