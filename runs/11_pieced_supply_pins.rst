@@ -164,7 +164,7 @@ The next two passes took 19 and 10 minutes:
 
 After four passes (1 h 47 min) 1,170 of the 1,216 markers are M6
 spacing and shorts, the kind that section 3.3 traces to the grid. The
-count then fell to 104 and stood at 69 for passes 7, 8 and 9 (about 6
+count then fell to 104 and stood at 69 after the ninth, tenth and eleventh passes (about 6
 minutes each). All 69 are M6 spacing (44) and shorts (25) between signal
 wires and the supply pads of the stacks, 68 of them inside M8 strips over
 the bank row. The counts of all passes to the last one read before the
