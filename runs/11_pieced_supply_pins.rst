@@ -169,8 +169,9 @@ minutes each). All 69 are M6 spacing (44) and shorts (25) between signal
 wires and the supply pads of the stacks, 68 of them inside M8 strips over
 the bank row. The counts of all passes to the last one read before the
 session ended were 30,728, 6,579, 5,197, 1,216, 586, 344, 180, 104, 69,
-69, 69, 44, 44, 38 and 38: the router clears a few of these markers every
-few passes, and the stage, uncapped, had not ended.
+69, 69, 44, 44, 38, 38, 38, 34 and 41: after the ninth pass the router
+held between 34 and 69 markers, all at the stacks, and the stage,
+uncapped, had not ended when the session stopped.
 
 3.3 Where the markers lie
 -------------------------

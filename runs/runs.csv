@@ -43,4 +43,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 42,stp_top,placement (pieced partition view),ba5c964,-94.0,-153.3,,,,11991.4,81110,11_pieced_supply_pins.rst
 43,stp_top,clock tree,ba5c964,-77.4,-961.2,9.1,,,13132.4,92973,11_pieced_supply_pins.rst
 44,stp_top,global route and repair (ended),ba5c964,-29.8,-53.3,-1.0,0,,13386.7,94562,11_pieced_supply_pins.rst
-45,stp_top,detailed route pass 15 (running; 38 M6 markers at the stacks),ba5c964,,,,,38,,,11_pieced_supply_pins.rst
+45,stp_top,detailed route pass 18 (running; 34 to 41 M6 markers at the stacks since pass 14),ba5c964,,,,,41,,,11_pieced_supply_pins.rst

@@ -26,7 +26,8 @@ folder with the flow of commit ba5c964: placed, given its tree, and
 routed globally without overflow, with setup -29.8 ps at SS and hold
 -1.0 ps at FF on estimated wires after the stage's repair. Its detailed
 route left 30,728 violations after the first pass, 6,579 after the
-second, 1,216 after the fourth and 38 after the fifteenth, and had not
+second, 1,216 after the fourth and 34 to 41 from the fourteenth to the
+eighteenth, and had not
 ended when this was written; most of the rest are
 M6 markers at the grid's via stacks over the bank row. It has no
 finished route, GDS or sign-off run yet. Every open check is listed in
