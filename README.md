@@ -27,9 +27,8 @@ routed globally without overflow, with setup -29.8 ps at SS and hold
 -1.0 ps at FF on estimated wires after the stage's repair. Its detailed
 route left 30,728 violations after the first pass, 6,579 after the
 second, 1,216 after the fourth and 34 to 41 from the fourteenth to the
-eighteenth, and had not
-ended when this was written; most of the rest are
-M6 markers at the grid's via stacks over the bank row. It has no
+eighteenth, and had not ended when this was written. Those left are M6
+markers at the grid's via stacks over the bank row. It has no
 finished route, GDS or sign-off run yet. Every open check is listed in
 signoff/pending with its last figure.
 
