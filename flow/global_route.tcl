@@ -28,6 +28,56 @@ if {$level eq "stp_top"} {
     set_global_routing_layer_adjustment M2-$top_layer 0.05
 }
 
+# M6 under the M8 straps over the bank SRAMs
+# Over a bank, every M5 strap of the grid (2.7 um pitch) rises to the M8
+# strap of its net through a column of single-cut M5-to-M8 stacks at
+# 0.112 um, each with its own 54 nm M6 pad. The 58 nm between two pads
+# hold no M6 wire, so no M6 track inside the strap's band runs further
+# than from one column to the next. The global route still counted those
+# tracks, since the pads cover only part of each, and the detailed route
+# of the top held 34 to 69 M6 spacing and short markers against the pads
+# from its ninth pass to its eighteenth, 39 of the last 41 in these bands
+# (runs/11). The band of each M8 strap over each bank is therefore an M6
+# obstruction, which the global route takes off its capacity and the
+# detailed route keeps clear. M5 and M7 cross the bands as before.
+proc reserve_bank_strap_bands {} {
+    set block [ord::get_db_block]
+    set m6 [[ord::get_db_tech] findLayer M6]
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[string match fakeram_* [[$inst getMaster] getName]]} {
+            lappend banks [$inst getBBox]
+        }
+    }
+    set count 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
+                    continue
+                }
+                foreach bank $banks {
+                    set x0 [expr {max([$box xMin], [$bank xMin])}]
+                    set x1 [expr {min([$box xMax], [$bank xMax])}]
+                    set y0 [expr {max([$box yMin], [$bank yMin])}]
+                    set y1 [expr {min([$box yMax], [$bank yMax])}]
+                    if {$x0 < $x1 && $y0 < $y1} {
+                        odb::dbObstruction_create $block $m6 $x0 [$box yMin] $x1 [$box yMax]
+                        incr count
+                    }
+                }
+            }
+        }
+    }
+    if {$count == 0} {
+        error "no M8 strap crosses a bank SRAM"
+    }
+    puts "grt_bank_bands: $count M6 obstructions under the M8 straps over [llength $banks] banks"
+}
+if {$level eq "stp_top"} {
+    reserve_bank_strap_bands
+}
+
 # Route
 # Without -allow_congestion the router stops on any overflow, and with it
 # the stage.
