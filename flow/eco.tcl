@@ -60,6 +60,20 @@ foreach net [routable_nets] {
     dict set wires [$net getName] [wire_signature $net]
 }
 
+# Route trees
+# The routed database keeps the guides of the global route stage, from
+# which the resizer could not build the tree of every net: the top's first
+# ECO stopped on RSZ-0074 (a guide that reached one of a net's three pins)
+# on the worst setup path, and without buffering its last slew miss (413 ps
+# at s6_index[3]) stood. So every net gets a new global route first, with
+# the global route stage's capacity at the top. Wires stay as routed.
+if {$level eq "stp_top"} {
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.30
+    set_global_routing_layer_adjustment M4-$top_layer 0.15
+}
+global_route -allow_congestion
+
 # Edits
 # ECO_CHANGES names a Tcl file of edits. Without it, hold is repaired.
 global_route -start_incremental

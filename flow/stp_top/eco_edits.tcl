@@ -1,6 +1,11 @@
 # ----------------------------------------------------------------------
-# eco_edits.tcl    Timing repair on the top's routed parasitics
+# eco_edits.tcl    Repair on the top's routed parasitics
 # ----------------------------------------------------------------------
 
+# Slew and capacitance first, since a slow edge on a long wire was the
+# worst setup path of the first routed top (413 ps at the D pin of
+# s6_index[3]), then setup, then hold, which the routed clock tree made
+# up to 42 ps worse at FF than the global route's estimate.
+repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
