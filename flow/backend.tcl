@@ -346,7 +346,7 @@ proc delay_clock_root {clock reference} {
     while {$add > 0} {
         for {set k 0} {$k < $add} {incr k} {
             set buffer [odb::dbInst_create $block $master ${clock}_root_delay_$count]
-            set net [odb::dbNet_create $block ${clock}_root_delay_$count]
+            set net [odb::dbNet_create $block ${clock}_root_delay_net_$count]
             $net setSigType CLOCK
             foreach iterm [$root getITerms] {
                 $iterm disconnect

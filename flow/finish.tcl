@@ -26,6 +26,26 @@ check_placement -verbose
 # Supplies
 global_connect
 
+# Names
+# A net that bears an instance's name makes a netlist that Yosys rejects
+# ("Cannot add cell ... a signal with the same name") and a SPEF whose
+# nodes read as that instance's pins. The tree's root delay once named
+# its nets so (fixed in backend.tcl); any such net is renamed here.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set new ${name}_net
+        if {[$block findNet $new] ne "NULL"} {
+            error "cannot rename net $name: $new exists"
+        }
+        $net rename $new
+        incr renamed
+    }
+}
+puts "final_names: $renamed nets renamed that bore an instance's name"
+
 # Final views
 # The database and the DEF are written ahead of extraction, which drops
 # the router's patches.
