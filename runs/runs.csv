@@ -44,3 +44,5 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 43,stp_top,clock tree,ba5c964,-77.4,-961.2,9.1,,,13132.4,92973,11_pieced_supply_pins.rst
 44,stp_top,global route and repair (ended),ba5c964,-29.8,-53.3,-1.0,0,,13386.7,94562,11_pieced_supply_pins.rst
 45,stp_top,detailed route pass 18 (running; 34 to 41 M6 markers at the stacks since pass 14),ba5c964,,,,,41,,,11_pieced_supply_pins.rst
+46,stp_top,global route and repair (M6 clear under the bank straps),f1cb6a0,-18.8,-631.3,-0.5,2,,13338.7,94457,12_bank_bands.rst
+47,stp_top,detailed route (clean after 8 passes),f1cb6a0,,,,,0,13338.7,94457,12_bank_bands.rst
