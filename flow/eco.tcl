@@ -115,12 +115,58 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set own [dict size $touched]
+
+# Neighbours
+# A new or moved cell can take a neighbour's pin access: the top's first
+# ECO route stopped after 19 minutes with DRT-1231 on the scan enable pin
+# of an untouched flop. The nets of every cell within 1 um across and one
+# row up or down of a changed cell are therefore routed again as well.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+    if {![unchanged $inst]} {
+        lappend changed_boxes [$inst getBBox]
+    }
+}
+set reach_x 1000
+set reach_y 270
+# Cells bucketed by 10 um squares keep the search short.
+set grid {}
+foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    set key [expr {[$b xMin] / 10000}],[expr {[$b yMin] / 10000}]
+    dict lappend grid $key $inst
+}
+set neighbours 0
+foreach box $changed_boxes {
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    for {set gx [expr {$x0 / 10000 - 1}]} {$gx <= $x1 / 10000} {incr gx} {
+        for {set gy [expr {$y0 / 10000 - 1}]} {$gy <= $y1 / 10000} {incr gy} {
+            if {![dict exists $grid $gx,$gy]} continue
+            foreach inst [dict get $grid $gx,$gy] {
+                set b [$inst getBBox]
+                if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+                if {[[$inst getMaster] isBlock]} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                        dict set touched [$net getName] $net
+                        incr neighbours
+                    }
+                }
+            }
+        }
+    }
+}
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [dict size $touched] nets touched"
+puts "eco: [dict size $touched] nets touched ($own on changed cells, $neighbours on their neighbours)"
 
 # Global route of the touched nets
 # Congestion is allowed, because otherwise the router rips up and routes
@@ -143,11 +189,30 @@ puts "eco: $unrouted nets without wires"
 set violations $build/reports/eco_drc.rpt
 file mkdir [file dirname $violations]
 file delete $violations
+# A pin that still has no access point stops the router (DRT-1231). Its
+# net then loses its wires as well, and the router runs again, at most
+# five times. The router's messages are read back for the pin's name.
 if {[dict size $touched] > 0} {
-    detailed_route \
-        -output_drc $violations \
-        -droute_end_iter 64 \
-        -verbose 1
+    for {set try 1} {1} {incr try} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$try >= 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+            error $message
+        }
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "DRT-1231 on $pin, whose net is not found"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: route try $try stopped on $pin without access; [$net getName] routed again"
+    }
 }
 set count 0
 if {[file exists $violations]} {
