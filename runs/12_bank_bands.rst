@@ -106,7 +106,54 @@ Pass     Run 11 (no bands)         Run 12 (bands)
 The router's peak was 32 GB on 14 threads, so that nothing else of size
 can run beside it on this 48 GB machine.
 
-5 Routed ECO and Sign-off, Tried on Run 11's Route
+5 Routed ECO
+============
+
+5.1 Extraction
+--------------
+
+The routed database, extracted in a session of its own:
+
+.. code-block:: text
+
+   route_extracted: clk_core SS latency mean 391.0 ps, min 186.3, max 456.4, 13897 pins
+   route_extracted: SS setup -28.2 ps (tns -281.1), hold 1.4 ps
+   route_extracted: FF setup 160.5 ps (tns 0.0), hold -10.1 ps
+
+Hold at FF came out 9.6 ps below the global route's estimate, against
+41.4 ps in run 11's route (section 6), where most of it came from one
+upper-level wire of the tree; this route's tree wires were not compared
+wire by wire.
+
+5.2 First try
+-------------
+
+The ECO stage of commit cd47fa6 (a new global route of every net, then
+repair_design, setup repair without its last gasp, hold repair):
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 101 slew violations.
+   [INFO RSZ-0038] Inserted 8 buffers in 80 nets.
+   setup repair: -28.174 ps over 100 endpoints to -6.567 ps at s6_index[4], 1 endpoint
+   [INFO RSZ-0032] Inserted 1393 hold buffers.   (FF hold -10.053 ps to +10.005 ps estimated)
+   eco: 2884 nets touched
+   [ERROR DRT-1231] Pin u_skin_model/sum_cr2\[11\]$_DFF_P_/SE does not have access point
+
+The detailed route stopped 19 minutes in, at 60% of its first pass, on
+the scan enable pin of a flop that no edit had touched. Setup repair could
+not buffer the mask datapath's drivers on the worst path (RSZ-0075,
+makeBufferedNet failed) and sized them only.
+
+5.3 Second try
+--------------
+
+Commit 7dc63df reroutes the nets of every cell within 1 um and one row of
+a changed cell as well, reruns the router on a pin that still has no
+access point after rerouting that pin's net (at most five times), and
+keeps the last gasp of setup repair.
+
+6 Routed ECO and Sign-off, Tried on Run 11's Route
 ==================================================
 
 While the top's new global route ran, run 11's last route database (pass
@@ -158,3 +205,22 @@ reached that stage:
 
 Sign-off's placement and grid checks passed on this database; the
 routing check was stopped for memory beside the top's route.
+
+7 Sign-off of the RTL Checks
+============================
+
+The checks of the top that do not read the layout ran at commit 7dc63df
+beside the ECO stage, in an output folder of their own
+(``--only lock,design,bench,coverage,mutants,size -j 2``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  design       14 of 14 items passed, 24 s
+   PASS  coverage     3 of 3 items passed, 226 s
+   PASS  bench        12 of 12 items passed, 260 s
+   PASS  mutants      2 of 2 items passed, 1594 s
+   figures: bench_lane_features_per_kcycle=1292 bench_bank_conflict_permille=192
+            bench_pixel_latency_cycles=12 bench_round_trip_cycles=5 synth_cells=78896
+   SIGNOFF PARTIAL stp_top (not signed off): 6 passed

@@ -21,16 +21,18 @@ at e3f54b5 (runs/10), dab776e (runs/09) and 75b1e16 (runs/08). The top is
 
 The top has been rebuilt on the 54% outline of the freeze, with a power
 grid, clock tree and scan stitching designed against the faults of its
-first route (runs/09). In runs/11 it was built again from an empty build
-folder with the flow of commit ba5c964: placed, given its tree, and
-routed globally without overflow, with setup -29.8 ps at SS and hold
--1.0 ps at FF on estimated wires after the stage's repair. Its detailed
-route left 30,728 violations after the first pass, 6,579 after the
-second, 1,216 after the fourth and 34 to 41 from the fourteenth to the
-eighteenth, and had not ended when this was written. Those left are M6
-markers at the grid's via stacks over the bank row. It has no
-finished route, GDS or sign-off run yet. Every open check is listed in
-signoff/pending with its last figure.
+first route (runs/09), and built from an empty build folder with the flow
+of commit ba5c964 up to its tree (runs/11). Its detailed route in runs/11
+held 34 to 41 M6 markers against the grid's via stacks over the bank row
+after eighteen passes. In runs/12 (commit f1cb6a0) the M8 strap bands over
+the banks are M6 obstructions at global route, and the route ended clean
+after eight passes in 2 h 10 min on 14 threads (27,134, 3,723, 2,391, 105,
+22, 10, 10, 0). On its extracted parasitics setup was -28.2 ps at SS and
+hold -10.1 ps at FF; the routed ECO stage repaired them to -6.6 ps (the
+mask datapath's stage 6, s5_cr to s6_index[4]) and +10.0 ps on its
+estimate, and its detailed route of the touched nets had not ended when
+this was written. The top has no sign-off run on a routed database yet.
+Every open check is listed in signoff/pending with its last figure.
 
 Closed at this stage:
 
@@ -63,9 +65,10 @@ Open:
   about 2.1 to 2.5% in an own estimate against 2.0% (runs/09); the
   partition's LEF now gives those pins as pieces at the top's M8 crossings
   (runs/11), which is not yet judged by sign-off
-- the top's M5-to-M8 via stacks put a column of M6 pads every 2.7 um
-  inside each M8 strip over the bank row, where the crossbar's wires have
-  M6 alone, and leave most of the top's detailed-route markers (runs/11)
+- the top's setup at SS: the mask datapath's stage 6 (a 39-bit add, a
+  variable shift and a saturation, s5_cr to s6_index) stays 6.6 ps short
+  after the routed ECO's repair, which could size but not buffer its
+  drivers (runs/12)
 - hold repair at the top's tree adds about 10,000 buffers, most of them on
   scan inputs between flops under different clock gates
 - the top's clock insertion is about 400 ps (mean at SS), and on its
@@ -79,7 +82,8 @@ Open:
 The figures of this section come from stage-by-stage runs in one build
 folder at the commits named, not from a `make signoff` run. The top's
 figures of runs/11 come from the stages of `make signoff` run by hand in
-the same order from an empty build folder.
+the same order from an empty build folder; those of runs/12 from its
+global route on, on the same build folder.
 
 ## Targets and results
 
@@ -90,7 +94,7 @@ view only, derated by 10%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 952 ps at SS with OCV | partition signed off in both modes at SS, TT and FF with extracted parasitics: setup +4.1 ps, hold +5.4 ps; rebuilt top after its tree (estimated wires): setup -99.6 ps, hold met at SS and FF; top of run 08 after one detailed-route pass: setup -82.0 ps, hold -34.6 ps | partition sign-off, dab776e (runs/09); top cts stage, 8341482 (runs/09); top sign-off parts, 75b1e16 (runs/08) |
+| core clock | 952 ps at SS with OCV | partition signed off in both modes at SS, TT and FF with extracted parasitics: setup +4.1 ps, hold +5.4 ps; rebuilt top routed, extracted: setup -28.2 ps at SS, hold -10.1 ps at FF before its ECO (runs/12); top of run 08 after one detailed-route pass: setup -82.0 ps, hold -34.6 ps | partition sign-off, dab776e (runs/09); top extraction stage, f1cb6a0 (runs/12); top sign-off parts, 75b1e16 (runs/08) |
 | pixel latency at the pins | at most 12 cycles | 12; the bench fails on any other count, so sign-off's gate-level runs judge it on the synthesized and final netlists too | bench `test=workload`, 2ba38b6 |
 | lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 2ba38b6 |
 | engine cycles lost to bank conflicts | reported on a 40,000-cycle workload of reference tiles | 269 per mille over a 40,000-cycle window (engines 275, 272, 265, 266); 192 per mille over the level-12 pass | `make conflict`, 965acb7; bench `test=workload`, 2ba38b6 |
@@ -102,7 +106,7 @@ view only, derated by 10%).
 | partition utilization | 54% | 53.5% at the floorplan, 57.2% after routing (outlines at the freeze in runs/07) | flow floorplan stage, cc2bbc4; partition sign-off, 75b1e16 (runs/08) |
 | power (workload) | reported | partition 29.06 mW (23.83 mW in its four SRAMs); top 232.6 mW (211.9 mW of it in the four partitions and the 16 bank SRAMs) | partition sign-off and top sign-off parts, 75b1e16 (runs/08) |
 | static IR drop | 2.0% top, 1.0% partition | partition 0.531% (fed only at the top's M8 crossings); top with the new grid 2.08% VDD and 2.47% VSS in an own estimate (not sign-off); top of run 08: 6.77% and 11.12% | partition sign-off, dab776e (runs/09); own psm run (runs/09); top sign-off parts, 75b1e16 (runs/08) |
-| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; rebuilt top: not routed yet; top of run 08 after one pass: 42,672 router violations, 2,800 shorts in LVS, 24 of 27 DRC rule items failing (the route, and the M6 and M7 pads of the grid's M5-to-M8 via stacks) | partition sign-off and top sign-off parts, 75b1e16 (runs/08) |
+| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; rebuilt top: 0 router violations after eight passes, sign-off's routing, DRC and LVS not yet run on it; top of run 08 after one pass: 42,672 router violations, 2,800 shorts in LVS, 24 of 27 DRC rule items failing (the route, and the M6 and M7 pads of the grid's M5-to-M8 via stacks) | partition sign-off and top sign-off parts, 75b1e16 (runs/08); top route stage, f1cb6a0 (runs/12) |
 
 The rate and the 192 per mille come from the workload run, which streams
 the 15 tiles of pyramid level 12 with pixels flowing (a pass of 46,495
