@@ -120,16 +120,18 @@ set own [dict size $touched]
 # Neighbours
 # A new or moved cell can take a neighbour's pin access: the top's first
 # ECO route stopped after 19 minutes with DRT-1231 on the scan enable pin
-# of an untouched flop. The nets of every cell within 1 um across and one
-# row up or down of a changed cell are therefore routed again as well.
+# of an untouched flop. The nets of every cell in a changed cell's row
+# within four sites of it are therefore routed again as well. A reach of
+# 1 um and a row up and down took in 18,578 nets beside 2,884 and left
+# 25,256 markers after the router's first pass, a whole route's worth.
 set changed_boxes {}
 foreach inst [$block getInsts] {
     if {![unchanged $inst]} {
         lappend changed_boxes [$inst getBBox]
     }
 }
-set reach_x 1000
-set reach_y 270
+set reach_x 216
+set reach_y -1
 # Cells bucketed by 10 um squares keep the search short.
 set grid {}
 foreach inst [$block getInsts] {
