@@ -141,6 +141,11 @@ names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "a
 reason = "tile reads start on a 16-byte beat and take at most three beats, so the low four address bits and the top six length bits are always 0"
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_9"]
+reason = "the scan lockup latch (DLLx1, transparent while its clk_reg clock is low) between the clk_reg flops that open chain 9 and the chain's clk_core flops, added by the flow's scan stitching so that shift hold does not depend on the skew between the two trees"
+
+[[allow]]
 what   = "unread_input"
 names  = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port addresses 32-bit words, so the two byte-offset bits of its byte address are ignored"
