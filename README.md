@@ -58,13 +58,12 @@ Closed at this stage:
 
 Open:
 
-- the top's route, DRC, LVS, IR drop, timing, electrical, clock, crossing,
-  structure and macro checks, which need its routed database; the own flat
-  timing and clock report on the routed top
-- the top's IR drop: with whole partition supply pins the new grid reached
-  about 2.1 to 2.5% in an own estimate against 2.0% (runs/09); the
-  partition's LEF now gives those pins as pieces at the top's M8 crossings
-  (runs/11), which is not yet judged by sign-off
+- on the top's clean route without its ECO (runs/12), sign-off passed
+  routing, LVS, IR, macros, crossings, equivalence, RTL match and the
+  gate-level runs; open are slack, slew (129 pins at SS), clock slew
+  (17 pins at TT), one unbounded scan path into a clk_reg flop, and DRC,
+  levels and goals, whose results were not read; the ECO stage has not
+  yet finished on the top
 - the top's setup at SS: the mask datapath's stage 6 (a 39-bit add, a
   variable shift and a saturation, s5_cr to s6_index) stays 6.6 ps short
   after the routed ECO's repair, which could size but not buffer its
