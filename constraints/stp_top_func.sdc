@@ -23,12 +23,19 @@ if {![info exists ::scan_free]} {
 
 # Scan inputs
 # With scan_en low no flop takes its SI pin, so the scan inputs start no
-# functional path. The one from scan_in[9] to the clk_reg flops that open
-# chain 9 crosses the die and cannot meet the crossing bound. The flow's
-# own sessions drop only its setup check and keep hold, which shift mode
-# times.
+# functional path into clk_core flops. Their input delay is given against
+# clk_core, so the path from scan_in[9] to the clk_reg flops that open
+# chain 9 is a crossing of the clocks: a false path would leave it
+# unbounded, and it is bounded instead at ten clk_core cycles, the pace
+# at which the tester may change a scan input between shift and capture,
+# as for scan_en. Its hold check is cut by the crossing rule below. The
+# flow's own sessions drop only the setup check of the scan inputs and
+# keep hold, which shift mode times.
 if {![info exists ::scan_free]} {
-    set_false_path -from [get_ports scan_in*]
+    set_false_path -from [get_ports scan_in*] -to [get_clocks clk_core]
+    # Scan input of chain 9 into the clk_reg flops that open the chain:
+    # static in functional mode, bounded as a crossing
+    set_max_delay [expr {10 * $core_period}] -from [get_ports scan_in*] -to [get_clocks clk_reg] -ignore_clock_latency
 } else {
     set_false_path -setup -from [get_ports scan_in*]
 }
@@ -44,8 +51,13 @@ if {![info exists ::scan_free]} {
 set_max_delay $core_period -from [get_clocks clk_reg] -to [get_clocks clk_core] -ignore_clock_latency
 
 # Hold cannot be met between unrelated edges. The synchronizers and the
-# held-data protocol make it unnecessary.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# held-data protocol make it unnecessary. The flow's own sessions keep
+# it, because shift mode times these paths with both clocks in phase:
+# without it the routed top missed shift hold by 19.8 ps at FF at the
+# first stage of the request synchronizer.
+if {![info exists ::scan_free]} {
+    set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+}
 
 # Return levels and read data into clk_reg, bounded as above
 set_max_delay $core_period -from [get_clocks clk_core] -to [get_clocks clk_reg] -ignore_clock_latency

@@ -60,6 +60,40 @@ foreach net [routable_nets] {
     dict set wires [$net getName] [wire_signature $net]
 }
 
+# Edits
+# ECO_CHANGES names a Tcl file that defines eco_data_edits and, if the
+# clock tree changes too, eco_clock_edits. Without it, hold is repaired.
+if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
+    source $::env(ECO_CHANGES)
+}
+
+# Legalize
+# Cells that were routed are locked, so that only new, moved and resized
+# ones move.
+proc legalize_changed {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Clock edits
+# They are judged on the extracted parasitics and made before any net is
+# estimated: the estimator takes a net that changes outside the resizer
+# as a fault (EST-0104, "inconsistent parasitics state").
+if {[llength [info procs eco_clock_edits]]} {
+    eco_clock_edits
+    legalize_changed
+}
+
 # Route trees
 # The routed database keeps the guides of the global route stage, from
 # which the resizer could not build the tree of every net: the top's first
@@ -74,29 +108,22 @@ if {$level eq "stp_top"} {
 }
 global_route -allow_congestion
 
-# Edits
-# ECO_CHANGES names a Tcl file of edits. Without it, hold is repaired.
+# Parasitics of changed nets
+# Nets that the edits make have no SPEF, and the resizer takes them as
+# bare pins (EST-0027) until the ECO's own extraction. Estimates do not
+# serve here: from the global routes they stopped design repair on the
+# top (RSZ-0074: the route of a scan enable net reached 1 of its 12
+# pins), and from the placement they stopped setup repair in the
+# incremental global route (GRT-0703).
+
+# Data edits
 global_route -start_incremental
-if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
-    source $::env(ECO_CHANGES)
+if {[llength [info procs eco_data_edits]]} {
+    eco_data_edits
 } else {
     repair_timing -hold -hold_margin $hold_margin
 }
-
-# Legalize
-# Cells that were routed are locked, so that only new and resized ones move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed
 
 # ----------------------------------------------------------------------
 # Route
@@ -170,6 +197,12 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets touched ($own on changed cells, $neighbours on their neighbours)"
 
+# A checkpoint for study of the edits before the route
+write_db $build/eco_legal.odb
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "legal"} {
+    error "eco: stopped before the route (ECO_STOP=legal)"
+}
+
 # Global route of the touched nets
 # Congestion is allowed, because otherwise the router rips up and routes
 # again every net through an overflowing cell, and their wires go with it.
@@ -191,9 +224,47 @@ puts "eco: $unrouted nets without wires"
 set violations $build/reports/eco_drc.rpt
 file mkdir [file dirname $violations]
 file delete $violations
-# A pin that still has no access point stops the router (DRT-1231). Its
-# net then loses its wires as well, and the router runs again, at most
-# five times. The router's messages are read back for the pin's name.
+# A pin that has no access point stops the router (DRT-1231), on the top
+# about 20 minutes into its first pass. On the top's ECO this was an
+# untouched flop whose cell and neighbours had not moved
+# (u_skin_model/sum_cr2[11] at SE, in three tries with different edits),
+# so routing its net again did not help. The cell of such a pin is
+# moved within its row by up to two sites into free space, every net on
+# it loses its wires, and the router runs again, at most five times. The
+# router's messages are read back for the pin's name.
+proc free_space_in_row {inst} {
+    set box [$inst getBBox]
+    set left -1
+    set right 1000000000
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst} continue
+        set b [$other getBBox]
+        if {[$b yMax] <= [$box yMin] || [$b yMin] >= [$box yMax]} continue
+        if {[$b xMax] <= [$box xMin]} {
+            set left [expr {max($left, [$b xMax])}]
+        } elseif {[$b xMin] >= [$box xMax]} {
+            set right [expr {min($right, [$b xMin])}]
+        } else {
+            return {0 0}
+        }
+    }
+    return [list [expr {[$box xMin] - $left}] [expr {$right - [$box xMax]}]]
+}
+proc nudge_cell {inst} {
+    set site [[[[ord::get_db_block] getRows] 0] getSite]
+    set step [$site getWidth]
+    lassign [free_space_in_row $inst] room_left room_right
+    lassign [$inst getLocation] x y
+    if {$room_right >= $step} {
+        set dx [expr {min($room_right / $step, 2) * $step}]
+    } elseif {$room_left >= $step} {
+        set dx [expr {-min($room_left / $step, 2) * $step}]
+    } else {
+        error "eco: no free site beside [$inst getName] to move it to"
+    }
+    $inst setLocation [expr {$x + $dx}] $y
+    return $dx
+}
 if {[dict size $touched] > 0} {
     for {set try 1} {1} {incr try} {
         utl::teeStringBegin
@@ -206,14 +277,22 @@ if {[dict size $touched] > 0} {
             error $message
         }
         set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "DRT-1231 on $pin, whose net is not found"
+        if {$iterm eq "NULL"} {
+            error "DRT-1231 on $pin, which is not found"
         }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set inst [$iterm getInst]
+        set dx [nudge_cell $inst]
+        set nets {}
+        foreach other [$inst getITerms] {
+            set net [$other getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend nets [$net getName]
         }
-        puts "eco: route try $try stopped on $pin without access; [$net getName] routed again"
+        check_placement
+        puts "eco: route try $try stopped on $pin without access; [$inst getName] moved by $dx DBU, nets [join $nets {, }] routed again"
     }
 }
 set count 0
