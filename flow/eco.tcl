@@ -251,7 +251,7 @@ proc free_space_in_row {inst} {
     return [list [expr {[$box xMin] - $left}] [expr {$right - [$box xMax]}]]
 }
 proc nudge_cell {inst} {
-    set site [[[[ord::get_db_block] getRows] 0] getSite]
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
     set step [$site getWidth]
     lassign [free_space_in_row $inst] room_left room_right
     lassign [$inst getLocation] x y
