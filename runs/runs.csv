@@ -46,3 +46,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 45,stp_top,detailed route pass 18 (running; 34 to 41 M6 markers at the stacks since pass 14),ba5c964,,,,,41,,,11_pieced_supply_pins.rst
 46,stp_top,global route and repair (M6 clear under the bank straps),f1cb6a0,-18.8,-631.3,-0.5,2,,13338.7,94457,12_bank_bands.rst
 47,stp_top,detailed route (clean after 8 passes),f1cb6a0,,,,,0,13338.7,94457,12_bank_bands.rst
+48,stp_top,routed ECO repair (own estimate; route of run 12),529dfe3,-6.9,,10.0,,,,,13_routed_eco.rst

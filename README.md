@@ -14,24 +14,37 @@ hardened cascade-engine partitions (`stp_engine`) and a top (`stp_top`).
 
 ## Status
 
-The partition `stp_engine` is **signed off**: SIGNOFF PASS in a whole run
-from an empty build folder with the flow of commit ba5c964 (runs/11), as
-at e3f54b5 (runs/10), dab776e (runs/09) and 75b1e16 (runs/08). The top is
+The partition `stp_engine` is **signed off**: SIGNOFF PASS at commit
+529dfe3 on the databases of run 11 (runs/13), as in a whole run from an
+empty build folder with the flow of commit ba5c964 (runs/11) and at
+e3f54b5 (runs/10), dab776e (runs/09) and 75b1e16 (runs/08). The top is
 **not signed off**. The RTL is frozen at commit 2ba38b6 (runs/07).
 
 The top has been rebuilt on the 54% outline of the freeze, with a power
 grid, clock tree and scan stitching designed against the faults of its
 first route (runs/09), and built from an empty build folder with the flow
-of commit ba5c964 up to its tree (runs/11). Its detailed route in runs/11
-held 34 to 41 M6 markers against the grid's via stacks over the bank row
-after eighteen passes. In runs/12 (commit f1cb6a0) the M8 strap bands over
-the banks are M6 obstructions at global route, and the route ended clean
-after eight passes in 2 h 10 min on 14 threads (27,134, 3,723, 2,391, 105,
-22, 10, 10, 0). On its extracted parasitics setup was -28.2 ps at SS and
-hold -10.1 ps at FF; the routed ECO stage repaired them to -6.6 ps (the
-mask datapath's stage 6, s5_cr to s6_index[4]) and +10.0 ps on its
-estimate, and its detailed route of the touched nets had not ended when
-this was written. The top has no sign-off run on a routed database yet.
+of commit ba5c964 up to its tree (runs/11). In runs/12 (commit f1cb6a0)
+its detailed route ended clean after eight passes in 2 h 10 min on 14
+threads. On that route without its ECO, sign-off passed routing, DRC (0
+violations on its sample of windows), LVS, IR, macros, crossings,
+equivalence, RTL match, the gate-level runs and levels. It left open
+setup (-28.2 ps at SS, the mask datapath's stage 6), hold (-10.1 ps at
+FF; -19.8 ps in shift at the request synchronizer), slew on 129 pins,
+clock slew (97.5 ps at TT on 17 register clock pins, against 60 ps) and
+one unbounded scan path into a clk_reg flop.
+
+Run 13 (commits 27fb154 to 529dfe3) fixes the causes of those items in
+the routed ECO stage and the constraints: the clock pins over the slew
+limit get a copy of their driver placed among them (or the driver moves
+to them), the scan input into the clk_reg flops of chain 9 is bounded as
+a crossing, the flow keeps the shift-mode hold check from clk_reg to
+clk_core, and a pin that stops the ECO's router (DRT-1231) has its cell
+moved by up to two sites. On its own estimate the ECO repairs setup to
+-6.9 ps (s5_cr[5] to s6_index[4]) and hold to +10.0 ps with 1,609 hold
+buffers. The stage-6 path stays short: it ends in 370 um of wire from the
+datapath's logic in the east to the flop by the weight lookup in the
+west, which the repair could size but not buffer. The figures of the
+finished ECO and its sign-off are given in runs/13 as far as they ran.
 Every open check is listed in signoff/pending with its last figure.
 
 Closed at this stage:
@@ -50,6 +63,9 @@ Closed at this stage:
   of 20 in control logic), size (78,896 cells
   against the ceiling of 146,000), equivalence (all 2,580 macro inputs) and
   RTL match (all 14,006 registers)
+- at the top, on its clean route without its ECO (runs/12): sign-off's
+  routing, DRC, LVS, IR (1.204%), macros, crossings, equivalence, RTL
+  match, gate-level runs and levels
 - the throughput, conflict, latency and round-trip figures below
 - the project's own checks, each with its bad-input test: scan shift
   through every chain, the four-state reset check, flat timing across the
@@ -58,16 +74,15 @@ Closed at this stage:
 
 Open:
 
-- on the top's clean route without its ECO (runs/12), sign-off passed
-  routing, LVS, IR, macros, crossings, equivalence, RTL match and the
-  gate-level runs; open are slack, slew (129 pins at SS), clock slew
-  (17 pins at TT), one unbounded scan path into a clk_reg flop, and DRC,
-  levels and goals, whose results were not read; the ECO stage has not
-  yet finished on the top
+- the top's sign-off on its finished routed ECO (runs/13): slack, slew,
+  clock slew and the scan crossing are fixed at their causes in the ECO
+  stage and the constraints, and have not yet been judged by sign-off
 - the top's setup at SS: the mask datapath's stage 6 (a 39-bit add, a
-  variable shift and a saturation, s5_cr to s6_index) stays 6.6 ps short
-  after the routed ECO's repair, which could size but not buffer its
-  drivers (runs/12)
+  variable shift and a saturation, s5_cr to s6_index) stays about 6.9 ps
+  short after the routed ECO's repair. Its capture flops sit by the
+  weight lookup 370 um west of its logic; the fix is placement of the
+  mask datapath by its data flow, or an RTL split of the stage, both of
+  which need a new placement and route of the top
 - hold repair at the top's tree adds about 10,000 buffers, most of them on
   scan inputs between flops under different clock gates
 - the top's clock insertion is about 400 ps (mean at SS), and on its
@@ -82,7 +97,8 @@ The figures of this section come from stage-by-stage runs in one build
 folder at the commits named, not from a `make signoff` run. The top's
 figures of runs/11 come from the stages of `make signoff` run by hand in
 the same order from an empty build folder; those of runs/12 from its
-global route on, on the same build folder.
+global route on, on the same build folder, and those of runs/13 from the
+ECO stage on, on the route of runs/12.
 
 ## Targets and results
 
@@ -104,8 +120,8 @@ view only, derated by 10%).
 | SLVT share | at most 35% | 17.5% partition, 17.5% top, both routed | partition sign-off; `scripts/cell_mix.tcl` on the routed top, 75b1e16 (runs/08) |
 | partition utilization | 54% | 53.5% at the floorplan, 57.2% after routing (outlines at the freeze in runs/07) | flow floorplan stage, cc2bbc4; partition sign-off, 75b1e16 (runs/08) |
 | power (workload) | reported | partition 29.06 mW (23.83 mW in its four SRAMs); top 232.6 mW (211.9 mW of it in the four partitions and the 16 bank SRAMs) | partition sign-off and top sign-off parts, 75b1e16 (runs/08) |
-| static IR drop | 2.0% top, 1.0% partition | partition 0.531% (fed only at the top's M8 crossings); top with the new grid 2.08% VDD and 2.47% VSS in an own estimate (not sign-off); top of run 08: 6.77% and 11.12% | partition sign-off, dab776e (runs/09); own psm run (runs/09); top sign-off parts, 75b1e16 (runs/08) |
-| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; rebuilt top: 0 router violations after eight passes, sign-off's routing, DRC and LVS not yet run on it; top of run 08 after one pass: 42,672 router violations, 2,800 shorts in LVS, 24 of 27 DRC rule items failing (the route, and the M6 and M7 pads of the grid's M5-to-M8 via stacks) | partition sign-off and top sign-off parts, 75b1e16 (runs/08); top route stage, f1cb6a0 (runs/12) |
+| static IR drop | 2.0% top, 1.0% partition | partition 0.531% (fed only at the top's M8 crossings); rebuilt top 1.204% (8.43 mV) in sign-off on its clean route; top of run 08: 6.77% and 11.12% | partition sign-off, dab776e (runs/09); top sign-off on the clean route, 7dc63df's scripts (runs/12); top sign-off parts, 75b1e16 (runs/08) |
+| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; rebuilt top: 0 router violations after eight passes, and sign-off's routing, DRC (0 violations on 270 of 1,350 windows) and LVS pass on its clean route; top of run 08 after one pass: 42,672 router violations | partition sign-off, 529dfe3 (runs/13); top route stage, f1cb6a0, and top sign-off on the clean route (runs/12) |
 
 The rate and the 192 per mille come from the workload run, which streams
 the 15 tiles of pyramid level 12 with pixels flowing (a pass of 46,495
