@@ -21,6 +21,32 @@ if {![info exists ::scan_free]} {
     set_max_delay [expr {10 * $core_period}] -from [get_ports scan_en]
 }
 
+# Whether a scan input reaches a data pin of a register of the clock,
+# through buffers and inverters only (the chains' input buffering)
+proc stp_scan_inputs_reach {clock} {
+    set targets {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        dict set targets [get_full_name $pin] 1
+    }
+    set nets [get_nets -quiet scan_in*]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+            if {[dict exists $targets [get_full_name $pin]]} {
+                return 1
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+                foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                    lappend next {*}[get_nets -quiet -of_objects $output]
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
 # Scan inputs
 # With scan_en low no flop takes its SI pin, so the scan inputs start no
 # functional path into clk_core flops. Their input delay is given against
@@ -34,8 +60,14 @@ if {![info exists ::scan_free]} {
 if {![info exists ::scan_free]} {
     set_false_path -from [get_ports scan_in*] -to [get_clocks clk_core]
     # Scan input of chain 9 into the clk_reg flops that open the chain:
-    # static in functional mode, bounded as a crossing
-    set_max_delay [expr {10 * $core_period}] -from [get_ports scan_in*] -to [get_clocks clk_reg] -ignore_clock_latency
+    # static in functional mode, bounded as a crossing. The chains are
+    # stitched after placement, so the synthesized netlist has no such
+    # path, and the bound is set only where a scan input reaches a
+    # clk_reg register.
+    set scan_into_reg [stp_scan_inputs_reach clk_reg]
+    if {$scan_into_reg} {
+        set_max_delay [expr {10 * $core_period}] -from [get_ports scan_in*] -to [get_clocks clk_reg] -ignore_clock_latency
+    }
 } else {
     set_false_path -setup -from [get_ports scan_in*]
 }
