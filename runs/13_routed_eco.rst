@@ -160,3 +160,50 @@ path). Its last lines:
 
    figures: synth_cells=24747 die_area_um2=12034 core_area_um2=11555 cell_area_um2=3740.2 wire_length_um=1.3829e+05 power_mw=29.057 period_ns=0.952 setup_slack_ns=0.004065 hold_slack_ns=0.005408 timed_endpoints=13394 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS stp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+6 The ECO's Detailed Route
+==========================
+
+The router's passes on the 6,156 nets without wires and their
+surroundings, 14 threads, peak 36.4 GB:
+
+=====  ==========================  ==========  ===================================
+Try    Pass                        Markers     Time
+=====  ==========================  ==========  ===================================
+1      0 (stopped at 60%)          --          about 20 min, DRT-1231 on
+                                               ``u_skin_model/sum_cr2[11]`` SE
+2      0                           18,761      38 min 6 s
+2      1                           8,186       35 min 33 s
+2      2 (stopped at 20%)          --          3 min 24 s, DRT-1231 on
+                                               ``u_bank_array/g_return[2].u_crossbar/rsp_data[28]``
+                                               D; the cell moved by 108 DBU
+3      0                           --          running from 19:55 when this
+                                               record was written
+=====  ==========================  ==========  ===================================
+
+The first move did what it was for: the first pass went past the point
+of the earlier stop, and sum_cr2[11] was not named again. But a retry
+starts the router again from its first pass, and a second pin without
+access came in the third pass, so each stop costs the passes before it
+(about 75 minutes here). The session ended before the third try could
+finish, so this run has no finished ECO database, no final stage made
+from it and no sign-off of it. The final stage in the build folder is
+still run 12's, made from the clean route.
+
+7 What Is Left for the Next Run
+===============================
+
+- The ECO route must not lose its passes at a DRT-1231 stop. The route
+  stage's continuation (a database saved every few passes and a run that
+  keeps every wire) is the model; a DRT-1231 retry would then cost one
+  pass, not all. The two pins named so far (sum_cr2[11] SE and
+  rsp_data[28] D of the third crossbar) sit in the ECO's checkpoint
+  (``eco_legal.odb``, before the route) as in the route, with the same
+  cells within 2 um and one row of them (compared cell by cell), so the
+  cause inside the router is not known.
+- Setup at the mask datapath's stage 6 stays about 6.9 ps short on the
+  ECO's estimate; its capture flops sit 370 um west of its logic, and
+  only a new placement of the mask datapath by its data flow or an RTL
+  split of the stage removes the long wire.
+- Sign-off of the finished ECO: slack, electrical, clocks and constrained
+  are fixed at their causes (sections 2 and 4) but not judged.

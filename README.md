@@ -43,9 +43,13 @@ moved by up to two sites. On its own estimate the ECO repairs setup to
 -6.9 ps (s5_cr[5] to s6_index[4]) and hold to +10.0 ps with 1,609 hold
 buffers. The stage-6 path stays short: it ends in 370 um of wire from the
 datapath's logic in the east to the flop by the weight lookup in the
-west, which the repair could size but not buffer. The figures of the
-finished ECO and its sign-off are given in runs/13 as far as they ran.
-Every open check is listed in signoff/pending with its last figure.
+west, which the repair could size but not buffer. The ECO's detailed
+route did not finish in run 13: each pin without access (DRT-1231) stops
+the router, and its retry starts again from the first pass; a second
+such pin came in the third pass, after 75 minutes. Run 13 therefore has
+no finished ECO, no final stage made from it and no sign-off of it; the
+final stage in the build folder is still run 12's. Every open check is
+listed in signoff/pending with its last figure.
 
 Closed at this stage:
 
@@ -74,9 +78,10 @@ Closed at this stage:
 
 Open:
 
-- the top's sign-off on its finished routed ECO (runs/13): slack, slew,
-  clock slew and the scan crossing are fixed at their causes in the ECO
-  stage and the constraints, and have not yet been judged by sign-off
+- the top's routed ECO (runs/13): its detailed route loses every pass
+  at a DRT-1231 stop and has not yet finished; slack, slew, clock slew
+  and the scan crossing are fixed at their causes in the ECO stage and
+  the constraints, and have not yet been judged by sign-off
 - the top's setup at SS: the mask datapath's stage 6 (a 39-bit add, a
   variable shift and a saturation, s5_cr to s6_index) stays about 6.9 ps
   short after the routed ECO's repair. Its capture flops sit by the
