@@ -175,32 +175,31 @@ module stp_mask_datapath (
   end
 
   // ----------------------------------------------------------------------
-  // Stage 5: delta times row term, per chroma axis
+  // Stage 5: quadratic form
   // ----------------------------------------------------------------------
 
-  logic signed [38:0] s5_cb;
-  logic signed [38:0] s5_cr;
+  // Both axes' partial products are summed here in one carry-save tree, so
+  // that the next cycle has no carry chain. The capture flops of the index
+  // sit by the weight lookup, and its cycle also carries the wire there.
+  logic signed [38:0] s5_distance;
   logic               s5_luma_ok;
 
   always_ff @(posedge clk) begin
-    s5_cb      <= 39'(s4_cb_part0) + (39'(s4_cb_part1) <<< 4) + (39'(s4_cb_part2) <<< 8);
-    s5_cr      <= 39'(s4_cr_part0) + (39'(s4_cr_part1) <<< 4) + (39'(s4_cr_part2) <<< 8);
-    s5_luma_ok <= s4_luma_ok;
+    s5_distance <= 39'(s4_cb_part0) + (39'(s4_cb_part1) <<< 4) + (39'(s4_cb_part2) <<< 8)
+                 + 39'(s4_cr_part0) + (39'(s4_cr_part1) <<< 4) + (39'(s4_cr_part2) <<< 8);
+    s5_luma_ok  <= s4_luma_ok;
   end
 
   // ----------------------------------------------------------------------
-  // Stage 6: quadratic form and distance index
+  // Stage 6: distance index
   // ----------------------------------------------------------------------
 
-  // The shift and the saturation to 63 share the cycle of the final add,
-  // which leaves the next cycle to the 64-entry lookup alone. A negative
-  // form (possible only with an indefinite default model) takes index 0.
-  logic signed [38:0] s5_distance;
-  logic [37:0]        s5_shifted;
-  logic [5:0]         s5_index;
+  // A negative form (possible only with an indefinite default model) takes
+  // index 0.
+  logic [37:0] s5_shifted;
+  logic [5:0]  s5_index;
 
-  assign s5_distance = s5_cb + s5_cr;
-  assign s5_shifted  = s5_distance[37:0] >> dist_shift;
+  assign s5_shifted = s5_distance[37:0] >> dist_shift;
 
   always_comb begin
     if (s5_distance[38])

@@ -466,8 +466,8 @@ Edge   Register stage          Computed in  Work and inputs read
 4      mask stage 2            t+3          inverse times delta, delta split at bit 6
 5      mask stage 3            t+4          term_cb, term_cr
 6      mask stage 4            t+5          delta times term, delta split 4 + 4 + 3 bits
-7      mask stage 5            t+6          products per chroma axis
-8      mask stage 6            t+7          d2 and its index, reads ``dist_shift``
+7      mask stage 5            t+6          d2, the partial products of both axes summed
+8      mask stage 6            t+7          index of d2, reads ``dist_shift``
 9      mask stage 7            t+8          weight, reads ``ctrl_mask_enable`` and
                                             ``weight_table``
 10     mask stage 8            t+9          weight times scales, reads ``hue_scale`` and
