@@ -108,6 +108,14 @@ report_corners grt_routed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# At the top, hold read on the extracted route of run 12 was 22 ps (SS) to
+# 30 ps (FF) worse than on this stage's estimate, and the routed ECO then
+# needed 1,609 hold buffers and 6,156 rerouted nets. The top's hold is
+# therefore repaired here to 30 ps, so that its buffers are placed and
+# routed with the rest and the ECO is left with the setup paths.
+if {$level eq "stp_top"} {
+    set hold_margin 30
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize
