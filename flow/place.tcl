@@ -51,7 +51,54 @@ if {[info exists ::env(CELL_PADDING)] && $::env(CELL_PADDING) > 0} {
     set padding [list -pad_left $::env(CELL_PADDING) -pad_right $::env(CELL_PADDING)]
 }
 set_cell_padding
+
+# Mask datapath region
+# Left to itself, global placement spread the mask datapath along the
+# whole band: its first stages by the pixel pins in the west, its
+# multipliers 400 um east, and its index flops back by the weight table in
+# the west, which cost 370 um of wire inside a cycle (runs/13, runs/14).
+# Its cells are therefore kept in a box at the west edge, centred on the
+# pixel pins, during global placement only. The box is dropped before
+# repair and legalization, so that their buffers and moves are not bound
+# to it.
+if {$level eq "stp_top"} {
+    set block [ord::get_db_block]
+    set pin_ys {}
+    foreach bterm [$block getBTerms] {
+        if {[string match pix_* [$bterm getName]]} {
+            lassign [$bterm getFirstPinLocation] found x y
+            lappend pin_ys $y
+        }
+    }
+    set mask_cells {}
+    set mask_area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match u_mask_datapath/* [$inst getName]]} {
+            lappend mask_cells $inst
+            set master [$inst getMaster]
+            set mask_area [expr {$mask_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        }
+    }
+    # A square at the placement density, with room for padding and growth
+    set side [expr {int(sqrt($growth * $mask_area / $density) * $units)}]
+    set pin_middle [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+    set x0 [$core xMin]
+    set y0 [expr {max([$core yMin], $pin_middle - $side / 2)}]
+    set mask_region [odb::dbRegion_create $block mask_datapath]
+    odb::dbBox_create $mask_region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
+    set mask_group [odb::dbGroup_create $mask_region mask_datapath]
+    foreach inst $mask_cells {
+        $mask_group addInst $inst
+    }
+    puts [format "place_region: mask datapath %d cells, %.1f um2, in %.1f x %.1f um at (%.1f, %.1f)" \
+        [llength $mask_cells] $mask_area [expr {double($side) / $units}] [expr {double($side) / $units}] \
+        [expr {double($x0) / $units}] [expr {double($y0) / $units}]]
+}
 global_placement -timing_driven -routability_driven -density $density {*}$padding
+if {$level eq "stp_top"} {
+    odb::dbGroup_destroy $mask_group
+    odb::dbRegion_destroy $mask_region
+}
 report_stage global
 
 # Scan chains
