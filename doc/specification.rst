@@ -375,8 +375,14 @@ outline of the freeze, 447.9 x 300.1 um, with the core inside it on the
 site and row grid (443.2 x 295.4 um). The partition row keeps its 10.8 um
 channels and is centred on the north edge, and the band is 32.4 um, half as
 much again as before. The room gained goes to the band and to the rows
-south of the banks, where the tile fetch, the builder, the skin model and
-the mask datapath are placed by their connections.
+south of the banks, where the tile fetch, the builder and the skin model
+are placed by their connections. The mask datapath is held in a square at
+the west edge, centred on the pixel pins, during global placement. Placed
+by its connections alone, it ran from the pixel pins to the east end of
+the band and back to the output pins, and its stages 4 and 6 missed setup
+by up to 107 ps (runs/14). The square is sized for its cells at the
+placement density with the 30% growth (68 um a side), and it is removed
+before repair and legalization.
 
 The placement density of the top is set from its cells. Their area after
 synthesis and scan (11,496 um^2), grown by 30% for the tree, repairs and

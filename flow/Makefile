@@ -182,7 +182,21 @@ $(eval $(call backend_rule,$(1),cts,$(FLOW)/cts.tcl,$(BUILD)/$(1)/place.odb,$(2)
 $(eval $(call backend_rule,$(1),grt,$(FLOW)/global_route.tcl,$(BUILD)/$(1)/cts.odb,$(2)))
 $(eval $(call backend_rule,$(1),route,$(FLOW)/route.tcl,$(BUILD)/$(1)/grt.odb))
 $(eval $(call backend_rule,$(1),final,$(FLOW)/finish.tcl,$(BUILD)/$(1)/$($(1)_FINAL_FROM).odb,$(2)))
-$(eval $(call backend_rule,$(1),eco,$(FLOW)/eco.tcl,$(BUILD)/$(1)/route.odb,$(BUILD)/$(1)/route.spef $($(1)_ECO_CHANGES) $(2)))
+$(eval $(call backend_rule,$(1),eco_grt,$(FLOW)/eco.tcl,$(BUILD)/$(1)/route.odb,$(BUILD)/$(1)/route.spef $($(1)_ECO_CHANGES) $(2)))
+
+# The ECO's detailed route runs in sessions of its own. A try that stops on
+# a pin without access (DRT-1231) has listed the pin, and the next try
+# continues from the router's last saved pass with that pin's cell moved.
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco_grt.odb $(FLOW)/eco_route.tcl $(FLOW)/common.tcl $(FLOW)/backend.tcl $(2)
+	mkdir -p $(BUILD)/$(1)/logs
+	rm -f $(BUILD)/$(1)/logs/eco_route_*.log
+	cd $(ROOT) && for try in 1 2 3 4 5 6; do \
+	    LEVEL=$(1) TOP_LAYER=$($(1)_TOP_LAYER) CLOCK_LAYERS="$($(1)_CLOCK_LAYERS)" \
+	        $(OPENROAD) $(FLOW)/eco_route.tcl > $(BUILD)/$(1)/logs/eco_route_$$$$try.log 2>&1 && break; \
+	    grep -q "^eco_route: stopped on" $(BUILD)/$(1)/logs/eco_route_$$$$try.log && [ $$$$try -lt 6 ] || \
+	        { tail -n 20 $(BUILD)/$(1)/logs/eco_route_$$$$try.log; exit 1; }; \
+	done
+	cat $(BUILD)/$(1)/logs/eco_route_*.log | grep -E "^[a-z_]+: " || true
 
 $(BUILD)/$(1)/route.spef: $(BUILD)/$(1)/route.odb $(FLOW)/extract.tcl $(FLOW)/common.tcl $(FLOW)/backend.tcl $(2)
 	cd $(ROOT) && LEVEL=$(1) TOP_LAYER=$($(1)_TOP_LAYER) CLOCK_LAYERS="$($(1)_CLOCK_LAYERS)" \
@@ -194,6 +208,7 @@ $(1)_cts: $(BUILD)/$(1)/cts.odb
 $(1)_grt: $(BUILD)/$(1)/grt.odb
 $(1)_route: $(BUILD)/$(1)/route.odb
 $(1)_final: $(BUILD)/$(1)/final.gds
+$(1)_eco_grt: $(BUILD)/$(1)/eco_grt.odb
 $(1)_eco: $(BUILD)/$(1)/eco.odb
 endef
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl    Change on the routed database, touched nets rerouted
+# eco.tcl    Change on the routed database, touched nets unrouted
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -197,12 +197,6 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets touched ($own on changed cells, $neighbours on their neighbours)"
 
-# A checkpoint for study of the edits before the route
-write_db $build/eco_legal.odb
-if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "legal"} {
-    error "eco: stopped before the route (ECO_STOP=legal)"
-}
-
 # Global route of the touched nets
 # Congestion is allowed, because otherwise the router rips up and routes
 # again every net through an overflowing cell, and their wires go with it.
@@ -215,126 +209,14 @@ foreach net [routable_nets] {
 }
 puts "eco: $unrouted nets without wires"
 
-# Detailed route
-# Nets that keep their wires are held in place for the first three
-# passes, which route only the nets without wires. Later passes repair
-# violations and may move any net near one.
-# With no net touched the routed wires stand, and the router, which
-# would check the whole design again, is not run.
-set violations $build/reports/eco_drc.rpt
-file mkdir [file dirname $violations]
-file delete $violations
-# A pin that has no access point stops the router (DRT-1231), on the top
-# about 20 minutes into its first pass. On the top's ECO this was an
-# untouched flop whose cell and neighbours had not moved
-# (u_skin_model/sum_cr2[11] at SE, in three tries with different edits),
-# so routing its net again did not help. The cell of such a pin is
-# moved within its row by up to two sites into free space, every net on
-# it loses its wires, and the router runs again, at most five times. The
-# router's messages are read back for the pin's name.
-proc free_space_in_row {inst} {
-    set box [$inst getBBox]
-    set left -1
-    set right 1000000000
-    foreach other [[ord::get_db_block] getInsts] {
-        if {$other eq $inst} continue
-        set b [$other getBBox]
-        if {[$b yMax] <= [$box yMin] || [$b yMin] >= [$box yMax]} continue
-        if {[$b xMax] <= [$box xMin]} {
-            set left [expr {max($left, [$b xMax])}]
-        } elseif {[$b xMin] >= [$box xMax]} {
-            set right [expr {min($right, [$b xMin])}]
-        } else {
-            return {0 0}
-        }
-    }
-    return [list [expr {[$box xMin] - $left}] [expr {$right - [$box xMax]}]]
+# Hand-over to the router's session
+# The signatures of the routed wires go with the database, so that the
+# route's session can count the nets that it routed again. Checkpoints of
+# an earlier ECO route belong to other edits and are cleared.
+set channel [open $build/eco_wires.txt w]
+dict for {name signature} $wires {
+    puts $channel [list $name {*}$signature]
 }
-proc nudge_cell {inst} {
-    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
-    set step [$site getWidth]
-    lassign [free_space_in_row $inst] room_left room_right
-    lassign [$inst getLocation] x y
-    if {$room_right >= $step} {
-        set dx [expr {min($room_right / $step, 2) * $step}]
-    } elseif {$room_left >= $step} {
-        set dx [expr {-min($room_left / $step, 2) * $step}]
-    } else {
-        error "eco: no free site beside [$inst getName] to move it to"
-    }
-    $inst setLocation [expr {$x + $dx}] $y
-    return $dx
-}
-if {[dict size $touched] > 0} {
-    for {set try 1} {1} {incr try} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        if {$try >= 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-            error $message
-        }
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "DRT-1231 on $pin, which is not found"
-        }
-        set inst [$iterm getInst]
-        set dx [nudge_cell $inst]
-        set nets {}
-        foreach other [$inst getITerms] {
-            set net [$other getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend nets [$net getName]
-        }
-        check_placement
-        puts "eco: route try $try stopped on $pin without access; [$inst getName] moved by $dx DBU, nets [join $nets {, }] routed again"
-    }
-}
-set count 0
-if {[file exists $violations]} {
-    set channel [open $violations]
-    foreach line [split [read $channel] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr count
-        }
-    }
-    close $channel
-}
-puts "eco: $count router violations"
-if {$count > 0} {
-    error "detailed routing left $count violations"
-}
-if {![design_is_routed]} {
-    error "the design has unrouted nets"
-}
-
-# Rerouted nets
-set changed 0
-set added 0
-foreach net [routable_nets] {
-    set name [$net getName]
-    if {![dict exists $wires $name]} {
-        incr added
-    } elseif {[dict get $wires $name] ne [wire_signature $net]} {
-        incr changed
-    }
-}
-puts "eco: $changed nets routed again, $added new nets"
-save_stage eco
-
-# Extracted timing
-# The database is saved ahead of extraction, which drops the router's
-# patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $build/eco.spef
-}
-report_corners eco
-report_cells
+close $channel
+file delete -force $build/eco_checkpoints
+save_stage eco_grt

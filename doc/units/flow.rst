@@ -45,6 +45,8 @@ Stage          Script                      Content
 ``cts``        flow/cts.tcl                clock tree, SRAM clocks, setup and hold repair at SS and FF
 ``grt``        flow/global_route.tcl       global route, repair on its parasitics
 ``route``      flow/route.tcl              detailed route, antenna check
+``eco_grt``    flow/eco.tcl                top only: edits on the routed database, global route of touched nets
+``eco``        flow/eco_route.tcl          top only: detailed route of the touched nets, extraction
 ``final``      flow/finish.tcl             fill, ``final.odb``, DEF, netlist, SPEF, then ``final.gds``
 ``views``      flow/views.tcl              routed partition LEF and Liberty (SS, TT, FF), one corner a session
 =============  ==========================  ==========================================================
@@ -60,6 +62,10 @@ the platform's ``DONT_USE_CELLS`` (``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``),
 because DFFHQx4 has no scan twin and the platform's config.mk would overwrite
 a value set in the design's config. At the top, ``stp_engine`` is a black box
 of synthesis.
+
+At the top, every cell of the mask datapath is held in a square at the
+west edge, centred on the pixel pins, during global placement only
+(Specification, section 5.2).
 
 Placement is timed at the SS corner with the functional SDC, its 5% derates
 and its setup uncertainty, and the wire parasitics of the platform's
@@ -521,6 +527,30 @@ The detailed router runs with the thread count of the make command
 (``THREADS``). The stage fails when the router leaves any violation, or any
 net unrouted. ``check_antennas`` is run and its count is written to the
 log, although ASAP7's technology LEF has no antenna rules.
+
+The router writes its database after every pass that leaves violations
+(``route_checkpoints/RUN/drt_iterN.odb``). ``ROUTE_RESUME=last`` continues
+from the newest of them in a new run, which keeps every wire. In such a
+run the router's first three passes only route nets without wires, so
+repair starts at its fourth pass.
+
+11.3 Routed ECO
+---------------
+
+The top's final stage starts from a routed ECO. The ``eco_grt`` stage reads
+the routed database and the SPEF of its extraction, makes the edits of
+``flow/stp_top/eco_edits.tcl`` (clock drivers copied or moved to sinks
+over 55 ps of slew at SS, then design, setup and hold repair), legalizes
+only the new, moved and resized cells, removes the wires of every net on
+them and on their row neighbours within four sites, and routes those nets
+globally. The ``eco`` stage routes them in detail in a session of its
+own, so that the router builds its pin access once, on the final
+placement; in the ECO's own session it stopped on pins of unchanged flops
+without access (DRT-1231, runs/13). It writes its database after every
+pass. A DRT-1231 stop lists the pin and ends the session, and the
+Makefile starts a new one (six at most) from the last saved pass, with
+the listed pins' cells moved by up to two sites into free row space and
+their nets' wires removed. The stage then extracts and reports timing.
 
 12 Final stage and GDS
 ======================
