@@ -105,17 +105,21 @@ report_corners grt_routed
 # Repair
 # Each repair moves cells, and the nets it touched are routed again
 # incrementally, so that the stage ends with no overflow as well.
+#
+# At the top, timing read on the extracted route of run 12 was worse than
+# on this stage's estimate: setup by 9 ps on the worst path, hold by 22 ps
+# (SS) to 30 ps (FF). The routed ECO then needed 1,609 hold buffers and
+# 6,156 nets without wires, whose detailed route stopped twice on pins
+# without access (DRT-1231, runs/13). The top is therefore repaired here
+# to 15 ps of setup and 30 ps of hold, so that those cells are placed and
+# routed with the rest and the ECO is left with few nets.
+if {$level eq "stp_top"} {
+    set setup_margin 15
+    set hold_margin  30
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-# At the top, hold read on the extracted route of run 12 was 22 ps (SS) to
-# 30 ps (FF) worse than on this stage's estimate, and the routed ECO then
-# needed 1,609 hold buffers and 6,156 rerouted nets. The top's hold is
-# therefore repaired here to 30 ps, so that its buffers are placed and
-# routed with the rest and the ECO is left with the setup paths.
-if {$level eq "stp_top"} {
-    set hold_margin 30
-}
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize
