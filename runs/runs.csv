@@ -47,3 +47,7 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 46,stp_top,global route and repair (M6 clear under the bank straps),f1cb6a0,-18.8,-631.3,-0.5,2,,13338.7,94457,12_bank_bands.rst
 47,stp_top,detailed route (clean after 8 passes),f1cb6a0,,,,,0,13338.7,94457,12_bank_bands.rst
 48,stp_top,routed ECO repair (own estimate; route of run 12),529dfe3,-6.9,,10.0,,,,,13_routed_eco.rst
+49,stp_engine,sign-off from an empty build folder (PASS),e15243b,4.1,0.0,5.4,0,0,3740.2,28152,14_rebuild_mask_region.rst
+50,stp_top,placement (mask datapath spread along the band),0463202,-107.4,-860.7,,,,11989.0,80971,14_rebuild_mask_region.rst
+51,stp_top,placement (mask datapath region during global placement),8900390,1.5,0.0,,,,11885.1,80087,14_rebuild_mask_region.rst
+52,stp_top,clock tree,8900390,4.3,0.0,9.6,,,12973.0,91272,14_rebuild_mask_region.rst

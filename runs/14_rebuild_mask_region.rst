@@ -1,0 +1,188 @@
+===============================================================
+Run 14: Rebuild from an Empty Build Folder, Mask Datapath Region
+===============================================================
+
+The build folder of run 13 was not kept, so both levels were built again
+from an empty folder. The partition was rebuilt unchanged and signed off
+again. Before the top was placed, three changes went in, each against a
+cause read in runs/11 to runs/13 or in this run's first placement: the
+mask datapath is held together by the pixel pins during global
+placement, its stage 5 sums both chroma axes, and the top's hold is
+repaired to 30 ps at the global route. The ECO's detailed route now runs
+in sessions of its own, which continue from the router's last saved pass
+after a stop.
+
+1 Partition
+===========
+
+The partition's stages ran from the empty folder on 8 threads
+(``make -C flow THREADS=8 stp_engine_final stp_engine_views``, 27
+minutes), and ``signoff run signoff/stp_engine.toml -j 2`` on the result,
+with the checkout at e15243b (no change since runs/13 reaches the
+partition). The result is the same as in runs/11 and runs/13 to the last
+digit:
+
+.. code-block:: text
+
+   place: worst slack 16.4 ps, total negative slack 0.0 ps
+   grt: SS setup 5.3 ps (tns 0.0), hold 18.6 ps
+   grt: FF setup 177.9 ps (tns 0.0), hold 10.0 ps
+   cells: 28152, area 3740.2 um2, LVT 20.6%, RVT 61.8%, SLVT 17.5%
+   figures: ... setup_slack_ns=0.004065 hold_slack_ns=0.005408 ... ir_drop_pct=0.531 ... power_mw=29.057
+   SIGNOFF PASS stp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+2 Mask Datapath
+===============
+
+2.1 Where its cells were placed
+-------------------------------
+
+The top's first placement of this run (the flow of c48175f with the
+stage-5 change of section 2.3) ended at -107.4 ps (total -860.7 ps), all
+of it in the mask datapath. The worst path ran from ``dist_shift[1]`` in
+the register block through four buffers (290 ps of wire) into the shift
+and saturation of stage 6, and then through a 170 ps wire to
+``s6_index[4]``; the next were stage-4 multipliers (``s4_cb_part1``,
+-68.5 ps), whose digit inputs crossed 230 ps of buffered wire. The
+centre of the cells of each stage, from the placed database (a short
+Tcl query, not committed), shows why:
+
+=====================  ======  ===========================  =========
+Cells                  Count   x (10th to 90th percentile)  y
+=====================  ======  ===========================  =========
+stage 1 flops          71      126 to 131 um                68 um
+stage 2 flops          199     142 to 199 um                80 um
+stage 3 flops          79      197 to 397 um                120 um
+stage 4 flops          195     387 to 437 um                139 um
+stage 5 flops          40      403 to 433 um                140 um
+datapath logic         1,410   136 to 426 um                121 um
+stage 8 and 9 flops    72      2 to 26 um                   54 to 59 um
+weight table           576     4 to 44 um                   155 um
+=====================  ======  ===========================  =========
+
+The datapath runs from the pixel pins in the west to the east end of the
+448 um band and back to the output pins, about 800 um of wire for a
+pipeline whose ends are both at the west edge. The south-west corner
+was taken by the skin model, the box merge and the register block, so
+the multipliers went to the free rows in the east. Stage 6 was the stage
+that carried the way back.
+
+2.2 Region for global placement
+-------------------------------
+
+The placement stage now puts every cell of ``u_mask_datapath`` into a
+region at the west edge, centred on the pixel pins, for global placement
+only (``flow/place.tcl``). The region is a square sized for the
+datapath's cell area at the placement density with the 1.3 growth
+allowance (68.0 um side). The region and its group are removed after
+global placement, so that repair buffers, the legalizer and the later
+stages are not bound to it. This OpenROAD keeps a group's cells inside
+its region as a hard constraint in global placement; the stage with
+timing-driven and routability-driven placement ran without a warning.
+
+The two placements of the same netlist (pins.odb of this run), the
+second in a scratch copy of the flow on 4 threads:
+
+==========================  =====================  ======================
+Figure                      without region         with region
+==========================  =====================  ======================
+after legalization          -197.1 ps (-4,871.0)   -144.8 ps (-6,234.9)
+after setup repair          -107.4 ps (-860.7)     +1.5 ps (0.0)
+cells                       80,971                 80,087
+cell area                   11,989.0 um2           11,885.1 um2
+==========================  =====================  ======================
+
+2.3 Stage 5 sums both axes
+--------------------------
+
+Stage 6 held the final 39-bit add of the two axes, the variable shift
+and the saturation, and its capture flops sit by the weight table, so
+the same cycle carried the carry chain and the wire (-94.0 ps placed in
+runs/11, -28.2 ps routed in runs/12, -6.9 ps after the routed ECO in
+runs/13). Stage 5 now sums the six partial products of both axes in one
+tree into ``s5_distance`` (commit 0463202), so stage 6 has only the shift
+and the saturation. The value is the same modulo 2^39 as before, the
+latency at the pins stays 12 cycles, and stage 5 holds 39 flops in place
+of 78. The sign-off bench, coverage and mutants were run again on it:
+
+.. code-block:: text
+
+   figures: bench_lane_features_per_kcycle=1292 bench_bank_conflict_permille=192 bench_pixel_latency_cycles=12 bench_round_trip_cycles=5
+   coverage: lines 99.9%, branches 99.7%
+   PASS  mutants      2 of 2 items passed, 462 s   (29 of 30, 17 of 20 in control logic, the same survivors as before)
+
+3 Hold at the Global Route
+==========================
+
+Hold read on run 12's extracted route was 22 ps (SS) to 30 ps (FF) worse
+than on the global route's estimate, and the routed ECO of run 13 needed
+1,609 hold buffers and 6,156 nets without wires, whose detailed route
+took 35 to 38 minutes a pass. The top's hold is now repaired to 30 ps at
+the global route (commit e15243b), so that those buffers are placed and
+routed with the rest, and the ECO is left with the setup paths.
+
+4 ECO Route in Sessions of Its Own
+==================================
+
+The ECO stage now ends after the global route of the touched nets
+(``eco_grt.odb``), and the detailed route runs in a new session
+(``flow/eco_route.tcl``). This OpenROAD's router keeps its pin access
+alive through a session once built and updates it on every later move of
+a cell; in run 13 both pins that stopped the route (DRT-1231) belonged to
+flops that had not changed, and the second came after the retry had
+moved a cell in the same session. In a session of its own the pin access
+is built once, on the final placement.
+
+The route writes its database after every pass, as the route stage
+does. A DRT-1231 stop lists the pin in ``eco_checkpoints/stops.txt`` and
+ends the session; the Makefile starts it again (six tries at most), and
+the new session starts from the newest saved pass, moves the cells of
+the listed pins by up to two sites and removes their nets' wires. The
+same continuation serves after a session end (``ECO_RESUME=last``).
+
+The mechanism was tried on the partition's routed database on 2 threads
+(hold repair only, 474 touched nets): the first session was stopped
+after its first pass (1,130 markers, ``drt_iter0.odb`` written), a stop
+was listed by hand for ``u_control.blocked[0]`` pin D, and the second
+session read:
+
+.. code-block:: text
+
+   eco_route: run 2 from eco_checkpoints/1/drt_iter0.odb
+   eco_route: u_control.blocked\[0\]$_SDFFE_PP0P_ moved by 108 DBU for u_control.blocked\[0\]$_SDFFE_PP0P_/D (stop of run 1), nets clknet_leaf_15_clk_core_regs, _0030_, _0196_, net504, net2890 routed again
+   [INFO DRT-0199]   Number of violations = 1049.
+
+The third session then stopped before routing on the moved pin's cell:
+it had no free site beside it in its row. Such a cell is now mirrored in
+place (R0 and MY, MX and R180), which moves its pins as well. The fourth
+session mirrored the flop (MX to R180) and routed on.
+
+5 Top Placement and Tree
+========================
+
+The top's stages ran on 14 threads from its synthesis with the changes of
+sections 2 and 3 (``make -C flow THREADS=14 stp_top_grt``). The place
+stage on 14 threads gave the same figures as the scratch run on 4:
+
+.. code-block:: text
+
+   place_density: cells 11454.8 um2, free core 67495.9 um2, target density 0.441
+   place_region: mask datapath 12859 cells, 1570.1 um2, in 68.0 x 68.0 um at (2.2, 11.7)
+   legal: worst slack -144.8 ps, total negative slack -6234.9 ps
+   place: worst slack 1.5 ps, total negative slack 0.0 ps
+   cells: 80087, area 11885.1 um2, LVT 28.7%, RVT 50.9%, SLVT 20.4%
+   cts_partition: u_engine0 from delaynet_69_clk_core, pin at 171.2 ps for 169.9 ps (mean 364.7, insertion 194.9)
+   cts: clk_core SS latency mean 384.0 ps, min 170.9, max 448.1, 13858 pins
+   [INFO RSZ-0032] Inserted 9432 hold buffers.
+   cts: SS setup 4.3 ps (tns 0.0), hold 10.0 ps
+   cts: FF setup 164.5 ps (tns 0.0), hold 9.6 ps
+   cells: 91272, area 12973.0 um2, LVT 25.2%, RVT 55.0%, SLVT 19.8%
+
+Against run 11 (the same floorplan and tree, without the region), the
+tree's stage ends at +4.3 ps of setup where run 11 had -77.4 ps, with 558
+fewer hold buffers and a mean insertion 18 ps shorter. The picture shows
+the top after its tree: the mask datapath is the dense square at the
+west edge below the bank row, and the east end of the rows south of the
+banks, where its multipliers were, is now sparse.
+
+.. image:: ../doc/images/stp_top_run14_cts.png
