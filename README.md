@@ -15,40 +15,32 @@ hardened cascade-engine partitions (`stp_engine`) and a top (`stp_top`).
 ## Status
 
 The partition `stp_engine` is **signed off**: SIGNOFF PASS at commit
-529dfe3 on the databases of run 11 (runs/13), as in a whole run from an
-empty build folder with the flow of commit ba5c964 (runs/11) and at
-e3f54b5 (runs/10), dab776e (runs/09) and 75b1e16 (runs/08). The top is
-**not signed off**. The RTL is frozen at commit 2ba38b6 (runs/07).
+e15243b on databases built from an empty build folder (runs/14), with the
+same figures as at 529dfe3 (runs/13), ba5c964 (runs/11) and earlier. The
+top is **not signed off**. The RTL was frozen at commit 2ba38b6 (runs/07);
+one change followed, in mask stage 5 (commit 0463202, runs/14), with the
+bench, coverage and mutants run again on it.
 
-The top has been rebuilt on the 54% outline of the freeze, with a power
-grid, clock tree and scan stitching designed against the faults of its
-first route (runs/09), and built from an empty build folder with the flow
-of commit ba5c964 up to its tree (runs/11). In runs/12 (commit f1cb6a0)
-its detailed route ended clean after eight passes in 2 h 10 min on 14
-threads. On that route without its ECO, sign-off passed routing, DRC (0
-violations on its sample of windows), LVS, IR, macros, crossings,
-equivalence, RTL match, the gate-level runs and levels. It left open
-setup (-28.2 ps at SS, the mask datapath's stage 6), hold (-10.1 ps at
-FF; -19.8 ps in shift at the request synchronizer), slew on 129 pins,
-clock slew (97.5 ps at TT on 17 register clock pins, against 60 ps) and
-one unbounded scan path into a clk_reg flop.
+In runs/12 (commit f1cb6a0) the rebuilt top's detailed route ended clean
+after eight passes, and sign-off passed routing, DRC, LVS, IR (1.204%),
+macros, crossings, equivalence, RTL match, the gate-level runs and levels
+on it. Setup (-28.2 ps at SS in the mask datapath), hold, slew, clock
+slew and one scan crossing stayed open. The routed ECO of runs/13 fixed
+those at their causes but its detailed route never finished: each pin
+without access (DRT-1231) stopped the router and the retry started again
+from the first pass.
 
-Run 13 (commits 27fb154 to 529dfe3) fixes the causes of those items in
-the routed ECO stage and the constraints: the clock pins over the slew
-limit get a copy of their driver placed among them (or the driver moves
-to them), the scan input into the clk_reg flops of chain 9 is bounded as
-a crossing, the flow keeps the shift-mode hold check from clk_reg to
-clk_core, and a pin that stops the ECO's router (DRT-1231) has its cell
-moved by up to two sites. On its own estimate the ECO repairs setup to
--6.9 ps (s5_cr[5] to s6_index[4]) and hold to +10.0 ps with 1,609 hold
-buffers. The stage-6 path stays short: it ends in 370 um of wire from the
-datapath's logic in the east to the flop by the weight lookup in the
-west, which the repair could size but not buffer. The ECO's detailed
-route did not finish in run 13: each pin without access (DRT-1231) stops
-the router, and its retry starts again from the first pass; a second
-such pin came in the third pass, after 75 minutes. Run 13 therefore has
-no finished ECO, no final stage made from it and no sign-off of it; the
-final stage in the build folder is still run 12's. Every open check is
+Run 14 (commits 0463202 to 1efdc10) rebuilds both levels from an empty
+build folder. The mask datapath, which global placement had spread from
+the pixel pins to the east end of the band and back, is held by the pixel
+pins during global placement, and its stage 5 now sums both chroma axes.
+The top's placement went from -107.4 ps to +1.5 ps and its tree from
+-77.4 ps (runs/11) to +4.3 ps. The global route stage repairs the top to
+15 ps of setup and 30 ps of hold, so that the routed ECO is left with few
+nets, and the ECO's detailed route runs in sessions of its own that save
+every pass and continue after a DRT-1231 stop. The top's global route,
+detailed route and ECO of run 14 are in progress, so the top's routed
+figures in the table are still those of runs/12. Every open check is
 listed in signoff/pending with its last figure.
 
 Closed at this stage:
@@ -58,7 +50,7 @@ Closed at this stage:
   run-time kit (`make checks` shows that such an instance fails to link)
 - the partition: routed clean, DRC and LVS clean, +4.1 ps setup and +5.4 ps
   hold in both modes at SS, TT and FF with extracted parasitics, IR drop
-  0.531% fed only at the top's M8 crossings, 29.06 mW on the workload, 27
+  0.531% fed only at the top's M8 crossings, 29.06 mW on the workload, 28
   of 30 mutants (18 of 20 in control logic), 100% of lines and branches;
   its routed views (LEF and SS, TT and FF Liberty) feed the top
 - at the top, in sign-off: bench (now with the out-of-order box merge
@@ -78,19 +70,19 @@ Closed at this stage:
 
 Open:
 
-- the top's routed ECO (runs/13): its detailed route loses every pass
-  at a DRT-1231 stop and has not yet finished; slack, slew, clock slew
-  and the scan crossing are fixed at their causes in the ECO stage and
-  the constraints, and have not yet been judged by sign-off
-- the top's setup at SS: the mask datapath's stage 6 (a 39-bit add, a
-  variable shift and a saturation, s5_cr to s6_index) stays about 6.9 ps
-  short after the routed ECO's repair. Its capture flops sit by the
-  weight lookup 370 um west of its logic; the fix is placement of the
-  mask datapath by its data flow, or an RTL split of the stage, both of
-  which need a new placement and route of the top
-- hold repair at the top's tree adds about 10,000 buffers, most of them on
-  scan inputs between flops under different clock gates
-- the top's clock insertion is about 400 ps (mean at SS), and on its
+- the top's routed ECO: its detailed route stopped on pins without
+  access (DRT-1231) in runs/13; it now continues from its last saved pass
+  after such a stop (tried on the partition, runs/14), and has not yet
+  run on the top; slack, slew, clock slew and the scan crossing are
+  fixed at their causes in the ECO stage and the constraints, and have
+  not yet been judged by sign-off
+- the top's setup at SS on a finished route: the mask datapath's stage 6
+  stayed 6.9 ps short after run 13's ECO; run 14 places the datapath by
+  the pixel pins and sums both axes in stage 5 (placement +1.5 ps, tree
+  +4.3 ps), and its route is not finished
+- hold repair at the top's tree adds about 9,400 buffers (runs/14), most of
+  them on scan inputs between flops under different clock gates
+- the top's clock insertion is about 384 ps (mean at SS, runs/14), and on its
   latest path the tree builder's balancing buffers make up 11 of 19 stages
   and about 200 ps (runs/10)
 - `make signoff` has not yet been run from a clean checkout for the top
@@ -99,7 +91,9 @@ Open:
   (runs/10 shows the rebuilt top after its tree)
 
 The figures of this section come from stage-by-stage runs in one build
-folder at the commits named, not from a `make signoff` run. The top's
+folder at the commits named, not from a `make signoff` run. Those of
+runs/14 come from the flow's make targets run by hand from an empty build
+folder. The top's
 figures of runs/11 come from the stages of `make signoff` run by hand in
 the same order from an empty build folder; those of runs/12 from its
 global route on, on the same build folder, and those of runs/13 from the
