@@ -106,16 +106,14 @@ report_corners grt_routed
 # Each repair moves cells, and the nets it touched are routed again
 # incrementally, so that the stage ends with no overflow as well.
 #
-# At the top, timing read on the extracted route of run 12 was worse than
-# on this stage's estimate: setup by 9 ps on the worst path, hold by 22 ps
-# (SS) to 30 ps (FF). The routed ECO then needed 1,609 hold buffers and
-# 6,156 nets without wires, whose detailed route stopped twice on pins
-# without access (DRT-1231, runs/13). The top is therefore repaired here
-# to 15 ps of setup and 30 ps of hold, so that those cells are placed and
-# routed with the rest and the ECO is left with few nets.
+# At the top, setup read on the extracted route of run 12 was 9 ps worse
+# than on this stage's estimate on the worst path, so the top is repaired
+# here to 15 ps of setup. Its hold moved by 22 ps (SS) to 30 ps (FF), but
+# on few paths: the routed ECO repaired 1,416 endpoints to 10 ps, while a
+# 30 ps margin here took in 17,443 endpoints (runs/14), so hold keeps its
+# 10 ps and the ECO repairs the rest.
 if {$level eq "stp_top"} {
     set setup_margin 15
-    set hold_margin  30
 }
 global_route -start_incremental
 repair_design
