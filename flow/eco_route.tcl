@@ -49,18 +49,6 @@ proc checkpoint_passes {run} {
     return [lsort -integer $passes]
 }
 
-proc count_violations {report} {
-    set count 0
-    set channel [open $report]
-    foreach line [split [read $channel] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr count
-        }
-    }
-    close $channel
-    return $count
-}
-
 # Each line of stops.txt holds the run that stopped and the pin.
 proc listed_stops {} {
     global stops
@@ -200,8 +188,101 @@ puts "eco_route: $bare nets without wires"
 set violations $build/reports/eco_drc.rpt
 file mkdir [file dirname $violations]
 file delete $violations
+# A continued run is stepped through the router's own schedule of
+# passes: one pass that routes the nets without wires, then the repair
+# passes from the fourth row of the schedule on. Left to itself the router
+# would spend its first three passes on routing only the nets without
+# wires again, and the third of them, whose workers are shifted by five
+# GCells, is where both stops on the partition came (runs/14). Stepped
+# passes write no database of their own, so the run saves one at its end.
+# Each row gives the worker size and offset in GCells, the maze
+# iterations, the costs of DRC, markers and fixed shapes (in the router's
+# units, 8 for a route shape and 32 for a marker), the marker decay, the
+# rip-up mode (0 DRC, 1 all, 2 near DRC, 3 incremental) and whether the
+# guides are followed.
+set shape  8
+set marker 32
+set repair_passes [list \
+    {7  0  8 $shape $marker [expr {2*$shape}] 0.950 0 0} \
+    {7 -1  8 $shape $marker [expr {2*$shape}] 0.950 0 0} \
+    {7 -2  8 $shape $marker [expr {2*$shape}] 0.950 0 0} \
+    {7 -3  8 $shape $marker [expr {2*$shape}] 0.950 0 0} \
+    {7 -4  8 $shape $marker [expr {2*$shape}] 0.950 0 0} \
+    {7 -5  8 $shape $marker [expr {2*$shape}] 0.950 0 0} \
+    {7 -6  8 $shape $marker [expr {2*$shape}] 0.950 0 0} \
+    {7  0  8 [expr {2*$shape}] $marker [expr {3*$shape}] 0.950 0 0} \
+    {7 -1  8 [expr {2*$shape}] $marker [expr {3*$shape}] 0.950 0 0} \
+    {7 -2  8 [expr {2*$shape}] $marker [expr {3*$shape}] 0.950 0 0} \
+    {7 -3  8 [expr {2*$shape}] $marker [expr {3*$shape}] 0.950 0 0} \
+    {7 -4  8 [expr {2*$shape}] $marker [expr {3*$shape}] 0.950 0 0} \
+    {7 -5  8 [expr {2*$shape}] $marker [expr {4*$shape}] 0.950 0 0} \
+    {7 -6  8 [expr {2*$shape}] $marker [expr {4*$shape}] 0.950 0 0} \
+    {7 -3  8 $shape $marker [expr {4*$shape}] 0.950 1 0} \
+    {7  0  8 [expr {4*$shape}] $marker [expr {4*$shape}] 0.950 0 0} \
+    {7 -1  8 [expr {4*$shape}] $marker [expr {4*$shape}] 0.950 0 0} \
+    {7 -2  8 [expr {4*$shape}] $marker [expr {10*$shape}] 0.950 0 0} \
+    {7 -3  8 [expr {4*$shape}] $marker [expr {10*$shape}] 0.950 0 0} \
+    {7 -4  8 [expr {4*$shape}] $marker [expr {10*$shape}] 0.950 0 0} \
+    {7 -5  8 $shape $marker [expr {10*$shape}] 0.950 2 0} \
+    {7 -6  8 [expr {4*$shape}] $marker [expr {10*$shape}] 0.950 0 0} \
+    {5 -2  8 $shape $marker [expr {10*$shape}] 0.950 1 0} \
+    {7  0  8 [expr {8*$shape}] [expr {2*$marker}] [expr {10*$shape}] 0.950 0 0} \
+    {7 -1  8 [expr {8*$shape}] [expr {2*$marker}] [expr {10*$shape}] 0.950 0 0} \
+    {7 -2  8 [expr {8*$shape}] [expr {2*$marker}] [expr {10*$shape}] 0.950 0 0} \
+    {7 -3  8 [expr {8*$shape}] [expr {2*$marker}] [expr {10*$shape}] 0.950 0 0} \
+    {7 -4  8 $shape $marker [expr {50*$shape}] 0.950 2 0} \
+    {7 -5  8 [expr {8*$shape}] [expr {2*$marker}] [expr {50*$shape}] 0.950 0 0} \
+    {7 -6  8 [expr {8*$shape}] [expr {2*$marker}] [expr {50*$shape}] 0.950 0 0} \
+    {3 -1  8 $shape $marker [expr {50*$shape}] 0.950 1 0} \
+    {7  0  8 [expr {16*$shape}] [expr {4*$marker}] [expr {50*$shape}] 0.950 0 0} \
+    {7 -1  8 [expr {16*$shape}] [expr {4*$marker}] [expr {50*$shape}] 0.950 0 0} \
+    {7 -2  8 [expr {16*$shape}] [expr {4*$marker}] [expr {50*$shape}] 0.950 0 0} \
+    {7 -3  8 $shape $marker [expr {50*$shape}] 0.950 2 0} \
+    {7 -4  8 [expr {16*$shape}] [expr {4*$marker}] [expr {50*$shape}] 0.950 0 0} \
+    {7 -5  8 [expr {16*$shape}] [expr {4*$marker}] [expr {50*$shape}] 0.950 0 0} \
+    {7 -6  8 [expr {16*$shape}] [expr {4*$marker}] [expr {100*$shape}] 0.990 0 0} \
+    {3 -2  8 $shape $marker [expr {100*$shape}] 0.990 1 0} \
+    {7  0 16 [expr {16*$shape}] [expr {4*$marker}] [expr {100*$shape}] 0.990 0 0} \
+    {7 -1 16 [expr {16*$shape}] [expr {4*$marker}] [expr {100*$shape}] 0.990 0 0} \
+    {7 -2 16 $shape $marker [expr {100*$shape}] 0.990 2 0} \
+    {7 -3 16 [expr {16*$shape}] [expr {4*$marker}] [expr {100*$shape}] 0.990 0 0} \
+    {7 -4 16 [expr {16*$shape}] [expr {4*$marker}] [expr {100*$shape}] 0.990 0 0} \
+    {7 -5 16 [expr {16*$shape}] [expr {4*$marker}] [expr {100*$shape}] 0.990 0 0} \
+    {7 -6 16 [expr {16*$shape}] [expr {4*$marker}] [expr {100*$shape}] 0.990 0 0} \
+    {3  0  8 $shape $marker [expr {100*$shape}] 0.990 1 0} \
+    {7  0 32 [expr {32*$shape}] [expr {8*$marker}] [expr {100*$shape}] 0.999 0 0} \
+    {7 -1 32 $shape $marker [expr {100*$shape}] 0.999 2 0} \
+    {7 -2 32 [expr {32*$shape}] [expr {8*$marker}] [expr {100*$shape}] 0.999 0 0} \
+    {7 -3 32 [expr {32*$shape}] [expr {8*$marker}] [expr {100*$shape}] 0.999 0 0} \
+    {7 -4 32 [expr {32*$shape}] [expr {8*$marker}] [expr {100*$shape}] 0.999 0 0} \
+    {7 -5 32 [expr {32*$shape}] [expr {8*$marker}] [expr {100*$shape}] 0.999 0 0} \
+    {7 -6 32 [expr {32*$shape}] [expr {8*$marker}] [expr {100*$shape}] 0.999 0 0} \
+    {3 -1  8 $shape $marker [expr {100*$shape}] 0.999 1 0} \
+    {7  0 64 $shape $marker [expr {100*$shape}] 0.999 2 0} \
+    {7 -1 64 [expr {64*$shape}] [expr {16*$marker}] [expr {100*$shape}] 0.999 0 0} \
+    {7 -2 64 [expr {64*$shape}] [expr {16*$marker}] [expr {100*$shape}] 0.999 0 0} \
+    {7 -3 64 [expr {64*$shape}] [expr {16*$marker}] [expr {100*$shape}] 0.999 0 0} \
+    {7 -4 64 [expr {64*$shape}] [expr {16*$marker}] [expr {100*$shape}] 0.999 0 0} \
+    {7 -5 64 [expr {64*$shape}] [expr {16*$marker}] [expr {100*$shape}] 0.999 0 0} \
+    {7 -6 64 [expr {64*$shape}] [expr {16*$marker}] [expr {100*$shape}] 0.999 0 0}]
+
 set failed 0
-if {$resume || $bare > 0} {
+if {$resume} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -single_step_dr -output_drc $checkpoints/$run/eco_drc.rpt -verbose 1
+        drt::step_dr 7 0 3 $shape $shape $shape 0.950 3 1
+        puts "eco_route: routing pass, [detailed_route_num_drvs] violations"
+        set pass 0
+        foreach row $repair_passes {
+            if {[detailed_route_num_drvs] == 0} break
+            drt::step_dr {*}[subst $row]
+            puts "eco_route: repair pass [incr pass], [detailed_route_num_drvs] violations"
+        }
+        drt::step_end
+    } message]
+    set output [utl::teeStringEnd]
+} elseif {$bare > 0} {
     set_debug_level DRT snapshot 1
     detailed_route_debug -snapshot_dir $checkpoints/$run
     utl::teeStringBegin
@@ -227,7 +308,9 @@ if {[file exists $checkpoints/$run/eco_drc.rpt]} {
     file copy -force $checkpoints/$run/eco_drc.rpt $violations
 }
 
-set count [expr {[file exists $violations] ? [count_violations $violations] : 0}]
+# The router's own count, since a stepped run writes its report only at
+# its end
+set count [expr {($resume || $bare > 0) ? [detailed_route_num_drvs] : 0}]
 puts "eco_route: $count router violations"
 if {$count > 0} {
     error "detailed routing left $count violations"

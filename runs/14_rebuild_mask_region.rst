@@ -152,10 +152,50 @@ session read:
    eco_route: u_control.blocked\[0\]$_SDFFE_PP0P_ moved by 108 DBU for u_control.blocked\[0\]$_SDFFE_PP0P_/D (stop of run 1), nets clknet_leaf_15_clk_core_regs, _0030_, _0196_, net504, net2890 routed again
    [INFO DRT-0199]   Number of violations = 1049.
 
-The third session then stopped before routing on the moved pin's cell:
-it had no free site beside it in its row. Such a cell is now mirrored in
-place (R0 and MY, MX and R180), which moves its pins as well. The fourth
-session mirrored the flop (MX to R180) and routed on.
+Its third pass stopped at its start on another pin without access, of a
+flop that the ECO had not changed:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1041.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_slots/g_slot\[6\].sum_q\[58\]$_SDFF_PP0_/D does not have access point
+   eco_route: stopped on u_slots/g_slot\[6\].sum_q\[58\]$_SDFF_PP0_/D without access in run 2
+
+The third session stopped before routing: that flop had no free site
+beside it in its row. Such a cell is now mirrored in place (R0 and MY,
+MX and R180), which moves its pins as well. The fourth session mirrored
+it and stopped at the start of its third pass again, on a third flop of
+the same kind (``g_slot[0].sum_q[38]`` D). Both stops came at the start
+of the router's third pass, the last of the three in which it routes
+only the nets without wires, with its workers shifted by five GCells;
+the router raises DRT-1231 when none of a pin's access points lies inside
+the worker that takes the pin.
+
+A continued run is therefore now stepped through the router's schedule
+(``detailed_route -single_step_dr`` and ``drt::step_dr``): one pass
+that routes the nets without wires, and then the repair passes from the
+fourth row of the router's schedule on. The fifth session did this from
+the fourth's last saved pass, with ``sum_q[38]`` not moved, and ended
+clean:
+
+.. code-block:: text
+
+   eco_route: run 5 from eco_checkpoints/4/drt_iter1.odb
+   eco_route: routing pass, 1040 violations
+   eco_route: repair pass 1, 439 violations
+   eco_route: repair pass 2, 1 violations
+   eco_route: repair pass 3, 0 violations
+   eco_route: 0 router violations
+   eco_route: 1006 nets routed again, 95 new nets
+   eco: SS setup 5.5 ps (tns 0.0), hold 21.6 ps
+   eco: FF setup 186.7 ps (tns 0.0), hold 9.2 ps
+
+This was a trial of the mechanism on the partition's routed database,
+outside its flow; the partition's signed-off databases were not changed,
+and the trial's files were removed. Whether a stepped repair pass with
+workers shifted by five GCells can raise DRT-1231 as well was not seen,
+since the route ended after three repair passes.
 
 5 Top Placement and Tree
 ========================
