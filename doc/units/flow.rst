@@ -549,8 +549,14 @@ placement; in the ECO's own session it stopped on pins of unchanged flops
 without access (DRT-1231, runs/13). It writes its database after every
 pass. A DRT-1231 stop lists the pin and ends the session, and the
 Makefile starts a new one (six at most) from the last saved pass, with
-the listed pins' cells moved by up to two sites into free row space and
-their nets' wires removed. The stage then extracts and reports timing.
+the listed pins' cells moved by up to two sites into free row space, or
+mirrored where the row has none, and their nets' wires removed. A
+continued session is stepped through the router's own schedule: one
+pass that routes the nets without wires, then its repair passes from the
+fourth row on. The router's second and third passes, which would only
+route nets without wires again, are left out; both stops of the trial on
+the partition came at the start of the third (runs/14). The stage then
+extracts and reports timing.
 
 12 Final stage and GDS
 ======================
