@@ -31,6 +31,16 @@ digit:
    figures: ... setup_slack_ns=0.004065 hold_slack_ns=0.005408 ... ir_drop_pct=0.531 ... power_mw=29.057
    SIGNOFF PASS stp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The top's changes of sections 2.2 and 3 sit in ``flow/place.tcl`` and
+``flow/global_route.tcl``, which the partition's stages share, behind a
+test of the level. They made the partition's placement and global route
+out of date by date only. One make run did rebuild the partition's global
+route after the first edit of ``global_route.tcl``; it gave the same
+figures and a database of the same size (29,304,938 bytes). The
+partition's stages and views, and the top's stages that read the views,
+were then marked up to date with ``touch`` in their order rather than run
+again. A build from an empty folder runs them all.
+
 2 Mask Datapath
 ===============
 
@@ -111,15 +121,21 @@ of 78. The sign-off bench, coverage and mutants were run again on it:
    coverage: lines 99.9%, branches 99.7%
    PASS  mutants      2 of 2 items passed, 462 s   (29 of 30, 17 of 20 in control logic, the same survivors as before)
 
-3 Hold at the Global Route
-==========================
+3 Margins at the Global Route
+=============================
 
-Hold read on run 12's extracted route was 22 ps (SS) to 30 ps (FF) worse
-than on the global route's estimate, and the routed ECO of run 13 needed
-1,609 hold buffers and 6,156 nets without wires, whose detailed route
-took 35 to 38 minutes a pass. The top's hold is now repaired to 30 ps at
-the global route (commit e15243b), so that those buffers are placed and
-routed with the rest, and the ECO is left with the setup paths.
+On run 12's extracted route the top's worst setup path was 9 ps worse
+than on the global route's estimate, and hold 22 ps (SS) to 30 ps (FF)
+worse. The routed ECO of run 13 then needed 1,609 hold buffers and
+6,156 nets without wires, whose detailed route took 35 to 38 minutes a
+pass. The global route stage first repaired the top to 15 ps of setup
+and 30 ps of hold (commits e15243b and 649b878). Setup repair ended
+short of the 15 ps, as expected, but hold repair took in 17,443
+endpoints, where the ECO of run 13 had to repair 1,416 to 10 ps on the
+extracted route: the move from estimate to extraction falls on few
+paths. That stage was stopped during its hold repair, about 75 minutes after
+it started, and the top's hold margin went back to 10 ps (commit
+9045660). The 15 ps of setup stays.
 
 4 ECO Route in Sessions of Its Own
 ==================================
