@@ -242,3 +242,36 @@ west edge below the bank row, and the east end of the rows south of the
 banks, where its multipliers were, is now sparse.
 
 .. image:: ../doc/images/stp_top_run14_cts.png
+
+6 Top Global Route
+==================
+
+The global route stage, with the top repaired to 15 ps of setup and
+10 ps of hold (commit 9045660), ended without overflow (the stage stops
+on any) after 18 minutes:
+
+.. code-block:: text
+
+   grt_routed: SS setup -23.2 ps (tns -978.0), hold -10.6 ps
+   grt_routed: FF setup 173.8 ps (tns 0.0), hold -8.3 ps
+   [INFO RSZ-0038] Inserted 123 buffers in 122 nets.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 453 hold buffers.
+   grt: clk_core SS latency mean 391.2 ps, min 174.1, max 456.4, 13858 pins
+   grt: SS setup 8.9 ps (tns 0.0), hold 10.2 ps
+   grt: FF setup 170.3 ps (tns 0.0), hold 6.0 ps
+   cells: 92036, area 13054.3 um2, LVT 25.0%, RVT 55.0%, SLVT 20.0%
+
+==========================  ===================  ===================
+Figure at the global route  run 12 (f1cb6a0)     run 14 (9045660)
+==========================  ===================  ===================
+setup at SS                 -18.8 ps (-631.3)    +8.9 ps (0.0)
+hold at SS, FF              -0.5 ps (FF)         +10.2 ps, +6.0 ps
+hold buffers of the stage   (not recorded)       453
+cells                       94,457               92,036
+cell area                   13,338.7 um2         13,054.3 um2
+==========================  ===================  ===================
+
+The detailed route (``make -C flow THREADS=14 stp_top_final``, which goes
+on through extraction, the ECO stages, the final stage and the GDS)
+started at 00:27 on 14 threads.
