@@ -266,8 +266,7 @@ on any) after 18 minutes:
 Figure at the global route  run 12 (f1cb6a0)     run 14 (9045660)
 ==========================  ===================  ===================
 setup at SS                 -18.8 ps (-631.3)    +8.9 ps (0.0)
-hold at SS, FF              -0.5 ps (FF)         +10.2 ps, +6.0 ps
-hold buffers of the stage   (not recorded)       453
+hold at SS, FF              +10.3 ps, -0.5 ps    +10.2 ps, +6.0 ps
 cells                       94,457               92,036
 cell area                   13,338.7 um2         13,054.3 um2
 ==========================  ===================  ===================
