@@ -274,3 +274,53 @@ cell area                   13,338.7 um2         13,054.3 um2
 The detailed route (``make -C flow THREADS=14 stp_top_final``, which goes
 on through extraction, the ECO stages, the final stage and the GDS)
 started at 00:27 on 14 threads.
+
+7 Top Detailed Route
+====================
+
+The route stage ended clean after eight passes in 53 minutes on 14
+threads, against 2 hours 10 minutes in run 12, with no antenna violation
+(ASAP7's technology LEF has no antenna rules). The markers after each
+pass were 23,995, 3,724, 2,253, 106, 5, 4, 4 and 0 (run 12: 30,728 and
+6,579 after its first two). The first pass took 14 minutes and 30.2 GB
+at its peak. The extraction of the routed database read:
+
+.. code-block:: text
+
+   route: 0 router violations
+   route: 0 antenna violations
+   route_extracted: clk_core SS latency mean 367.4 ps, min 156.2, max 437.4, 13858 pins
+   route_extracted: SS setup 6.2 ps (tns 0.0), hold -4.6 ps
+   route_extracted: FF setup 158.8 ps (tns 0.0), hold -1.6 ps
+
+Setup holds on the extracted route for the first time at the top (run 12:
+-28.2 ps). Hold is 4.6 ps short at SS and 1.6 ps at FF in the flow's
+view.
+
+8 Top Routed ECO
+================
+
+The ECO stage's view (which also times the shift-mode paths from
+``clk_reg`` to ``clk_core``) read SS hold -11.9 ps and FF hold -10.8 ps
+before its edits. No clock pin was over 55 ps of slew at SS, so no
+clock driver was copied or moved. Design repair resized 28 cells and
+added 11 buffers for 85 slew violations, and hold repair added 795
+buffers; 3,184 nets lost their wires (1,626 on changed cells, 1,558 on
+their neighbours), half of run 13's 6,156.
+
+The first route session stopped at the start of its third pass, as on
+the partition:
+
+.. code-block:: text
+
+   eco_route: run 1 from eco_grt.odb
+   eco_route: 3184 nets without wires
+   [INFO DRT-0199]   Number of violations = 6216.
+   [INFO DRT-0199]   Number of violations = 905.
+   [ERROR DRT-1231] Pin u_register_block/read_select\[2\]$_SDFF_PN0_/SI does not have access point
+   eco_route: stopped on u_register_block/read_select\[2\]$_SDFF_PN0_/SI without access in run 1
+   eco_route: run 2 from eco_checkpoints/1/drt_iter1.odb
+   eco_route: u_register_block/read_select\[2\]$_SDFF_PN0_ moved by 108 DBU for u_register_block/read_select\[2\]$_SDFF_PN0_/SI (stop of run 1), nets clknet_leaf_108_clk_core_regs, u_register_block/_00038_, u_register_block/_02004_, net2705, net20535 routed again
+
+Its first two passes took 16 minutes each. The second session continued
+from the first's second pass, stepped as in section 4.

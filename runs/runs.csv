@@ -52,3 +52,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 51,stp_top,placement (mask datapath region during global placement),8900390,1.5,0.0,,,,11885.1,80087,14_rebuild_mask_region.rst
 52,stp_top,clock tree,8900390,4.3,0.0,9.6,,,12973.0,91272,14_rebuild_mask_region.rst
 53,stp_top,global route and repair (setup margin 15 ps),9045660,8.9,0.0,6.0,0,,13054.3,92036,14_rebuild_mask_region.rst
+54,stp_top,detailed route (clean after 8 passes in 53 min); extracted timing,9045660,6.2,0.0,-4.6,,0,13054.3,92036,14_rebuild_mask_region.rst
