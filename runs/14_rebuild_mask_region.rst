@@ -323,4 +323,50 @@ the partition:
    eco_route: u_register_block/read_select\[2\]$_SDFF_PN0_ moved by 108 DBU for u_register_block/read_select\[2\]$_SDFF_PN0_/SI (stop of run 1), nets clknet_leaf_108_clk_core_regs, u_register_block/_00038_, u_register_block/_02004_, net2705, net20535 routed again
 
 Its first two passes took 16 minutes each. The second session continued
-from the first's second pass, stepped as in section 4.
+from the first's second pass, stepped as in section 4, and ended clean
+without another stop. It then extracted the ECO's database:
+
+.. code-block:: text
+
+   eco_route: 5 nets without wires
+   eco_route: routing pass, 867 violations
+   eco_route: repair pass 1, 32 violations
+   eco_route: repair pass 2, 2 violations
+   eco_route: repair pass 3, 2 violations
+   eco_route: repair pass 4, 0 violations
+   eco_route: 0 router violations
+   eco_route: 2254 nets routed again, 806 new nets
+   eco: SS setup 6.4 ps (tns 0.0), hold 13.9 ps
+   eco: FF setup 170.0 ps (tns 0.0), hold 8.1 ps
+   cells: 92842, area 13114.0 um2, LVT 24.8%, RVT 55.3%, SLVT 19.8%
+
+The ECO's route took 75 minutes from its first session's start to the
+last session's end, 16 of them lost to the stop. In the flow's view the
+routed top now meets setup at SS (+6.4 ps) and hold at SS and FF (+13.9
+and +8.1 ps) with extracted parasitics. The final stage and the GDS
+followed in the same make run; sign-off of this database had not been
+run when this record was written.
+
+==============================  =================  =================  =================
+Top, extracted, flow's view     run 12 route       run 13 ECO         run 14 ECO
+==============================  =================  =================  =================
+setup at SS                     -28.2 ps           -6.9 ps (est.)     +6.4 ps
+hold at SS / FF                 -22.2 / -30.3 ps   +10.0 ps (est.)    +13.9 / +8.1 ps
+ECO hold buffers                --                 1,609              795
+nets without wires in the ECO   --                 6,156              3,184
+ECO route                       --                 not finished       clean, 75 min
+==============================  =================  =================  =================
+
+9 Not Done
+==========
+
+- Sign-off of the top on run 14's final stage, and with it the
+  project's own checks on it (flat timing, clock report, scan shift),
+  the top's layout picture of a routed database and the integration
+  notes' final figures.
+- ``make signoff`` from a clean checkout as one command: this run used
+  the same make targets by hand, with the top's stages marked up to date
+  by ``touch`` after edits that do not reach them (section 1).
+- The cause of DRT-1231 inside the router is not known beyond the
+  stops' pattern (the third pass, workers shifted by five GCells); the
+  stepped continuation goes round it and was needed once on the top.

@@ -53,3 +53,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 52,stp_top,clock tree,8900390,4.3,0.0,9.6,,,12973.0,91272,14_rebuild_mask_region.rst
 53,stp_top,global route and repair (setup margin 15 ps),9045660,8.9,0.0,6.0,0,,13054.3,92036,14_rebuild_mask_region.rst
 54,stp_top,detailed route (clean after 8 passes in 53 min); extracted timing,9045660,6.2,0.0,-4.6,,0,13054.3,92036,14_rebuild_mask_region.rst
+55,stp_top,routed ECO (795 hold buffers; route clean after a DRT-1231 stop and a stepped continuation); extracted timing,6cd36c6,6.4,0.0,8.1,,0,13114.0,92842,14_rebuild_mask_region.rst
