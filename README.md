@@ -30,18 +30,19 @@ those at their causes but its detailed route never finished: each pin
 without access (DRT-1231) stopped the router and the retry started again
 from the first pass.
 
-Run 14 (commits 0463202 to 1efdc10) rebuilds both levels from an empty
+Run 14 (commits 0463202 to 6cd36c6) rebuilt both levels from an empty
 build folder. The mask datapath, which global placement had spread from
 the pixel pins to the east end of the band and back, is held by the pixel
 pins during global placement, and its stage 5 now sums both chroma axes.
-The top's placement went from -107.4 ps to +1.5 ps and its tree from
--77.4 ps (runs/11) to +4.3 ps. The global route stage repairs the top to
-15 ps of setup and 30 ps of hold, so that the routed ECO is left with few
-nets, and the ECO's detailed route runs in sessions of its own that save
-every pass and continue after a DRT-1231 stop. The top's global route,
-detailed route and ECO of run 14 are in progress, so the top's routed
-figures in the table are still those of runs/12. Every open check is
-listed in signoff/pending with its last figure.
+The top's placement went from -107.4 ps to +1.5 ps, its global route from
+-18.8 ps (runs/12) to +8.9 ps, and its detailed route ended clean after
+eight passes in 53 minutes. The routed ECO (795 hold buffers) routed its
+3,184 nets clean after one DRT-1231 stop, from which it continued at its
+last saved pass. On the extracted ECO database the flow reads setup
++6.4 ps at SS and hold +13.9 ps (SS) and +8.1 ps (FF). The top's sign-off
+of this database has not been run, so the top's routed figures in the
+table are still those of runs/12, and every open check is listed in
+signoff/pending with its last figure.
 
 Closed at this stage:
 
@@ -70,16 +71,13 @@ Closed at this stage:
 
 Open:
 
-- the top's routed ECO: its detailed route stopped on pins without
-  access (DRT-1231) in runs/13; it now continues from its last saved pass
-  after such a stop (tried on the partition, runs/14), and has not yet
-  run on the top; slack, slew, clock slew and the scan crossing are
-  fixed at their causes in the ECO stage and the constraints, and have
-  not yet been judged by sign-off
-- the top's setup at SS on a finished route: the mask datapath's stage 6
-  stayed 6.9 ps short after run 13's ECO; run 14 places the datapath by
-  the pixel pins and sums both axes in stage 5 (placement +1.5 ps, tree
-  +4.3 ps), and its route is not finished
+- sign-off of the top's run-14 database (routed ECO clean; setup
+  +6.4 ps, hold +13.9/+8.1 ps in the flow's view): slack, slew, clock
+  slew and the scan crossing are fixed at their causes and not yet
+  judged by sign-off, and the checks that passed on runs/12's route
+  (DRC, LVS, IR, equivalence, RTL match) must be run again on it
+- the cause of the router's DRT-1231 stops is not known; the ECO route
+  continues past them
 - hold repair at the top's tree adds about 9,400 buffers (runs/14), most of
   them on scan inputs between flops under different clock gates
 - the top's clock insertion is about 384 ps (mean at SS, runs/14), and on its
