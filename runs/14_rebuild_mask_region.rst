@@ -357,13 +357,44 @@ nets without wires in the ECO   --                 6,156              3,184
 ECO route                       --                 not finished       clean, 75 min
 ==============================  =================  =================  =================
 
-9 Not Done
-==========
+9 Sign-off of the Top
+=====================
 
-- Sign-off of the top on run 14's final stage, and with it the
-  project's own checks on it (flat timing, clock report, scan shift),
-  the top's layout picture of a routed database and the integration
-  notes' final figures.
+``signoff run signoff/stp_top.toml -j 10`` started at 02:53 on the final
+stage of this run (commit 6cd36c6 with the pending rows of 9045660's
+successors). Its first results, as printed:
+
+.. code-block:: text
+
+   PASS  size, placement, structure, bench, crossings, design, grid, coverage,
+         equiv, parasitics, corners, macros, gatesim, power, lvs, exceptions, sdc, ir
+   FAIL  slack        36 of 37 items passed, 386 s
+           fail pending/*: nothing fails under the pending row stp_top:slack: remove the row
+   FAIL  constrained  19 of 20 items passed, 724 s
+           fail pending/*: nothing fails under the pending row stp_top:constrained: remove the row
+   FAIL  clocks       16 of 17 items passed, 725 s
+           fail pending/*: nothing fails under the pending row stp_top:clocks: remove the row
+   OPEN  electrical   7 of 13 items passed, 383 s
+           fail slew/func/SS: 61 pins over; worst place10947/Y 0.3635 ns (at most 0.32)
+           fail slew/func/TT: 8 pins over; worst u_bank_array/g_queue[0].u_queue/_1892_/B 0.323 ns (at most 0.32)
+
+Setup and hold in both modes at SS, TT and FF, the clocks and the scan
+crossing now pass sign-off on the routed top; their three pending rows
+only failed because nothing failed under them, and were removed. Slew
+is the top's one open timing item: 61 pins over 0.32 ns at SS in both
+modes and 8 at TT and FF. The ECO's design repair fixed 85 slew
+violations at the same 320 ps (the kit's Liberty limit) on the route's
+extraction, but the nets that the ECO makes have no parasitics until its
+own extraction, so their slew was not seen. The next step is a repair on
+the ECO's own extraction, or a slew margin in the ECO's design repair.
+
+10 Not Done
+===========
+
+- A clean sign-off of the top: slew stays open (section 9), and the
+  project's own checks on the routed top (flat timing, clock report,
+  scan shift), the top's layout picture of a routed database and the
+  integration notes' final figures wait for it.
 - ``make signoff`` from a clean checkout as one command: this run used
   the same make targets by hand, with the top's stages marked up to date
   by ``touch`` after edits that do not reach them (section 1).
