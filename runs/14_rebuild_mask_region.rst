@@ -361,8 +361,8 @@ ECO route                       --                 not finished       clean, 75 
 =====================
 
 ``signoff run signoff/stp_top.toml -j 10`` started at 02:53 on the final
-stage of this run (commit 6cd36c6 with the pending rows of 9045660's
-successors). Its first results, as printed:
+stage of this run, with the checkout at commit 427cd71 (flow of
+6cd36c6). Its first results, as printed:
 
 .. code-block:: text
 

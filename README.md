@@ -39,10 +39,12 @@ The top's placement went from -107.4 ps to +1.5 ps, its global route from
 eight passes in 53 minutes. The routed ECO (795 hold buffers) routed its
 3,184 nets clean after one DRT-1231 stop, from which it continued at its
 last saved pass. On the extracted ECO database the flow reads setup
-+6.4 ps at SS and hold +13.9 ps (SS) and +8.1 ps (FF). The top's sign-off
-of this database has not been run, so the top's routed figures in the
-table are still those of runs/12, and every open check is listed in
-signoff/pending with its last figure.
++6.4 ps at SS and hold +13.9 ps (SS) and +8.1 ps (FF). Sign-off of that
+database (runs/14, section 9) passes setup and hold in both modes at all
+three corners, the clocks, the scan crossing, LVS, IR, equivalence, the
+gate-level runs and the bench; slew stays open on 61 pins at SS (worst
+0.364 ns against 0.32 ns), so the top is not signed off. Every open check
+is listed in signoff/pending with its last figure.
 
 Closed at this stage:
 
@@ -71,11 +73,12 @@ Closed at this stage:
 
 Open:
 
-- sign-off of the top's run-14 database (routed ECO clean; setup
-  +6.4 ps, hold +13.9/+8.1 ps in the flow's view): slack, slew, clock
-  slew and the scan crossing are fixed at their causes and not yet
-  judged by sign-off, and the checks that passed on runs/12's route
-  (DRC, LVS, IR, equivalence, RTL match) must be run again on it
+- the top's slew: 61 pins over 0.32 ns at SS and 8 at TT and FF on run
+  14's routed ECO; the ECO's design repair cannot see the nets that it
+  makes until its own extraction, so a repair on that extraction or a
+  slew margin is the next step
+- the rest of run 14's top sign-off (DRC, routing, RTL match, mutants,
+  levels, goals) had not reported when this was written
 - the cause of the router's DRT-1231 stops is not known; the ECO route
   continues past them
 - hold repair at the top's tree adds about 9,400 buffers (runs/14), most of
