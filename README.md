@@ -41,9 +41,10 @@ eight passes in 53 minutes. The routed ECO (795 hold buffers) routed its
 last saved pass. On the extracted ECO database the flow reads setup
 +6.4 ps at SS and hold +13.9 ps (SS) and +8.1 ps (FF). Sign-off of that
 database (runs/14, section 9) passes setup and hold in both modes at all
-three corners, the clocks, the scan crossing, LVS, IR, equivalence, the
-gate-level runs and the bench; slew stays open on 61 pins at SS (worst
-0.364 ns against 0.32 ns), so the top is not signed off. Every open check
+three corners, the clocks, the scan crossing, routing, DRC, LVS, IR
+(1.368%), equivalence, RTL match, the gate-level runs, the bench,
+mutants, levels and goals: 25 checks. Slew stays open on 61 pins at SS
+(worst 0.364 ns against 0.32 ns), so the top is not signed off. Every open check
 is listed in signoff/pending with its last figure.
 
 Closed at this stage:
@@ -77,8 +78,6 @@ Open:
   14's routed ECO; the ECO's design repair cannot see the nets that it
   makes until its own extraction, so a repair on that extraction or a
   slew margin is the next step
-- the rest of run 14's top sign-off (DRC, routing, RTL match, mutants,
-  levels, goals) had not reported when this was written
 - the cause of the router's DRT-1231 stops is not known; the ECO route
   continues past them
 - hold repair at the top's tree adds about 9,400 buffers (runs/14), most of
@@ -109,7 +108,8 @@ view only, derated by 10%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 952 ps at SS with OCV | partition signed off in both modes at SS, TT and FF with extracted parasitics: setup +4.1 ps, hold +5.4 ps; rebuilt top routed, extracted: setup -28.2 ps at SS, hold -10.1 ps at FF before its ECO (runs/12); top of run 08 after one detailed-route pass: setup -82.0 ps, hold -34.6 ps | partition sign-off, dab776e (runs/09); top extraction stage, f1cb6a0 (runs/12); top sign-off parts, 75b1e16 (runs/08) |
+| core clock | 952 ps at SS with OCV | partition signed off in both modes at SS, TT and FF with extracted parasitics: setup +4.1 ps, hold +5.4 ps; top routed with its ECO, in sign-off: setup +6.4 ps at SS, hold +8.1 ps at FF, both modes and all three corners pass (slew still open, next row) | partition sign-off, e15243b (runs/14); top sign-off on the final stage of 6cd36c6, checkout 427cd71 (runs/14) |
+| slew | at most 0.32 ns | top: 61 pins over at SS (worst 0.364 ns), 8 at TT and FF (0.323 ns); clock slew 40.3 ps at TT (at most 60 ps) | top sign-off, 427cd71 (runs/14) |
 | pixel latency at the pins | at most 12 cycles | 12; the bench fails on any other count, so sign-off's gate-level runs judge it on the synthesized and final netlists too | bench `test=workload`, 2ba38b6 |
 | lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 2ba38b6 |
 | engine cycles lost to bank conflicts | reported on a 40,000-cycle workload of reference tiles | 269 per mille over a 40,000-cycle window (engines 275, 272, 265, 266); 192 per mille over the level-12 pass | `make conflict`, 965acb7; bench `test=workload`, 2ba38b6 |
@@ -119,9 +119,9 @@ view only, derated by 10%).
 | top's own cells | 73,000 planned (19,000 in the first plan), ceiling 146,000 | 78,896 in sign-off's size count | synthesis, 2ba38b6; sign-off size check, d75a7c3 |
 | SLVT share | at most 35% | 17.5% partition, 17.5% top, both routed | partition sign-off; `scripts/cell_mix.tcl` on the routed top, 75b1e16 (runs/08) |
 | partition utilization | 54% | 53.5% at the floorplan, 57.2% after routing (outlines at the freeze in runs/07) | flow floorplan stage, cc2bbc4; partition sign-off, 75b1e16 (runs/08) |
-| power (workload) | reported | partition 29.06 mW (23.83 mW in its four SRAMs); top 232.6 mW (211.9 mW of it in the four partitions and the 16 bank SRAMs) | partition sign-off and top sign-off parts, 75b1e16 (runs/08) |
-| static IR drop | 2.0% top, 1.0% partition | partition 0.531% (fed only at the top's M8 crossings); rebuilt top 1.204% (8.43 mV) in sign-off on its clean route; top of run 08: 6.77% and 11.12% | partition sign-off, dab776e (runs/09); top sign-off on the clean route, 7dc63df's scripts (runs/12); top sign-off parts, 75b1e16 (runs/08) |
-| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; rebuilt top: 0 router violations after eight passes, and sign-off's routing, DRC (0 violations on 270 of 1,350 windows) and LVS pass on its clean route; top of run 08 after one pass: 42,672 router violations | partition sign-off, 529dfe3 (runs/13); top route stage, f1cb6a0, and top sign-off on the clean route (runs/12) |
+| power (workload) | reported | partition 29.06 mW (23.83 mW in its four SRAMs); top 232.29 mW with its four partitions and 16 bank SRAMs | partition sign-off, e15243b; top sign-off, 427cd71 (runs/14) |
+| static IR drop | 2.0% top, 1.0% partition | partition 0.531% (fed only at the top's M8 crossings); top 1.368% (9.57 mV) in sign-off of its routed ECO | partition sign-off, e15243b; top sign-off, 427cd71 (runs/14) |
+| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; top: route clean after eight passes (53 min), routed ECO clean, and sign-off's routing, DRC (0 violations on 270 of 1,350 windows) and LVS pass | partition sign-off, e15243b; top route and ECO stages, 6cd36c6, and top sign-off, 427cd71 (runs/14) |
 
 The rate and the 192 per mille come from the workload run, which streams
 the 15 tiles of pyramid level 12 with pixels flowing (a pass of 46,495
