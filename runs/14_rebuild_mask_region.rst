@@ -413,13 +413,45 @@ extraction, but the nets that the ECO makes have no parasitics until its
 own extraction, so their slew was not seen. The next step is a repair on
 the ECO's own extraction, or a slew margin in the ECO's design repair.
 
-10 Not Done
+10 Own Checks on the Routed Top
+===============================
+
+``make own_checks`` ran after the sign-off, on its databases and
+parasitics:
+
+.. code-block:: text
+
+   scan_shift stp_engine: PASS
+   scan_shift stp_top: PASS        (16 chains of 1,670 to 1,672 flops through the partitions)
+   XCHECK PASS
+   func   SS             -3.7         13.9  FAIL
+   func   FF            156.6          1.2  PASS
+   shift  SS           4615.1         13.9  PASS
+   shift  FF           4707.3          1.2  PASS
+   flat_timing: FAIL
+   PASS  alignment              SRAM pins and partition registers within 47.6 ps of the own registers' mean 368.0 ps
+   clock_report: PASS
+   cell_mix stp_top: utilization 55.4%, SLVT 19.8%, PASS
+   pass time (cycles)              2,461,669
+
+Flat timing across both routed netlists misses setup by 3.7 ps (total
+-13.7 ps) on one path: from ``u_pass_control.state[0]`` through the
+dispatcher and two placement buffers (193 ps of wire) into the enable of
+a clock gate in ``u_engine3``'s evaluator. The partition's Liberty view,
+by which sign-off times the top, leaves no path below +6.4 ps, so on this input the view reads at
+least 10 ps more slack than the flat netlists. The clock gate sees the
+partition's own early clock and a 65.6 ps setup time. The clock report's
+row was removed from pending, since it passes; the flat-timing row gives
+the new figure.
+
+11 Not Done
 ===========
 
-- A clean sign-off of the top: slew stays open (section 9), and the
-  project's own checks on the routed top (flat timing, clock report,
-  scan shift), the top's layout picture of a routed database and the
-  integration notes' final figures wait for it.
+- A clean sign-off of the top: slew stays open (section 9) and flat
+  setup misses by 3.7 ps (section 10). The next ECO needs a slew repair
+  on its own extraction and that input path in its view; the top's
+  layout picture of a routed database and the integration notes' final
+  figures wait for the clean run.
 - ``make signoff`` from a clean checkout as one command: this run used
   the same make targets by hand, with the top's stages marked up to date
   by ``touch`` after edits that do not reach them (section 1).

@@ -74,6 +74,11 @@ Closed at this stage:
 
 Open:
 
+- flat timing across both routed netlists (the project's own check):
+  func setup -3.7 ps at SS on one path from the pass control into a
+  clock gate of u_engine3, which the partition's view reads at least
+  10 ps better; scan shift, the reset check, the clock report and the
+  cell mix pass on run 14's routed top
 - the top's slew: 61 pins over 0.32 ns at SS and 8 at TT and FF on run
   14's routed ECO; the ECO's design repair cannot see the nets that it
   makes until its own extraction, so a repair on that extraction or a
