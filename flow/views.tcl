@@ -58,6 +58,41 @@ if {$early} {
 set views [expr {$early ? "$build/views_grt" : "$build/views"}]
 file mkdir $views
 write_timing_model -library_name stp_engine_$corner -cell_name stp_engine $views/stp_engine_$corner.lib
+
+# Input slew limit
+# The model's setup and hold checks are scalars, taken with a BUFx2
+# driving each input (9.6 ps at grp_valid at SS). Each input meets a
+# BUFx2 inside, which at SS is 0.14 ps slower for every ps of slew at
+# the pin: in the first routed top, grp_valid of u_engine3 saw 180.5 ps,
+# and flat timing read its path 34.8 ps worse than the model did. Every
+# data input therefore carries max_transition, which the top's repair and
+# sign-off read. At 80 ps the model is at most about 10 ps early, within
+# the top's 15 ps setup margin at global route. Clock pins keep none,
+# since the tree's own slew limit holds them.
+set input_slew_limit 80
+set channel [open $views/stp_engine_$corner.lib]
+set lines [split [read $channel] \n]
+close $channel
+set limited {}
+set pin_group 0
+set limits 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    lappend limited $line
+    if {[regexp {^\s*(pin|bus)\(} $line -> group]} {
+        set pin_group [expr {$group eq "pin"}]
+    }
+    if {$pin_group && [regexp {^(\s*)direction : input;} $line -> indent]
+            && ![string match "*clock : true;*" [lindex $lines [expr {$index + 1}]]]} {
+        lappend limited "${indent}max_transition : $input_slew_limit;"
+        incr limits
+    }
+}
+set channel [open $views/stp_engine_$corner.lib w]
+puts -nonewline $channel [join $limited \n]
+close $channel
+puts "views_limits: max_transition $input_slew_limit ps on $limits input pins"
+
 set label views_[string tolower $corner]
 report_clock_arrivals $label
 puts [format "%s: setup %.1f ps, hold %.1f ps" $label [sta::worst_slack -max] [sta::worst_slack -min]]

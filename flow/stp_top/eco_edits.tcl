@@ -133,6 +133,174 @@ proc eco_clock_edits {} {
 }
 
 # ----------------------------------------------------------------------
+# Slew on the extracted route
+# ----------------------------------------------------------------------
+
+# The resizer finds slew misses by the extracted parasitics but repairs
+# them by its own wire estimate, which reads most long routed nets under
+# the limit. On the first routed top it found 50 misses on the ECO's
+# database and resized one cell, and sign-off then found 61 pins over
+# 0.32 ns at SS, 58 of them on nets that the ECO had not touched. So the
+# driver of each net over the target is resized here, to the smallest
+# cell of its kind and threshold flavour that brings every pin of the net
+# under the target by the extracted parasitics, or else to the one that
+# comes closest. The target is 90% of the library's 320 ps, for the wires
+# that the ECO routes again. A partition input that is then over 90% of
+# the view's own input limit gets a buffer by the pin, where its net is
+# within the target.
+set slew_target_share 0.9
+set library_slew_limit 320.0
+set pin_buffer_cell BUFx2_ASAP7_75t_R
+
+proc partition_input_limit {} {
+    global partition_views
+    set channel [open $partition_views/stp_engine_SS.lib]
+    set text [read $channel]
+    close $channel
+    if {![regexp {max_transition : ([0-9.]+);} $text -> limit]} {
+        error "the partition's SS view has no input slew limit"
+    }
+    return $limit
+}
+
+proc partition_input_pins {} {
+    set pins {}
+    foreach inst [get_cells *] {
+        if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            if {[sta::is_clock $pin]} continue
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc pin_slew {pin} {
+    set slew [get_property $pin slew_max]
+    return [expr {$slew eq "" || $slew < -1e6 || $slew > 1e6 ? 0.0 : $slew}]
+}
+
+# Worst ratio of slew to target over the pins of a net
+proc net_slew_ratio {net targets} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set name [get_full_name $pin]
+        set target [expr {[dict exists $targets $name] ? [dict get $targets $name] : [dict get $targets default]}]
+        set worst [expr {max($worst, [pin_slew $pin] / $target)}]
+    }
+    return $worst
+}
+
+# Cells of the same kind and flavour, weakest first
+proc stronger_cells {lib_cell} {
+    set name [get_name $lib_cell]
+    if {![regexp {^([A-Z0-9]+?)x([0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $name -> kind size flavour]} {
+        return {}
+    }
+    set area [get_property $lib_cell area]
+    set cells {}
+    foreach cell [get_lib_cells */${kind}x*$flavour] {
+        set other [get_name $cell]
+        if {![regexp "^${kind}x\[0-9\]+f?$flavour\$" $other]} continue
+        if {[dict exists $cells $other]} continue
+        set other_area [get_property $cell area]
+        if {$other_area > $area} {
+            dict set cells $other $other_area
+        }
+    }
+    return [lsort -real -stride 2 -index 1 $cells]
+}
+
+proc resize_slow_drivers {targets} {
+    # Nets over target
+    set nets {}
+    set pins [get_pins -hierarchical *]
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set target [expr {[dict exists $targets $name] ? [dict get $targets $name] : [dict get $targets default]}]
+        if {[pin_slew $pin] > $target} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                dict set nets [get_full_name $net] $net
+            }
+        }
+    }
+
+    # Drivers
+    set resized 0
+    set left {}
+    dict for {net_name net} $nets {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+        set inst [expr {$driver eq "" ? "" : [get_cells -of_objects $driver]}]
+        if {$inst eq "" || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [get_property $inst ref_name]]
+                || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+            lappend left $net_name
+            continue
+        }
+        set original [get_property $inst ref_name]
+        set inputs [get_pins -of_objects $inst -filter "direction==input"]
+        set best $original
+        set best_ratio [net_slew_ratio $net $targets]
+        foreach {candidate area} [stronger_cells [lindex [get_lib_cells */$original] 0]] {
+            replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+            set ratio [net_slew_ratio $net $targets]
+            set input_ratio 0.0
+            foreach pin $inputs {
+                set input_ratio [expr {max($input_ratio, [net_slew_ratio [get_nets -of_objects $pin] $targets])}]
+            }
+            if {$input_ratio <= 1.0 && $ratio < $best_ratio} {
+                set best $candidate
+                set best_ratio $ratio
+            }
+            if {$best_ratio <= 1.0} break
+        }
+        replace_cell $inst [lindex [get_lib_cells */$best] 0]
+        if {$best ne $original} {
+            incr resized
+            puts [format "eco_slew: %s %s to %s, net %s at %.2f of target" \
+                [get_full_name $inst] $original $best $net_name $best_ratio]
+        }
+        if {$best_ratio > 1.0} {
+            lappend left $net_name
+        }
+    }
+    puts "eco_slew: [dict size $nets] nets over target, $resized drivers resized, [llength $left] still over"
+    return $left
+}
+
+# A buffer by each partition input over its target
+proc buffer_partition_inputs {pin_target net_target buffer_cell} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set count 0
+    set left 0
+    foreach pin [partition_input_pins] {
+        set slew [pin_slew $pin]
+        if {$slew <= $pin_target} continue
+        if {$slew > $net_target} {
+            puts [format "eco_slew: %s at %.1f ps, over the net target" [get_full_name $pin] $slew]
+            incr left
+            continue
+        }
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] -net [get_nets -of_objects $pin] \
+            -load_pins $pin -location [list $x $y] -buffer_name eco_pin_buffer_$count -net_name eco_pin_net_$count
+        puts [format "eco_slew: %s at %.1f ps, buffered" [get_full_name $pin] $slew]
+        incr count
+    }
+    puts "eco_slew: $count partition inputs buffered, $left left over target"
+}
+
+proc eco_slew_edits {} {
+    global slew_target_share library_slew_limit pin_buffer_cell
+    set net_target [expr {$slew_target_share * $library_slew_limit}]
+    resize_slow_drivers [dict create default $net_target]
+    buffer_partition_inputs [expr {$slew_target_share * [partition_input_limit]}] $net_target $pin_buffer_cell
+}
+
+# ----------------------------------------------------------------------
 # Data paths
 # ----------------------------------------------------------------------
 
@@ -151,6 +319,7 @@ proc eco_clock_edits {} {
 # buffers on 262 nets; the cause was not traced), and it is not used.
 proc eco_data_edits {} {
     global setup_margin hold_margin
+    eco_slew_edits
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
