@@ -66,6 +66,12 @@ The points below apply to the views.
   because ``write_timing_model`` would otherwise count the driving cell of
   the clock port into every arc. The clock-tree arcs of each model give the
   earliest and latest clock arrival inside the block (section 6.2).
+- Every data input of the partition's models carries ``max_transition`` of
+  80 ps, which ``flow/views.tcl`` adds to the model that
+  ``write_timing_model`` writes. The model's checks are scalars taken with a
+  BUFx2 driving the pin, and the limit keeps them within about 10 ps of a
+  flat analysis (Specification, section 5.1). A chip flow that
+  instantiates the partition directly must hold its inputs to it.
 - The functional models are written from the functional constraints as the
   flow's own sessions read them, with ``scan_en`` left free, so that the
   partition's models are the views with which the top is built and signed

@@ -339,6 +339,16 @@ a row against the north edge when the core is wide enough and are stacked in
 a north corner otherwise. The lanes sit at the south edge, where all signal
 pins are, facing the top's band.
 
+
+Every data input of the partition meets a BUFx2 inside, and the partition's
+timing views give its setup and hold checks as scalars taken with a BUFx2
+driving the pin (about 10 ps of slew at SS). That buffer is 0.14 ps slower
+at SS for every ps of slew at the pin. The views therefore give each data
+input a ``max_transition`` of 80 ps, at which the checks are at most about
+10 ps early, inside the top's 15 ps setup margin at the global route. The
+top's repair and sign-off hold the pins to it. In run 14, built without the
+limit, 350 partition inputs saw more than 320 ps at SS and flat timing read
+one path 34.8 ps worse than the views did (runs/15).
 5.2 Top
 -------
 
