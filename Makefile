@@ -180,8 +180,12 @@ pictures:
 	klayout -zz -r $(ROOT)/scripts/layout_picture.py -rd def=$(ROOT)/build/pictures/stp_engine_place.def \
 	    -rd lefs="$(PICTURE_LEFS)" -rd png=$(ROOT)/doc/images/stp_engine_place.png -rd width=300
 
-# The top at a stage named by TOP_STAGE (grt until it is routed)
-TOP_STAGE ?= grt
+# The top at a stage named by TOP_STAGE (grt until it is routed), into
+# TOP_PICTURE. The threshold-voltage layers cover every cell and the M8
+# and M9 straps cover the core, so they are left out.
+TOP_STAGE   ?= grt
+TOP_PICTURE ?= $(ROOT)/doc/images/stp_top_rebuilt_$(TOP_STAGE).png
+TOP_HIDDEN   = LVTN LVTP RVTN RVTP SLVTN SLVTP M8 V8 M9
 
 top_picture:
 	mkdir -p $(ROOT)/build/pictures
@@ -189,4 +193,4 @@ top_picture:
 	    openroad -no_init -no_splash -exit $(ROOT)/scripts/write_def.tcl
 	klayout -zz -r $(ROOT)/scripts/layout_picture.py -rd def=$(ROOT)/build/pictures/stp_top_$(TOP_STAGE).def \
 	    -rd lefs="$(PICTURE_LEFS) $(ROOT)/build/flow/stp_engine/views/stp_engine.lef" \
-	    -rd png=$(ROOT)/doc/images/stp_top_rebuilt_$(TOP_STAGE).png -rd width=600
+	    -rd png=$(TOP_PICTURE) -rd width=600 -rd hide="$(TOP_HIDDEN)"
