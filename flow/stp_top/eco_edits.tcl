@@ -163,10 +163,13 @@ proc partition_input_limit {} {
     return $limit
 }
 
+# The SRAM macros are blocks too, and their pins keep the library's limit.
+# A first version took them in and put 246 buffers on SRAM inputs, which
+# made setup -44.3 ps at the address pins of the banks.
 proc partition_input_pins {} {
     set pins {}
     foreach inst [get_cells *] {
-        if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+        if {[get_property $inst ref_name] ne "stp_engine"} continue
         foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
             if {[sta::is_clock $pin]} continue
             lappend pins $pin
@@ -269,7 +272,7 @@ proc resize_slow_drivers {targets} {
 }
 
 # A buffer by each partition input over its target
-proc buffer_partition_inputs {pin_target net_target buffer_cell} {
+proc buffer_partition_inputs {pin_target net_target buffer_cell setup_room} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set count 0
@@ -282,11 +285,20 @@ proc buffer_partition_inputs {pin_target net_target buffer_cell} {
             incr left
             continue
         }
+
+        # A buffer costs about 25 ps at SS, which a path with less setup
+        # slack than that cannot give.
+        if {[get_property $pin slack_max] < $setup_room} {
+            puts [format "eco_slew: %s at %.1f ps, %.1f ps setup slack, left" [get_full_name $pin] $slew \
+                [get_property $pin slack_max]]
+            incr left
+            continue
+        }
         set box [[sta::sta_to_db_pin $pin] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-        insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] -net [get_nets -of_objects $pin] \
-            -load_pins $pin -location [list $x $y] -buffer_name eco_pin_buffer_$count -net_name eco_pin_net_$count
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer_cell] 0] -load_pins $pin \
+            -location [list $x $y] -buffer_name eco_pin_buffer_$count -net_name eco_pin_net_$count
         puts [format "eco_slew: %s at %.1f ps, buffered" [get_full_name $pin] $slew]
         incr count
     }
@@ -297,7 +309,7 @@ proc eco_slew_edits {} {
     global slew_target_share library_slew_limit pin_buffer_cell
     set net_target [expr {$slew_target_share * $library_slew_limit}]
     resize_slow_drivers [dict create default $net_target]
-    buffer_partition_inputs [expr {$slew_target_share * [partition_input_limit]}] $net_target $pin_buffer_cell
+    buffer_partition_inputs [expr {$slew_target_share * [partition_input_limit]}] $net_target $pin_buffer_cell 40.0
 }
 
 # ----------------------------------------------------------------------
