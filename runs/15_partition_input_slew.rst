@@ -96,3 +96,101 @@ On run 14's placement this is too much for an ECO, since those nets were
 never repaired against the pin limit. The top is therefore built again
 from placement with the new views, where design repair sees the limit
 from the start, and the ECO step is left to catch what the route adds.
+
+3 Release Run
+=============
+
+3.1 How it was run
+------------------
+
+``make signoff`` ran in a second checkout whose build folder started
+empty. The kit and the partition's stages up to its routed views were
+built there first at commit 78e21b4 (``make kit``, then
+``make -C flow THREADS=8 stp_engine_final stp_engine_views``, 34 minutes).
+The checkout was then moved to c22fe9d, whose changes reach only the
+partition's views and the top's ECO, and ``make signoff`` was started
+from it at 04:30 UTC. Make rebuilt the views and every top stage from the
+floorplan on, and kept the partition's stages and the top's synthesis and
+scan stitching, whose inputs are the same at both commits. The first
+part had gone on to synthesize the top and stitch its chains before it
+was stopped. The databases are therefore those that a clean run at
+c22fe9d gives, but the run did not start from that commit.
+
+3.2 Partition
+-------------
+
+The partition's sign-off in this run gave the figures of runs/14 to the
+last digit:
+
+.. code-block:: text
+
+   figures: synth_cells=24747 die_area_um2=12034 ... power_mw=29.057 period_ns=0.952
+            setup_slack_ns=0.004065 hold_slack_ns=0.005408 timed_endpoints=13394 ...
+   SIGNOFF PASS stp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+3.3 Top through the route
+-------------------------
+
+With the views' input limit, the placement's first design repair found
+854 slew misses against 621 in run 14, and put in 3,825 buffers in 1,023
+nets against 3,041 in 807. Every partition input was then under 80 ps by
+the placement estimate (worst 79.1 ps). The detailed route ended clean
+after seven passes (25,530, 4,099, 2,645, 100, 13, 13 and 0 violations)
+in 67 minutes on 14 threads.
+
+The table compares the stages with run 14 (SS setup and hold, FF hold,
+in ps, from the flow's own lines).
+
+=====================  ======================  ======================
+Stage                  Run 14                  Run 15
+=====================  ======================  ======================
+placement              +1.5, 80,087 cells      +4.1, 81,096 cells
+clock tree             +4.3 / 9.6 FF hold      +5.2 / 18.1 / 8.6
+global route           +8.9 / 10.2 / 6.0       +14.3 / 18.7 / 7.0
+route, extracted       +6.2 / -4.6             +20.3 / -7.2 / -5.6
+=====================  ======================  ======================
+
+3.4 First ECO and its fault
+---------------------------
+
+On the extracted route the ECO started from +20.3 ps setup and -9.0 ps
+hold at SS, -5.6 ps hold at FF. Its lines:
+
+.. code-block:: text
+
+   clock_slew: 1 sinks over 55.0 ps at SS; 1 drivers copied, 0 moved
+   eco_slew: 12 nets over target, 9 drivers resized, 5 still over
+   eco_slew: 257 partition inputs buffered, 0 left over target
+   [INFO RSZ-0032] Inserted 553 hold buffers.
+   eco: 2821 nets touched (1635 on changed cells, 1186 on their neighbours)
+
+Its route stopped once on DRT-1231 (the SI pin of
+``u_skin_model/active_boxes[187]``) at the start of the third pass, as in
+run 14, and the second session moved that flop by 108 DBU and ended clean
+from the saved second pass (1,188, 111, 73, 1, 1 and 0 violations, 70
+minutes in all). The ECO's own extraction then read:
+
+.. code-block:: text
+
+   eco: SS setup -44.3 ps (tns -266.1), hold 13.2 ps
+   eco: FF setup 170.0 ps (tns 0.0), hold 6.5 ps
+
+The worst path ends at ``addr_in[7]`` of a bank SRAM through
+``eco_pin_buffer_...`` (116.9 ps). The slew step had taken every block
+for a partition, and the bank SRAMs are blocks too: 246 of its 257 pin
+buffers sat on SRAM inputs, judged against the partition's 72 ps target,
+and the setup repair after it saw their new nets as bare pins. The flow's
+own report listed no slew violator, so apart from this fault the step did
+what it was meant to. The top's sign-off of this database was stopped,
+since it could only fail setup.
+
+3.5 Fix and second ECO
+----------------------
+
+Commit 21802ee limits the step to instances of ``stp_engine`` and leaves
+an input with less than 40 ps of setup slack, since a BUFx2 costs about
+25 ps at SS. Run alone on the same route it buffers 11 partition inputs,
+four of them over 80 ps (worst ``u_engine2/bank_rsp_data[97]`` at
+91.5 ps). The ECO, the final stage, the top's sign-off and the own checks
+were started again from the same route at 21802ee. They had not finished
+when this record was last written, so their figures are not given here.

@@ -54,3 +54,9 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 53,stp_top,global route and repair (setup margin 15 ps),9045660,8.9,0.0,6.0,0,,13054.3,92036,14_rebuild_mask_region.rst
 54,stp_top,detailed route (clean after 8 passes in 53 min); extracted timing,9045660,6.2,0.0,-4.6,,0,13054.3,92036,14_rebuild_mask_region.rst
 55,stp_top,routed ECO (795 hold buffers; route clean after a DRT-1231 stop and a stepped continuation); extracted timing,6cd36c6,6.4,0.0,8.1,,0,13114.0,92842,14_rebuild_mask_region.rst
+56,stp_engine,sign-off in make signoff from an empty build folder (PASS),c22fe9d,4.1,0.0,5.4,0,0,3740.2,28152,15_partition_input_slew.rst
+57,stp_top,placement (views with an 80 ps input limit),c22fe9d,4.1,0.0,,,,11981.8,81096,15_partition_input_slew.rst
+58,stp_top,clock tree,c22fe9d,5.2,0.0,8.6,,,13122.6,93021,15_partition_input_slew.rst
+59,stp_top,global route and repair,c22fe9d,14.3,0.0,7.0,,,13172.9,93615,15_partition_input_slew.rst
+60,stp_top,detailed route (clean after 7 passes in 67 min); extracted timing,c22fe9d,20.3,0.0,-7.2,,0,13172.9,93615,15_partition_input_slew.rst
+61,stp_top,routed ECO with pin buffers on SRAM inputs (fault); route clean after a DRT-1231 stop; extracted timing,c22fe9d,-44.3,-266.1,6.5,,0,13233.0,94427,15_partition_input_slew.rst

@@ -47,6 +47,23 @@ mutants, levels and goals: 25 checks. Slew stays open on 61 pins at SS
 (worst 0.364 ns against 0.32 ns), so the top is not signed off. Every open check
 is listed in signoff/pending with its last figure.
 
+Run 15 (commits c22fe9d to 21802ee) traced both of run 14's misses. The
+ECO's design repair judged long routed nets by its own wire estimate and
+left 58 of the 61 slow nets untouched, and 350 partition inputs saw more
+than 320 ps at SS (up to 0.9 ns), which neither level's sign-off could
+see, since the partition's views gave their pins no limit. The views now
+give every data input of the partition 80 ps, and the ECO resizes drivers
+and buffers partition inputs by the extracted slew. `make signoff` then
+ran in a second checkout from an empty build folder. The partition signed
+off again with the same figures. The top placed at +4.1 ps with every
+partition input under 80 ps, its tree and global route read +5.2 ps and
++14.3 ps, and its route ended clean after seven passes (+20.3 ps setup
+extracted). Its first ECO took the bank SRAMs for partitions and put 246
+buffers on SRAM inputs, which left setup at -44.3 ps, so its sign-off was
+stopped. With that fixed (21802ee), the ECO, the final stage, the top's
+sign-off and the own checks were started again on the same route and had
+not finished when this was written (runs/15).
+
 Closed at this stage:
 
 - the whole design at full size: four `stp_engine` partitions (LANES = 4) and
@@ -76,13 +93,19 @@ Open:
 
 - flat timing across both routed netlists (the project's own check):
   func setup -3.7 ps at SS on one path from the pass control into a
-  clock gate of u_engine3, which the partition's view reads at least
-  10 ps better; scan shift, the reset check, the clock report and the
-  cell mix pass on run 14's routed top
+  clock gate of u_engine3, which the partition's view read 34.8 ps
+  better; 23.6 ps of that came from 180.5 ps of slew at the partition's
+  input, which the views' new 80 ps limit bounds (runs/15), and 12.9 ps
+  from the clock-gate check, which was not traced; scan shift, the reset
+  check, the clock report and the cell mix pass on run 14's routed top
 - the top's slew: 61 pins over 0.32 ns at SS and 8 at TT and FF on run
-  14's routed ECO; the ECO's design repair cannot see the nets that it
-  makes until its own extraction, so a repair on that extraction or a
-  slew margin is the next step
+  14's routed ECO; the fix of runs/15 (a partition input limit in the
+  views and a slew step in the ECO judged on the extracted route) leaves
+  none in the flow's own report of its first ECO, but no sign-off of the
+  top has yet judged it
+- the top's setup after its ECO: the first ECO of runs/15 read -44.3 ps
+  at SS at the banks' address pins, from buffers put on SRAM inputs by a
+  fault of the new slew step; the fixed step has not yet been judged
 - the cause of the router's DRT-1231 stops is not known; the ECO route
   continues past them
 - hold repair at the top's tree adds about 9,400 buffers (runs/14), most of
@@ -90,10 +113,10 @@ Open:
 - the top's clock insertion is about 384 ps (mean at SS, runs/14), and on its
   latest path the tree builder's balancing buffers make up 11 of 19 stages
   and about 200 ps (runs/10)
-- `make signoff` has not yet been run from a clean checkout for the top
-  (the partition's part ran from an empty build folder, runs/10), and the
-  top's layout picture of a routed database is still that of run 08
-  (runs/10 shows the rebuilt top after its tree)
+- `make signoff` from a clean checkout has not yet given a verdict on the
+  top: in runs/15 it signed off the partition and routed the top clean,
+  and its top part was started again from the ECO after the fix above;
+  the top's layout picture of a routed database is still that of run 08
 
 The figures of this section come from stage-by-stage runs in one build
 folder at the commits named, not from a `make signoff` run. Those of
@@ -114,7 +137,7 @@ view only, derated by 10%).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock | 952 ps at SS with OCV | partition signed off in both modes at SS, TT and FF with extracted parasitics: setup +4.1 ps, hold +5.4 ps; top routed with its ECO, in sign-off: setup +6.4 ps at SS, hold +8.1 ps at FF, both modes and all three corners pass (slew still open, next row) | partition sign-off, e15243b (runs/14); top sign-off on the final stage of 6cd36c6, checkout 427cd71 (runs/14) |
-| slew | at most 0.32 ns | top: 61 pins over at SS (worst 0.364 ns), 8 at TT and FF (0.323 ns); clock slew 40.3 ps at TT (at most 60 ps) | top sign-off, 427cd71 (runs/14) |
+| slew | at most 0.32 ns; partition inputs at most 80 ps (views, since c22fe9d) | top: 61 pins over at SS (worst 0.364 ns), 8 at TT and FF (0.323 ns); clock slew 40.3 ps at TT (at most 60 ps). Run 15: every partition input under 80 ps at placement (worst 79.1 ps, estimate); the fixed ECO not yet judged by sign-off | top sign-off, 427cd71 (runs/14); placement at c22fe9d (runs/15) |
 | pixel latency at the pins | at most 12 cycles | 12; the bench fails on any other count, so sign-off's gate-level runs judge it on the synthesized and final netlists too | bench `test=workload`, 2ba38b6 |
 | lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 2ba38b6 |
 | engine cycles lost to bank conflicts | reported on a 40,000-cycle workload of reference tiles | 269 per mille over a 40,000-cycle window (engines 275, 272, 265, 266); 192 per mille over the level-12 pass | `make conflict`, 965acb7; bench `test=workload`, 2ba38b6 |
