@@ -8,9 +8,9 @@ saturation-gain cap from its Mahalanobis distance to that model. The block is
 built for the ASAP7 kit at 1.05 GHz, with 32 fakeram_256x64 macros, as four
 hardened cascade-engine partitions (`stp_engine`) and a top (`stp_top`).
 
-![Routed stp_engine partition: four SRAMs in two mirrored pairs along the north edge, logic below](doc/images/stp_engine_route.png)
+![Routed stp_top: four stp_engine partitions along the north edge, the row of 16 bank SRAMs below, the top's logic in the band and the south rows](doc/images/stp_top_run15_route.png)
 
-*The routed partition (89.9 x 133.9 um), from the flow's final stage at commit 75b1e16, which `signoff` passes.*
+*The top (447.9 x 300.1 um) after its detailed route in run 15 (commit c22fe9d), clean in the router and before its ECO, drawn by `make top_picture` without the threshold-voltage layers and the M8 and M9 grid. The top is not signed off.*
 
 ## Status
 
