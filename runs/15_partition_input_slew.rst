@@ -194,3 +194,26 @@ four of them over 80 ps (worst ``u_engine2/bank_rsp_data[97]`` at
 91.5 ps). The ECO, the final stage, the top's sign-off and the own checks
 were started again from the same route at 21802ee. They had not finished
 when this record was last written, so their figures are not given here.
+
+3.6 Flat timing of the route before the ECO
+-------------------------------------------
+
+The project's flat timing was run on the route of section 3.3 with the
+partition's final database (``scripts/flat_timing.sh routed`` with
+``TOP_DB`` set to the route, OpenRCX extraction of both):
+
+.. code-block:: text
+
+   mode   corner   setup (ps)    hold (ps)  result
+   func   SS              4.1          6.0  PASS
+   func   FF            160.0         -7.1  FAIL
+   shift  SS           4631.6        -14.7  FAIL
+   shift  FF           4710.2         -7.1  FAIL
+
+Func setup at SS is +4.1 ps, where run 14's routed ECO read -3.7 ps. The
+worst paths end at variance clock-gate enables inside the partitions,
+4.07 ps in all four, which is the partition's own worst setup path in its
+sign-off (4.065 ps), so no path from the top into a partition is the
+limit any more. The hold misses are those of a route before its hold
+repair (the flow read -7.2 ps at SS and -5.6 ps at FF on the same route),
+which the ECO is for; flat timing of the ECO's database has not been run.
