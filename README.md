@@ -96,8 +96,11 @@ Open:
   clock gate of u_engine3, which the partition's view read 34.8 ps
   better; 23.6 ps of that came from 180.5 ps of slew at the partition's
   input, which the views' new 80 ps limit bounds (runs/15), and 12.9 ps
-  from the clock-gate check, which was not traced; scan shift, the reset
-  check, the clock report and the cell mix pass on run 14's routed top
+  from the clock-gate check, which was not traced; on run 15's route
+  before its ECO, flat func setup at SS passes at +4.1 ps, the
+  partition's own worst path, with the hold misses that the ECO is there
+  to repair; scan shift, the reset check, the clock report and the cell
+  mix pass on run 14's routed top
 - the top's slew: 61 pins over 0.32 ns at SS and 8 at TT and FF on run
   14's routed ECO; the fix of runs/15 (a partition input limit in the
   views and a slew step in the ECO judged on the extracted route) leaves
