@@ -192,8 +192,31 @@ an input with less than 40 ps of setup slack, since a BUFx2 costs about
 25 ps at SS. Run alone on the same route it buffers 11 partition inputs,
 four of them over 80 ps (worst ``u_engine2/bank_rsp_data[97]`` at
 91.5 ps). The ECO, the final stage, the top's sign-off and the own checks
-were started again from the same route at 21802ee. They had not finished
-when this record was last written, so their figures are not given here.
+were started again from the same route at 21802ee. The ECO's lines:
+
+.. code-block:: text
+
+   eco_slew: 12 nets over target, 9 drivers resized, 5 still over
+   eco_slew: 11 partition inputs buffered, 0 left over target
+   [INFO RSZ-0032] Inserted 550 hold buffers.
+   eco: 2240 nets touched (1136 on changed cells, 1104 on their neighbours)
+
+Its route stopped on the same SI pin at the start of the third pass
+(5,253 and 897 violations before it), and the second session ended clean
+(871, 13 and 0 violations), 59 minutes in all, with 1,870 nets routed
+again and 563 new. The flow's report of the ECO's extraction lists no
+slew violator.
+
+.. code-block:: text
+
+   eco: SS setup 18.5 ps (tns 0.0), hold 13.2 ps
+   eco: FF setup 170.9 ps (tns 0.0), hold 6.9 ps
+   final: SS setup 18.5 ps (tns 0.0), hold 16.9 ps
+   final: FF setup 172.4 ps (tns 0.0), hold 7.1 ps
+
+The top's sign-off of this final stage was started at 08:57 UTC on 13
+cores, followed by the own checks. Neither had finished when this record
+was last written, so the top has no verdict here.
 
 3.6 Flat timing of the route before the ECO
 -------------------------------------------

@@ -60,9 +60,12 @@ partition input under 80 ps, its tree and global route read +5.2 ps and
 +14.3 ps, and its route ended clean after seven passes (+20.3 ps setup
 extracted). Its first ECO took the bank SRAMs for partitions and put 246
 buffers on SRAM inputs, which left setup at -44.3 ps, so its sign-off was
-stopped. With that fixed (21802ee), the ECO, the final stage, the top's
-sign-off and the own checks were started again on the same route and had
-not finished when this was written (runs/15).
+stopped. With that fixed (21802ee), the ECO ran again on the same route
+and ended clean after one DRT-1231 stop. On its own extraction the flow
+reads setup +18.5 ps at SS, hold +13.2 ps at SS and +6.9 ps at FF, and no
+slew violator. The top's sign-off of that database and the own checks
+were running when this was written, so the top has no verdict yet
+(runs/15).
 
 Closed at this stage:
 
