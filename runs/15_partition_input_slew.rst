@@ -240,3 +240,42 @@ sign-off (4.065 ps), so no path from the top into a partition is the
 limit any more. The hold misses are those of a route before its hold
 repair (the flow read -7.2 ps at SS and -5.6 ps at FF on the same route),
 which the ECO is for; flat timing of the ECO's database has not been run.
+
+3.7 Top sign-off
+----------------
+
+``signoff run signoff/stp_top.toml -j 13`` on the final stage of 21802ee
+ended at 09:21 UTC:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 266 s
+           fail pending/*: nothing fails under the pending row stp_top:electrical: remove the row
+   FAIL  clocks       15 of 16 items passed, 594 s
+           fail port_skew/func/SS/clk_core: 0.052489 ns (at most 0.0476), u_tile_fetch/beat_data[39]$_DFF_P_/CLK
+                at 0.3247, mean 0.3772; 128 of 305 port registers over
+   OPEN  record       0 of 1 items passed, 0 s
+   figures: ... power_mw=231.72 period_ns=0.952 setup_slack_ns=0.018454 hold_slack_ns=0.007085 ...
+   SIGNOFF FAIL stp_top (not signed off): 27 passed; failed: clocks, electrical; open: record; ...
+
+Slew now passes at every corner, the partition inputs with it, so the
+electrical row was removed from pending. Setup is +18.5 ps (func SS) and
+hold +7.1 ps (FF) in both modes, DRC has 0 violations, LVS and IR
+(1.171%, 8.2 mV) pass, and the scan shift runs through all 16 chains
+(1,670 to 1,672 flops). One check is new: the skew of the clk_core port
+registers at SS, 52.5 ps against 47.6 ps, with 128 of the 305 registers
+over, the earliest the AXI read-data registers of the tile fetch at
+324.7 ps against a mean of 377.2 ps. Run 14's tree gave 30.1 ps. The
+tree is built by the same scripts, so the difference comes from where
+the rebuilt placement put those registers; the cause was not traced in
+this run, and stays in pending as ``stp_top:clocks``.
+
+4 Not done
+==========
+
+- The top is not signed off: the port skew above is open, and the record
+  row waits for a clean run.
+- The release run was not one run from one commit (section 3.1), and its
+  top part was started twice (sections 3.4 and 3.5).
+- The own checks of the final stage were running when this record was
+  last written, and ``make handoff`` was not run.

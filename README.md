@@ -63,9 +63,13 @@ buffers on SRAM inputs, which left setup at -44.3 ps, so its sign-off was
 stopped. With that fixed (21802ee), the ECO ran again on the same route
 and ended clean after one DRT-1231 stop. On its own extraction the flow
 reads setup +18.5 ps at SS, hold +13.2 ps at SS and +6.9 ps at FF, and no
-slew violator. The top's sign-off of that database and the own checks
-were running when this was written, so the top has no verdict yet
-(runs/15).
+slew violator. Sign-off of that database (checkout 21802ee, runs/15,
+section 3.7) passes 27 checks: setup +18.5 ps at SS and hold +7.1 ps at
+FF in both modes at all three corners, slew at every corner with the
+partition inputs, DRC (0), LVS, IR (1.171%) and the rest. One check
+fails: the clk_core port registers at SS spread 52.5 ps against 47.6 ps,
+the AXI read-data registers arriving early (run 14: 30.1 ps). The top is
+therefore not signed off.
 
 Closed at this stage:
 
@@ -104,14 +108,9 @@ Open:
   partition's own worst path, with the hold misses that the ECO is there
   to repair; scan shift, the reset check, the clock report and the cell
   mix pass on run 14's routed top
-- the top's slew: 61 pins over 0.32 ns at SS and 8 at TT and FF on run
-  14's routed ECO; the fix of runs/15 (a partition input limit in the
-  views and a slew step in the ECO judged on the extracted route) leaves
-  none in the flow's own report of its first ECO, but no sign-off of the
-  top has yet judged it
-- the top's setup after its ECO: the first ECO of runs/15 read -44.3 ps
-  at SS at the banks' address pins, from buffers put on SRAM inputs by a
-  fault of the new slew step; the fixed step has not yet been judged
+- the top's clk_core port skew at SS: 52.5 ps against 47.6 ps in run
+  15's sign-off, 128 of 305 port registers over, earliest the tile
+  fetch's AXI read-data registers (not yet traced)
 - the cause of the router's DRT-1231 stops is not known; the ECO route
   continues past them
 - hold repair at the top's tree adds about 9,400 buffers (runs/14), most of
@@ -142,8 +141,9 @@ view only, derated by 10%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 952 ps at SS with OCV | partition signed off in both modes at SS, TT and FF with extracted parasitics: setup +4.1 ps, hold +5.4 ps; top routed with its ECO, in sign-off: setup +6.4 ps at SS, hold +8.1 ps at FF, both modes and all three corners pass (slew still open, next row) | partition sign-off, e15243b (runs/14); top sign-off on the final stage of 6cd36c6, checkout 427cd71 (runs/14) |
-| slew | at most 0.32 ns; partition inputs at most 80 ps (views, since c22fe9d) | top: 61 pins over at SS (worst 0.364 ns), 8 at TT and FF (0.323 ns); clock slew 40.3 ps at TT (at most 60 ps). Run 15: every partition input under 80 ps at placement (worst 79.1 ps, estimate); the fixed ECO not yet judged by sign-off | top sign-off, 427cd71 (runs/14); placement at c22fe9d (runs/15) |
+| core clock | 952 ps at SS with OCV | partition signed off in both modes at SS, TT and FF with extracted parasitics: setup +4.1 ps, hold +5.4 ps; top routed with its ECO, in sign-off: setup +18.5 ps at SS, hold +7.1 ps at FF, both modes and all three corners pass (port skew open, see below) | partition sign-off, c22fe9d; top sign-off on the final stage of 21802ee (runs/15) |
+| slew | at most 0.32 ns; partition inputs at most 80 ps (views, since c22fe9d) | top: no pin over at SS, TT or FF, partition inputs included; clock slew 46.7 ps (at most 60 ps) | top sign-off, 21802ee (runs/15) |
+| clk_core port skew | at most 47.6 ps | 52.5 ps at SS (128 of 305 port registers over), TT and FF pass | top sign-off, 21802ee (runs/15) |
 | pixel latency at the pins | at most 12 cycles | 12; the bench fails on any other count, so sign-off's gate-level runs judge it on the synthesized and final netlists too | bench `test=workload`, 2ba38b6 |
 | lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 2ba38b6 |
 | engine cycles lost to bank conflicts | reported on a 40,000-cycle workload of reference tiles | 269 per mille over a 40,000-cycle window (engines 275, 272, 265, 266); 192 per mille over the level-12 pass | `make conflict`, 965acb7; bench `test=workload`, 2ba38b6 |
@@ -153,9 +153,9 @@ view only, derated by 10%).
 | top's own cells | 73,000 planned (19,000 in the first plan), ceiling 146,000 | 78,896 in sign-off's size count | synthesis, 2ba38b6; sign-off size check, d75a7c3 |
 | SLVT share | at most 35% | 17.5% partition, 17.5% top, both routed | partition sign-off; `scripts/cell_mix.tcl` on the routed top, 75b1e16 (runs/08) |
 | partition utilization | 54% | 53.5% at the floorplan, 57.2% after routing (outlines at the freeze in runs/07) | flow floorplan stage, cc2bbc4; partition sign-off, 75b1e16 (runs/08) |
-| power (workload) | reported | partition 29.06 mW (23.83 mW in its four SRAMs); top 232.29 mW with its four partitions and 16 bank SRAMs | partition sign-off, e15243b; top sign-off, 427cd71 (runs/14) |
-| static IR drop | 2.0% top, 1.0% partition | partition 0.531% (fed only at the top's M8 crossings); top 1.368% (9.57 mV) in sign-off of its routed ECO | partition sign-off, e15243b; top sign-off, 427cd71 (runs/14) |
-| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; top: route clean after eight passes (53 min), routed ECO clean, and sign-off's routing, DRC (0 violations on 270 of 1,350 windows) and LVS pass | partition sign-off, e15243b; top route and ECO stages, 6cd36c6, and top sign-off, 427cd71 (runs/14) |
+| power (workload) | reported | partition 29.06 mW (23.83 mW in its four SRAMs); top 231.72 mW with its four partitions and 16 bank SRAMs | partition sign-off, c22fe9d; top sign-off, 21802ee (runs/15) |
+| static IR drop | 2.0% top, 1.0% partition | partition 0.531% (fed only at the top's M8 crossings); top 1.171% (8.2 mV) in sign-off of its routed ECO | partition sign-off, c22fe9d; top sign-off, 21802ee (runs/15) |
+| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; top: route clean after seven passes (67 min), routed ECO clean after one DRT-1231 stop, and sign-off's routing, DRC (0 violations) and LVS pass | partition sign-off, c22fe9d; top route and ECO stages and top sign-off, 21802ee (runs/15) |
 
 The rate and the 192 per mille come from the workload run, which streams
 the 15 tiles of pyramid level 12 with pixels flowing (a pass of 46,495
