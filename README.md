@@ -123,8 +123,12 @@ Open:
   and its top part was started again from the ECO after the fix above;
   the top's layout picture of a routed database is still that of run 08
 
-The figures of this section come from stage-by-stage runs in one build
-folder at the commits named, not from a `make signoff` run. Those of
+The figures of run 15 come from `make signoff` in a second checkout with
+an empty build folder, whose partition stages were built first at
+78e21b4 and whose top was started again from its ECO at 21802ee
+(runs/15, section 3.1). The earlier figures of this section come from
+stage-by-stage runs in one build folder at the commits named, not from a
+`make signoff` run. Those of
 runs/14 come from the flow's make targets run by hand from an empty build
 folder. The top's
 figures of runs/11 come from the stages of `make signoff` run by hand in
