@@ -270,6 +270,28 @@ tree is built by the same scripts, so the difference comes from where
 the rebuilt placement put those registers; the cause was not traced in
 this run, and stays in pending as ``stp_top:clocks``.
 
+3.8 Own checks
+--------------
+
+``make own_checks`` ran after the sign-off and ended at 09:30 UTC. Scan
+shift passes at both levels (16 chains of 1,670 to 1,672 flops at the
+top), the reset check, the clock report (alignment within 47.6 ps of the
+own registers' mean at every corner) and the cell mix (SLVT 17.5% and
+19.1%, utilization 56.7% and 55.4%) pass. Flat timing fails on hold at FF:
+
+.. code-block:: text
+
+   func   SS              4.1         17.1  PASS
+   func   FF            157.9         -6.2  FAIL
+   shift  SS           4628.9         11.1  PASS
+   shift  FF           4709.7         -3.7  FAIL
+
+Func setup at SS, run 14's miss, now passes. The 11 hold misses at FF end
+at top registers fed from ports (``u_pixel_input.pin_cr[6]`` at -6.2 ps,
+``u_tile_fetch/beat_data[116]``) and at dispatcher registers, where the
+top's sign-off reads hold +7.1 ps or better. Why the two differ on these
+paths was not traced in this run.
+
 4 Not done
 ==========
 
@@ -277,5 +299,5 @@ this run, and stays in pending as ``stp_top:clocks``.
   row waits for a clean run.
 - The release run was not one run from one commit (section 3.1), and its
   top part was started twice (sections 3.4 and 3.5).
-- The own checks of the final stage were running when this record was
-  last written, and ``make handoff`` was not run.
+- Flat hold at FF (section 3.8) is open and untraced, and
+  ``make handoff`` was not run.

@@ -98,16 +98,12 @@ Closed at this stage:
 
 Open:
 
-- flat timing across both routed netlists (the project's own check):
-  func setup -3.7 ps at SS on one path from the pass control into a
-  clock gate of u_engine3, which the partition's view read 34.8 ps
-  better; 23.6 ps of that came from 180.5 ps of slew at the partition's
-  input, which the views' new 80 ps limit bounds (runs/15), and 12.9 ps
-  from the clock-gate check, which was not traced; on run 15's route
-  before its ECO, flat func setup at SS passes at +4.1 ps, the
-  partition's own worst path, with the hold misses that the ECO is there
-  to repair; scan shift, the reset check, the clock report and the cell
-  mix pass on run 14's routed top
+- flat timing across both routed netlists (the project's own check): on
+  run 15's final database func setup at SS now passes (+4.1 ps; run 14
+  missed it by 3.7 ps), but hold at FF misses by 6.2 ps (func) and
+  3.7 ps (shift) at port-fed top registers, where the top's sign-off
+  reads +7.1 ps (not yet traced); scan shift, the reset check, the clock
+  report and the cell mix pass on run 15's top
 - the top's clk_core port skew at SS: 52.5 ps against 47.6 ps in run
   15's sign-off, 128 of 305 port registers over, earliest the tile
   fetch's AXI read-data registers (not yet traced)
