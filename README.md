@@ -114,10 +114,10 @@ Open:
 - the top's clock insertion is about 384 ps (mean at SS, runs/14), and on its
   latest path the tree builder's balancing buffers make up 11 of 19 stages
   and about 200 ps (runs/10)
-- `make signoff` from a clean checkout has not yet given a verdict on the
-  top: in runs/15 it signed off the partition and routed the top clean,
-  and its top part was started again from the ECO after the fix above;
-  the top's layout picture of a routed database is still that of run 08
+- `make signoff` from a clean checkout has not yet run in one piece from
+  one commit: in runs/15 it signed off the partition, routed the top clean
+  and failed the top on the port skew, with its top part started again
+  from the ECO after the fix above; `make handoff` has not been run on it
 
 The figures of run 15 come from `make signoff` in a second checkout with
 an empty build folder, whose partition stages were built first at
