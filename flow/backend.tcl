@@ -375,6 +375,172 @@ proc delay_clock_root {clock reference} {
 }
 
 # ----------------------------------------------------------------------
+# Port registers behind clock gates
+# ----------------------------------------------------------------------
+
+# Registers that take or drive the pixel and AXI ports, which have
+# budgets against the clock's mean arrival
+proc port_registers {clock} {
+    set registers {}
+    foreach path_end [find_timing_paths -from [get_ports -filter "direction == input" {pix_* axi_*}] -to [get_clocks $clock] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set instance [[$path_end pin] instance]
+        if {$instance ne "NULL"} {
+            dict set registers [sta::get_full_name $instance] $instance
+        }
+    }
+    foreach path_end [find_timing_paths -from [get_clocks $clock] -to [get_ports -filter "direction == output" {pix_* axi_*}] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set instance [[[$path_end path] start_path] pin]
+        set instance [$instance instance]
+        if {$instance ne "NULL"} {
+            dict set registers [sta::get_full_name $instance] $instance
+        }
+    }
+    return [dict values $registers]
+}
+
+# The clock gate above a register, or NULL on the free tree
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $inst
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+# The tree builder balances a gated branch against the free tree only
+# coarsely. In the top's run 15 the 128 AXI read data registers behind
+# their gate (r_data_clk in u_tile_fetch) arrived 51 ps before the mean
+# of all registers at SS, over the 5% port skew limit (47.6 ps). Every
+# gate whose port registers arrive more than 15 ps early on average gets
+# delay buffers ahead of its clock pin, until their mean lies within half
+# a buffer of the registers' mean. Sign-off's mean leaves out the SRAMs
+# and the partitions, and so does this one. On a routed database the
+# parasitics are not estimated (estimate 0), and the buffers' own short
+# nets count as bare pins until the ECO's extraction.
+proc align_port_gates {clock {estimate 1}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    set early_limit 15.0
+    sta::worst_slack_cmd max
+
+    set gates {}
+    foreach register [port_registers $clock] {
+        set inst [sta::sta_to_db_inst $register]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set gate [clock_gate_of $clock_pin]
+        if {$gate ne "NULL"} {
+            dict lappend gates [$gate getName] [sta::get_full_name $register]
+        }
+    }
+
+    set count 0
+    dict for {gate_name members} $gates {
+        set gate [$block findInst $gate_name]
+        set pins {}
+        foreach register_pin [sta::all_registers -clock_pins] {
+            if {[clock_gate_of [sta::sta_to_db_pin $register_pin]] eq $gate} {
+                lappend pins [sta::get_full_name $register_pin]
+            }
+        }
+        set lag [expr {[port_mean_arrival $clock] - [pins_mean_arrival $pins $clock]}]
+        if {$lag <= $early_limit} {
+            puts [format "cts_port_gate: %s, %d port registers, %.1f ps early, left" $gate_name [llength $members] $lag]
+            continue
+        }
+        set gate_clock [$gate findITerm CLK]
+        set source [$gate_clock getNet]
+        lassign [$gate getLocation] x y
+        set added 0
+        set add 1
+        while {$add > 0} {
+            for {set k 0} {$k < $add} {incr k} {
+                set buffer [odb::dbInst_create $block $master ${clock}_gate_delay_$count]
+                set net [odb::dbNet_create $block ${clock}_gate_delay_net_$count]
+                $net setSigType CLOCK
+                $gate_clock disconnect
+                [$buffer findITerm A] connect $source
+                [$buffer findITerm Y] connect $net
+                $gate_clock connect $net
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set source $net
+                incr count
+                incr added
+            }
+            if {$estimate} {
+                estimate_parasitics -placement
+            }
+            sta::worst_slack_cmd max
+            set name [$buffer getName]
+            set stage [expr {[pin_arrival $name/Y $clock] - [pin_arrival $name/A $clock]}]
+            if {$stage <= 0.0} {
+                error "a delay buffer of $gate_name has no delay ($stage ps)"
+            }
+            set lag [expr {[port_mean_arrival $clock] - [pins_mean_arrival $pins $clock]}]
+            set add [expr {$lag > $stage / 2 ? max(1, int($lag / $stage)) : 0}]
+            if {$added + $add > 12} {
+                error "$gate_name would need [expr {$added + $add}] delay buffers for $lag ps"
+            }
+        }
+        puts [format "cts_port_gate: %s, %d port registers, delayed by %d buffers, %.1f ps from the mean" \
+            $gate_name [llength $members] $added $lag]
+    }
+}
+
+# Mean SS arrival at the register clock pins, SRAMs and partitions left
+# out, in ps
+proc port_mean_arrival {clock} {
+    set values {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        lappend values [sta::time_sta_ui [dict get $corners SS]]
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc pins_mean_arrival {names clock} {
+    set values [lmap name $names {pin_arrival $name $clock}]
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# ----------------------------------------------------------------------
+# Partition arcs for hold
+# ----------------------------------------------------------------------
+
+# The partition's views are written with its own derates, so each
+# clock-to-output arc holds the late (1.05) delay, and the top's early
+# derate of 0.95 leaves it 10% later than the partition's early delay.
+# Flat timing of run 15 read hold at top registers fed by partition
+# outputs 13 ps worse than sign-off did (u_dispatcher/target[0] at FF,
+# -3.7 ps against +9.5 ps). The repair stages therefore take those arcs
+# early at 0.95/1.05 of the view. Sign-off and the reports keep the SDC.
+proc set_partition_hold_derate {} {
+    global level
+    if {$level ne "stp_top"} {
+        return
+    }
+    set partitions [get_cells -filter "ref_name == stp_engine" *]
+    if {[llength $partitions] != 4} {
+        error "found [llength $partitions] partitions, expected 4"
+    }
+    set_timing_derate -early [expr {0.95 / 1.05}] -cell_delay $partitions
+}
+
+# ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
 

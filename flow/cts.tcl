@@ -56,11 +56,13 @@ if {[llength $partition_pins]} {
     estimate_parasitics -placement
     hang_partitions $clock_net $partition_pins
     delay_clock_root clk_reg clk_core
+    align_port_gates clk_core
 }
 detailed_placement
 
 # Constraints with the tree
 read_tree_constraints
+set_partition_hold_derate
 check_constraints
 estimate_parasitics -placement
 report_clock_arrivals cts_tree

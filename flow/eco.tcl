@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 load_corners route
 read_tree_constraints
+set_partition_hold_derate
 set_flow_dont_use
 set_cell_padding
 set_backend_routing_layers

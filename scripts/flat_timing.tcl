@@ -77,6 +77,38 @@ if {$partitions ne {u_engine0 u_engine1 u_engine2 u_engine3}} {
 # Parasitics and constraints
 # ----------------------------------------------------------------------
 
+# Port loads
+# OpenSTA uses a load set on a port only in parasitics read after it, so
+# the constraints' set_load lines are applied ahead of the SPEF.
+set loads 0
+foreach file $sdc_files {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_load\s} $line]} {
+            eval $line
+            incr loads
+        }
+    }
+    close $channel
+}
+if {$loads == 0} {
+    stop "the constraints set no port load"
+}
+
+# Parasitics
+# Every SPEF is read once. A second reading with -path adds the
+# partition's capacitance to the first, while a second reading of the top
+# drops the partitions' part of the nets that cross. They are read before
+# the constraints, because the port budgets count from the register that
+# lies nearest the mean clock arrival when the constraints are read. Read
+# after them, the flat check of run 15 took a partition register 34 ps
+# before the top's mean at FF.
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+    read_spef -path $partition $::env(PARTITION_SPEF)
+}
+
+# Constraints
 if {$propagated} {
     set ::clock_tree_built 1
 }
@@ -106,14 +138,6 @@ if {$mode eq "shift"} {
     }
 }
 
-# Every SPEF is read once, after the SDC. Loads that the SDC sets on ports
-# are used only by parasitics read after them, and a second reading with
-# -path adds the partition's capacitance to the first, while a second
-# reading of the top drops the partitions' part of the nets that cross.
-read_spef $::env(TOP_SPEF)
-foreach partition $partitions {
-    read_spef -path $partition $::env(PARTITION_SPEF)
-}
 
 # ----------------------------------------------------------------------
 # Checks
@@ -196,6 +220,9 @@ file mkdir $::env(REPORTS)
 set report $::env(REPORTS)/${mode}_$corner.rpt
 sta::redirect_file_begin $report
 puts "Flat timing of stp_top, mode $mode, corner $corner, parasitics $source"
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+    puts "Port budgets count from [lindex [split $name ,] 1] ([lindex [split $name ,] 0])"
+}
 puts $annotation
 puts $setup_findings
 report_checks -path_delay max -group_path_count 10 -format end

@@ -130,6 +130,7 @@ proc split_slow_clock_nets {limit} {
 proc eco_clock_edits {} {
     global clock_sink_slew
     split_slow_clock_nets $clock_sink_slew
+    align_port_gates clk_core 0
 }
 
 # ----------------------------------------------------------------------
