@@ -71,6 +71,19 @@ fails: the clk_core port registers at SS spread 52.5 ps against 47.6 ps,
 the AXI read-data registers arriving early (run 14: 30.1 ps). The top is
 therefore not signed off.
 
+Run 16 (commit 3866398) traced both of run 15's misses on its final
+databases. The 128 AXI read-data registers sit behind one clock gate
+whose branch the tree builder left 51 ps early, so such gates now get
+delay buffers after the tree and in the ECO. The flat check had chosen
+its port reference before reading the parasitics, 34 ps early at FF, and
+the partition's views give each output the late clock-to-output delay,
+which the top's early derate leaves 12.3 ps later than flat timing at FF.
+The check now reads the parasitics first, and the repair stages time the
+partitions' arcs early at 0.95/1.05. The ECO was run again on run 15's
+route with both fixes (3 delay buffers, 1,058 hold buffers). Its sign-off
+and flat timing are recorded in runs/16 once they have run, and until
+then every figure above is run 15's.
+
 Closed at this stage:
 
 - the whole design at full size: four `stp_engine` partitions (LANES = 4) and
