@@ -95,6 +95,14 @@ and the ungated registers are delayed to match the deepest gated branch,
 which is what sets L now. Third, the tree's LVT buffers are replaced by SLVT
 buffers, which are faster at SS.
 
+The tree builder balances a gated branch against the ungated tree only
+coarsely. In run 15 the branch of the AXI read data registers, all behind
+one gate, arrived 51 ps before the mean at SS, over the port limit. Every
+clock gate whose pixel or AXI port registers arrive more than 15 ps early
+on average is therefore delayed by buffers ahead of its clock pin, after
+the tree and again on the routed parasitics in the ECO (Implementation
+Flow datasheet, section 10).
+
 The register clock ``clk_reg`` and ``clk_core`` shift in phase in scan shift
 mode. The root of ``clk_reg``'s tree is delayed by a chain of buffers until
 its registers' mean lies within half a buffer of ``clk_core``'s, so that the
@@ -349,6 +357,14 @@ input a ``max_transition`` of 80 ps, at which the checks are at most about
 top's repair and sign-off hold the pins to it. In run 14, built without the
 limit, 350 partition inputs saw more than 320 ps at SS and flat timing read
 one path 34.8 ps worse than the views did (runs/15).
+
+The views are written with the partition's constraints, so every
+clock-to-output arc holds the late delay (derate 1.05), and the top's early
+derate of 0.95 leaves it about 10% later than the earliest the output can
+switch. At FF that is 12.3 ps on ``scan_out[2]`` (runs/16), which hides
+hold misses at the top's registers that partition outputs feed. The top's
+repair stages therefore time the partitions' arcs early at 0.95/1.05 of
+the view, and sign-off keeps the constraints' derates.
 5.2 Top
 -------
 

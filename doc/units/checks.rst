@@ -186,11 +186,15 @@ its derates. The functional and the shift mode are timed at the SS and at
 the FF corner, each pair in an sta session of its own
 (``scripts/flat_timing.tcl``). With a built tree, ``clock_tree_built`` is
 set before the SDC is read and every clock is propagated. Every SPEF is
-read once, after the SDC, because loads that the SDC sets on ports are used
-only by parasitics read after them. A second reading is avoided, since
+read once, before the SDC, because the SDC picks the reference register of
+the port budgets from the clock arrivals when it is read. Read after it, the
+SPEF left that choice to unannotated wires, and in run 15 the reference
+arrived 34 ps before the top's mean at FF (runs/16). The SDC's
+``set_load`` lines are applied ahead of the SPEF, since OpenSTA uses a port
+load only in parasitics read after it. A second reading is avoided, since
 OpenSTA adds the capacitance of a second reading with ``-path`` to that of
 the first, and a second reading of the top drops the partitions' part of the
-nets that cross. Reports of the worst paths and of the clock skew are written to
+nets that cross. The report names the reference register of each clock. Reports of the worst paths and of the clock skew are written to
 ``build/checks/flat_timing/SOURCE/reports/``.
 
 In shift mode OpenSTA passes no clock edge through an ICG whose SE is held
@@ -231,9 +235,11 @@ SPEF must stop the session.
 ---------------
 
 The top's own SPEF and the partition's are read as they are, so coupling
-between wires of the top and wires inside a partition is not seen. With a
-built tree, the SDC picks the reference register of the port budgets from
-clock latencies without wire parasitics, because the SPEF is read after it. Recovery,
+between wires of the top and wires inside a partition is not seen. The
+reference register of the port budgets is the one nearest the mean of every
+register in the flat netlist, partitions included, which lies 8 to 11 ps
+before the top's own mean that sign-off uses (run 15), so port paths are
+timed here against a slightly earlier reference. Recovery,
 removal, pulse width, slew, capacitance and port budgets are judged by
 sign-off per level and are not repeated here.
 

@@ -472,6 +472,14 @@ a buffer of ``clk_core``'s. Both clocks shift in phase in scan shift mode,
 and without the chain every ``clk_reg`` flop that feeds a ``clk_core`` flop
 failed hold there by up to 345 ps.
 
+Last, each clock gate whose pixel or AXI port registers arrive more than 15
+ps before the mean of all registers at SS (SRAMs and partitions left out, as
+in sign-off) gets SLVT BUFx4 buffers ahead of its clock pin, sized from the
+measured delay of one, until its registers' mean lies within half a buffer
+of the mean. In run 15 the AXI read data registers, all behind one gate,
+arrived 51 ps early and failed sign-off's port skew. The ECO repeats the
+step on the extracted parasitics.
+
 10.3 Repair at both corners
 ---------------------------
 
@@ -482,7 +490,12 @@ stage sets ``clock_tree_built`` and reads the SDC again, so that clocks are
 propagated and the port budgets count from the mean clock arrival. Setup is
 then repaired with a margin of 5 ps and hold with a margin of 10 ps, and the
 cells are legalized. The hold margin leaves room for the partition's hold
-being read a few ps worse at the top than alone. The inputs of
+being read a few ps worse at the top than alone. The partition's views
+hold late clock-to-output arcs, which the top's early derate leaves about
+10% later than the partition's early delay, so the repair stages (tree,
+global route, ECO) time the partitions' arcs early at 0.95/1.05 of the
+view. Sign-off, the stage reports and the hand-off views keep the
+constraints' derates. The inputs of
 fakeram_256x64 need about 50 ps of hold, and their hold buffers are placed
 in the pin channel of each SRAM pair.
 
