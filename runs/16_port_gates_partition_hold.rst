@@ -147,3 +147,26 @@ build folder, was not run at this commit.
 
 With the partition derate the ECO repaired 673 hold endpoints with 1,058
 buffers (run 15: 550), and touched 3,647 nets (run 15: 2,240).
+
+The ECO's detailed route stopped once on DRT-1231, at the same pin as in
+run 15 (``u_skin_model/active_boxes[187]/SI``), and continued from its
+first saved pass with that cell moved by 108 DBU. It ended clean after
+the routing pass and two repair passes, 68 minutes in all, at 12 threads.
+
+.. code-block:: text
+
+   eco_route: routing pass, 918 violations
+   eco_route: repair pass 1, 24 violations
+   eco_route: repair pass 2, 0 violations
+   eco_route: 2619 nets routed again, 1074 new nets
+   eco: SS setup 18.0 ps (tns 0.0), hold 14.8 ps
+   eco: FF setup 171.4 ps (tns 0.0), hold 6.5 ps
+   final: clk_core SS latency mean 377.7 ps, min 141.9, max 438.7, 13858 pins
+   final: SS setup 18.0 ps (tns 0.0), hold 17.4 ps
+   final: FF setup 171.9 ps (tns 0.0), hold 6.5 ps
+
+The ``eco`` lines time the partitions' arcs with the hold derate of
+section 2, the ``final`` lines with the constraints alone, as sign-off
+does. The top now has 94,689 cells (13,252.2 um^2), 511 more than in run
+15. Its sign-off and the project's flat timing were started on this
+database at 15:32.
