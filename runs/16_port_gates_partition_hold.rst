@@ -170,3 +170,58 @@ section 2, the ``final`` lines with the constraints alone, as sign-off
 does. The top now has 94,689 cells (13,252.2 um^2), 511 more than in run
 15. Its sign-off and the project's flat timing were started on this
 database at 15:32.
+
+4 Sign-off
+==========
+
+``signoff run signoff/stp_top.toml -j 13`` on the final stage of this ECO
+(release checkout at 3866398, 29 minutes) passed 28 checks. The one
+failure was the pending row of the port skew, under which nothing failed
+any more. The lines below are from its report.
+
+.. code-block:: text
+
+   port_skew/func/SS/clk_core pass 0.024111 ns (at most 0.0476), u_tile_fetch/outstanding[2]$_SDFF_PN0_/CLK at 0.4019, mean 0.3778; 0 of 305 port registers over
+   setup/func/SS pass 0.018002 ns, u_box_merge/match[4]$_DFFE_PP_/QN to u_box_merge/entries[570]$_DFF_P_/D
+   hold/func/FF pass 0.006524 ns, u_integral_builder/s2_sum[36]$_DFF_P_/QN to u_integral_builder/s3_square_2[9]$_DFF_P_/SI
+   drop/VDD pass 1.0176 % (at most 2), 7.12 mV at clkbuf_leaf_158_clk_core_regs (85.536, 4.05)
+   drop/VSS pass 1.1711 % (at most 2), 8.2 mV at clkbuf_sram_4 (147.096, 131.22)
+   slew/func/SS pass 0 pins over; worst u_engine2/bank_rsp_data[138] 0.0716 ns (at most 0.08)
+   power total pass 232 mW on the run test=workload, mode func, corner TT
+   SIGNOFF FAIL stp_top (not signed off): 28 passed; failed: clocks; open: record; not applicable: frozen, antenna, rebuilt, faults
+
+The project's flat timing (``scripts/flat_timing.sh signoff``, both
+routed netlists with sign-off's extraction, release checkout at 3866398)
+and the clock report then passed:
+
+.. code-block:: text
+
+   mode   corner   setup (ps)    hold (ps)  result
+   func   SS              4.1         18.8  PASS
+   func   FF            167.5          3.9  PASS
+   shift  SS           4611.1         12.5  PASS
+   shift  FF           4700.9          4.1  PASS
+   clock_report: PASS
+
+The table below compares the two runs.
+
+===============================  ===================  ===================
+figure                           run 15               run 16
+===============================  ===================  ===================
+clk_core port skew at SS         52.5 ps (128 over)   24.1 ps (0 over)
+setup at SS (sign-off)           +18.5 ps             +18.0 ps
+hold at FF (sign-off)            +7.1 ps              +6.5 ps
+flat hold at FF, func / shift    -6.2 / -3.7 ps       +3.9 / +4.1 ps
+flat setup at SS                 +4.1 ps              +4.1 ps
+IR drop, VSS                     1.171%               1.171%
+cells (flow count)               94,178               94,689
+===============================  ===================  ===================
+
+``make handoff`` ran on these databases (12 minutes), and its timing
+listing gives the insertion of ``clk_core`` at the top's registers as
+330.1 ps at SS, 256.8 ps at TT and 218.1 ps at FF, counted from the pin
+without a driver.
+
+The pending rows of the port skew, the flat timing and the record were
+then removed, and a sign-off run with ``--record`` was started on the
+same database.
