@@ -80,9 +80,14 @@ the partition's views give each output the late clock-to-output delay,
 which the top's early derate leaves 12.3 ps later than flat timing at FF.
 The check now reads the parasitics first, and the repair stages time the
 partitions' arcs early at 0.95/1.05. The ECO was run again on run 15's
-route with both fixes (3 delay buffers, 1,058 hold buffers). Its sign-off
-and flat timing are recorded in runs/16 once they have run, and until
-then every figure above is run 15's.
+route with both fixes (3 delay buffers, 1,058 hold buffers) and routed
+clean after one DRT-1231 stop. Sign-off of that database (runs/16,
+section 4) passes 28 checks, the port skew now 24.1 ps, and fails only on
+the pending row of the fixed item. The project's flat timing passes in
+both modes at SS and FF (hold +3.9 ps at FF), as do the clock report and
+`make handoff`. The top's database was not built by one `make signoff`
+run from one commit, so the top is not yet signed off in the sense of
+its done criterion (see Open).
 
 Closed at this stage:
 
@@ -111,15 +116,6 @@ Closed at this stage:
 
 Open:
 
-- flat timing across both routed netlists (the project's own check): on
-  run 15's final database func setup at SS now passes (+4.1 ps; run 14
-  missed it by 3.7 ps), but hold at FF misses by 6.2 ps (func) and
-  3.7 ps (shift) at port-fed top registers, where the top's sign-off
-  reads +7.1 ps (not yet traced); scan shift, the reset check, the clock
-  report and the cell mix pass on run 15's top
-- the top's clk_core port skew at SS: 52.5 ps against 47.6 ps in run
-  15's sign-off, 128 of 305 port registers over, earliest the tile
-  fetch's AXI read-data registers (not yet traced)
 - the cause of the router's DRT-1231 stops is not known; the ECO route
   continues past them
 - hold repair at the top's tree adds about 9,400 buffers (runs/14), most of
@@ -128,11 +124,22 @@ Open:
   latest path the tree builder's balancing buffers make up 11 of 19 stages
   and about 200 ps (runs/10)
 - `make signoff` from a clean checkout has not yet run in one piece from
-  one commit: in runs/15 it signed off the partition, routed the top clean
-  and failed the top on the port skew, with its top part started again
-  from the ECO after the fix above; `make handoff` has not been run on it
+  one commit: in runs/15 it signed off the partition and routed the top
+  clean, and run 16 ran the top's ECO, final and GDS stages again on that
+  route at 3866398; the tree-stage part of the fix was run only as a test
+  on run 15's placement (runs/16, section 3.1)
+- the release run of 1.0 (`signoff run --release` on each level after a
+  clean `make signoff`) and the release notes; `make handoff` has run on
+  run 16's databases, but the integration notes' figures marked *to be
+  filled from the final run* are not yet filled
+- in the flat check the port budgets count from the mean of every
+  register, partitions included, 8 to 11 ps before the top's own mean that
+  sign-off uses (Checks datasheet, section 4.4)
 
-The figures of run 15 come from `make signoff` in a second checkout with
+Run 16's top figures come from its ECO, final and GDS stages, run at
+3866398 in the same second checkout on run 15's route, and from sign-off,
+flat timing and `make handoff` on their result. The figures of run 15
+come from `make signoff` in a second checkout with
 an empty build folder, whose partition stages were built first at
 78e21b4 and whose top was started again from its ECO at 21802ee
 (runs/15, section 3.1). The earlier figures of this section come from
@@ -154,9 +161,9 @@ view only, derated by 10%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 952 ps at SS with OCV | partition signed off in both modes at SS, TT and FF with extracted parasitics: setup +4.1 ps, hold +5.4 ps; top routed with its ECO, in sign-off: setup +18.5 ps at SS, hold +7.1 ps at FF, both modes and all three corners pass (port skew open, see below) | partition sign-off, c22fe9d; top sign-off on the final stage of 21802ee (runs/15) |
-| slew | at most 0.32 ns; partition inputs at most 80 ps (views, since c22fe9d) | top: no pin over at SS, TT or FF, partition inputs included; clock slew 46.7 ps (at most 60 ps) | top sign-off, 21802ee (runs/15) |
-| clk_core port skew | at most 47.6 ps | 52.5 ps at SS (128 of 305 port registers over), TT and FF pass | top sign-off, 21802ee (runs/15) |
+| core clock | 952 ps at SS with OCV | partition signed off in both modes at SS, TT and FF with extracted parasitics: setup +4.1 ps, hold +5.4 ps; top routed with its ECO, in sign-off: setup +18.0 ps at SS, hold +6.5 ps at FF, both modes and all three corners pass; flat timing of both netlists: setup +4.1 ps at SS, hold +3.9 ps at FF | partition sign-off, c22fe9d; top sign-off and flat timing on the final stage of 3866398 (runs/16) |
+| slew | at most 0.32 ns; partition inputs at most 80 ps (views, since c22fe9d) | top: no pin over at SS, TT or FF, partition inputs included (worst 71.6 ps at a partition input); clock slew 46.7 ps (at most 60 ps) | top sign-off, 3866398 (runs/16) |
+| clk_core port skew | at most 47.6 ps | 24.1 ps at SS, 23.4 ps at TT, 24.0 ps at FF, no port register over (run 15: 52.5 ps at SS) | top sign-off, 3866398 (runs/16) |
 | pixel latency at the pins | at most 12 cycles | 12; the bench fails on any other count, so sign-off's gate-level runs judge it on the synthesized and final netlists too | bench `test=workload`, 2ba38b6 |
 | lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 2ba38b6 |
 | engine cycles lost to bank conflicts | reported on a 40,000-cycle workload of reference tiles | 269 per mille over a 40,000-cycle window (engines 275, 272, 265, 266); 192 per mille over the level-12 pass | `make conflict`, 965acb7; bench `test=workload`, 2ba38b6 |
@@ -166,9 +173,9 @@ view only, derated by 10%).
 | top's own cells | 73,000 planned (19,000 in the first plan), ceiling 146,000 | 78,896 in sign-off's size count | synthesis, 2ba38b6; sign-off size check, d75a7c3 |
 | SLVT share | at most 35% | 17.5% partition, 17.5% top, both routed | partition sign-off; `scripts/cell_mix.tcl` on the routed top, 75b1e16 (runs/08) |
 | partition utilization | 54% | 53.5% at the floorplan, 57.2% after routing (outlines at the freeze in runs/07) | flow floorplan stage, cc2bbc4; partition sign-off, 75b1e16 (runs/08) |
-| power (workload) | reported | partition 29.06 mW (23.83 mW in its four SRAMs); top 231.72 mW with its four partitions and 16 bank SRAMs | partition sign-off, c22fe9d; top sign-off, 21802ee (runs/15) |
-| static IR drop | 2.0% top, 1.0% partition | partition 0.531% (fed only at the top's M8 crossings); top 1.171% (8.2 mV) in sign-off of its routed ECO | partition sign-off, c22fe9d; top sign-off, 21802ee (runs/15) |
-| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; top: route clean after seven passes (67 min), routed ECO clean after one DRT-1231 stop, and sign-off's routing, DRC (0 violations) and LVS pass | partition sign-off, c22fe9d; top route and ECO stages and top sign-off, 21802ee (runs/15) |
+| power (workload) | reported | partition 29.06 mW (23.83 mW in its four SRAMs); top 232 mW with its four partitions and 16 bank SRAMs | partition sign-off, c22fe9d; top sign-off, 3866398 (runs/16) |
+| static IR drop | 2.0% top, 1.0% partition | partition 0.531% (fed only at the top's M8 crossings); top 1.018% (VDD) and 1.171% (VSS, 8.2 mV) in sign-off of its routed ECO | partition sign-off, c22fe9d; top sign-off, 3866398 (runs/16) |
+| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; top: route clean after seven passes (67 min, runs/15), routed ECO clean after one DRT-1231 stop (68 min), and sign-off's routing, DRC and LVS pass | partition sign-off, c22fe9d; top route 21802ee (runs/15), ECO and top sign-off 3866398 (runs/16) |
 
 The rate and the 192 per mille come from the workload run, which streams
 the 15 tiles of pyramid level 12 with pixels flowing (a pass of 46,495
