@@ -108,7 +108,8 @@ Level           Source                                                      Stat
 ``stp_engine``  final database of runs/08 (commit 75b1e16), SIGNOFF PASS    built; its LEF and functional
                                                                             models are identical to the views
                                                                             that the top's sign-off reads
-``stp_top``     final database of the top on the outline of section 4       to be filled from the final run
+``stp_top``     final database of runs/16 (ECO at commit 3866398 on the     built; 28 sign-off checks pass
+                route of runs/15)
 ==============  ==========================================================  =================================
 
 The kit set-up script, scripts/kit_setup.sh, is delivered with the views
@@ -286,8 +287,8 @@ filled from the final run*.
 The block's limits are measured from ideal supplies at the feed points of
 section 5.2. Any drop that the chip adds ahead of those points (package,
 bumps, its own grid) is outside the block's 3% and must be budgeted by the
-chip. The top's drop with the final grid is *to be filled from the final
-run*. The partition's drop, fed at the points described in section 5.1, is
+chip. The top's drop with the final grid is 1.018% (VDD) and 1.171% (VSS,
+8.2 mV) on the database of runs/16. The partition's drop, fed at the points described in section 5.1, is
 0.861% (VDD) and 0.549% (VSS) (runs/08).
 
 6 Clocks
@@ -327,10 +328,8 @@ timing models do, and is taken from ``LEVEL_timing.txt``.
 =============================  ============================  ============================  ============================
 Clock                          SS (ps)                       TT (ps)                       FF (ps)
 =============================  ============================  ============================  ============================
-``clk_core``, ``stp_top``      *to be filled from the*       *to be filled from the*       *to be filled from the*
-                               *final run*                   *final run*                   *final run*
-``clk_reg``, ``stp_top``       *to be filled from the*       *to be filled from the*       *to be filled from the*
-                               *final run*                   *final run*                   *final run*
+``clk_core``, ``stp_top``      330.1 (294.0 to 391.3)        256.8 (227.9 to 302.8)        218.1 (193.0 to 261.9)
+``clk_reg``, ``stp_top``       384.6 (376.5 to 427.4)        294.7 (288.2 to 315.3)        245.8 (240.1 to 256.3)
 ``clk_core``, ``stp_engine``   193.4 (173.0 to 213.2)        143.6 (126.6 to 161.2)        115.9 (101.2 to 132.2)
 =============================  ============================  ============================  ============================
 
@@ -392,7 +391,18 @@ Ports                          Clock     Functional mode (952 ps, 5 ns)   Shift 
 =============================  ========  ===============================  ===============================
 
 The reset bounds are set with ``-ignore_clock_latency``. The top's sign-off
-slack in each mode and corner is *to be filled from the final run*.
+slack in each mode and corner, on the database of runs/16, is listed below.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup (ps)   Hold (ps)
+=====  ======  ===========  ==========
+func   SS      +18.0        +18.8
+func   TT      +124.1       +13.8
+func   FF      +172.7       +6.5
+shift  SS      +4614.3      +17.8
+shift  TT      +4675.7      +13.8
+shift  FF      +4708.1      +6.5
+=====  ======  ===========  ==========
 
 7.2 Inside the block
 --------------------
@@ -497,10 +507,13 @@ The figures of the block rest on the estimates listed below.
 
 The items listed below are open at this stage.
 
-- The top is not signed off. Its routed database on the outline of
-  section 4 is being rebuilt, and every figure marked *to be filled from the
-  final run* and every view of ``build/handoff/stp_top`` waits for it. The
-  items that failed on the previous database are listed in signoff/pending.
+- The top is not signed off by one ``make signoff`` run from a clean
+  checkout. The figures of this document come from the database of
+  runs/16, whose ECO, final and GDS stages ran at commit 3866398 on the
+  route of runs/15, and from ``make handoff`` on it. Sign-off of that
+  database passed 28 checks and failed only on a pending row of an item
+  that it then passed. The figures still marked *to be filled from the
+  final run* wait for the release run.
 - The top's grid and the pad phasing of section 5 are being revised, and
   the figures marked *for update* follow from that work.
 - The chip must provide /opt/signoff/sdc.tcl or an equivalent
