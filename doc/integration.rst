@@ -469,15 +469,15 @@ outline are listed below.
 ==================================  =====================================================================
 Item                                Value
 ==================================  =====================================================================
-top flops on each chain             872 or 873, 13,961 in all
+top flops on each chain             870 or 871, 13,922 in all
 partition chains                    801, 800, 801 and 800 flops (chains 0 to 3 of each partition)
-whole chain k                       1,672 to 1,674 flops
+whole chain k                       1,670 to 1,672 flops
 shift clock                         both clocks from the tester at 10 ns, in phase, ``scan_en`` at 1
-shift cycles to load all chains     1,674, or 16.74 us
+shift cycles to load all chains     1,672, or 16.72 us
 ==================================  =====================================================================
 
-The lengths of the final netlist are *to be filled from the final run*
-(scan shift check). There is no test-mode pin. Capture uses the functional
+The lengths are those of the final netlist of runs/16, which the scan
+shift check flushed through every chain. There is no test-mode pin. Capture uses the functional
 mode with ``scan_en`` at 0. The clock gates take ``scan_en`` as test enable,
 so every gated register shifts, and a chain may pass from one clock domain
 to the other, since both clocks shift in phase. The SRAM macros are not on
