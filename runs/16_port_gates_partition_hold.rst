@@ -225,3 +225,30 @@ without a driver.
 The pending rows of the port skew, the flat timing and the record were
 then removed, and a sign-off run with ``--record`` was started on the
 same database.
+
+The recorded run (``signoff run signoff/stp_top.toml --record -j 13``,
+release checkout at 59c4d16, 27 minutes) passed on the same database and
+wrote the top's rows of runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 690 s
+   PASS  drc          3 of 3 items passed, 1610 s
+   SIGNOFF PASS stp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's other checks passed on the final databases as well (release
+checkout at 3866398): the scan shift through all 16 chains of the top
+(1,670 to 1,672 flops, 13,922 top flops), the four-state reset check
+(XCHECK PASS) and the cell mix of the top (SLVT 19.0% of 94,689 cells,
+utilization 55.5%).
+
+5 Not run
+=========
+
+- ``make signoff`` from an empty build folder at one commit. The top's
+  database comes from the partition and route of runs/15 and the ECO of
+  this run, and the tree-stage alignment ran only as the test of section
+  3.1.
+- ``signoff run --release`` on either level, and the release notes.
+- The scan shift check and the cell mix of the partition were not run
+  again, since its databases are those of runs/15.

@@ -63,3 +63,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 62,stp_top,routed ECO (slew step on partition inputs only; 550 hold buffers; route clean after a DRT-1231 stop); extracted timing,21802ee,18.5,0.0,6.9,,0,13214.9,94178,15_partition_input_slew.rst
 63,stp_top,clock tree on run 15's placement (port gate delayed by 2 buffers; partition arcs derated in repair; not carried further),3866398,5.2,0.0,8.6,,,13136.5,93210,16_port_gates_partition_hold.rst
 64,stp_top,routed ECO on run 15's route (AXI data gate delayed by 3 buffers; 1058 hold buffers with partition arcs derated; route clean after a DRT-1231 stop); extracted timing,3866398,18.0,0.0,6.5,,0,13252.2,94689,16_port_gates_partition_hold.rst
+65,stp_top,sign-off of the run 16 ECO database with --record (SIGNOFF PASS; flat timing and own checks pass),59c4d16,18.0,0.0,6.5,,0,13252.2,94689,16_port_gates_partition_hold.rst
