@@ -17,9 +17,9 @@ an AXI4 read port and to the application processor through the register
 port. The ports and their behaviour are given in the Interface
 specification, and the design in the Specification.
 
-Figures that can only come from the top's final routed database are marked
-*to be filled from the final run* in this document. They are taken from the
-``make handoff`` listing and the top's sign-off report of that run.
+Figures that can only come from the top's final routed database are taken
+from the ``make handoff`` listing and the top's sign-off report of the run
+named with them.
 
 2 Deliverables
 ==============
@@ -221,8 +221,11 @@ Chain  ``scan_in`` x (um)    ``scan_out`` x (um)   Chain  ``scan_in`` x (um)    
 =====  ====================  ====================  =====  ====================  ====================
 
 These positions come from the pin stage of the top on this outline. The
-final LEF of section 2 is the reference, and its pins are to be checked
-against this table from the final run.
+LEF that ``make handoff`` wrote from the final database of runs/16 gives
+every signal pin of this section on the layer and at the position listed:
+the scan pins compared one by one with the table above, the other groups
+by their count, layer and first and last positions. The LEF is the
+reference.
 
 5 Power
 =======
@@ -232,16 +235,22 @@ against this table from the final run.
 
 The block has one supply, ``VDD`` and ``VSS``, and its supply pins are M9
 straps that run the full height of the core. The grid under them is listed
-below. The figures marked *for update* belong to the top's grid, which is
-being revised, and are to be checked against the final run.
+below, as built in the final database of runs/16.
 
 =============================  =====================================================================
 Item                           Value
 =============================  =====================================================================
-supply pins                    M9 straps, each rail's straps in bundles under one column of pads,
-                               columns 38.88 um apart (*for update*)
+supply pins                    M9 straps 2.0 um wide, the full height of the core; each rail's
+                               straps form bundles of three, 6 um apart, one bundle under each
+                               column of pads; a VSS bundle at x = 10.8 to 22.8 um and a VDD
+                               bundle at x = 30.24 to 42.24 um (strap centres), repeated every
+                               38.88 um (12 VSS and 11 VDD bundles; the east VSS bundle has two
+                               straps, at x = 438.48 and 444.48 um)
 top grid                       M1 and M2 rails, M5 straps 0.12 um wide in pairs 10.8 um apart,
-                               M8 straps (width and pitch *for update*) and the M9 straps
+                               M8 straps 2.0 um wide in VDD and VSS pairs 1.04 um apart, the pairs
+                               15.48 um apart, placed so that a pair crosses each partition
+                               3.52 um above its south edge and one pair stands astride its
+                               middle, and the M9 straps
 top grid, M6 and M7            no supply, so that the top routes its signals over the partitions
                                there
 partition grid                 M1 and M2 rails, M5 straps, which are the partition's supply pins
@@ -272,14 +281,27 @@ pad size                       16 x 16 um
 pads of one rail               50 um apart along every M9 strap of that rail
 offset between the rails       25 um along the straps
 feed points of a pad           five, 4 um apart, on every strap under the pad
-pad rows                       phased so that the middle of the partition row lies
-                               midway between a VDD row and a VSS row (*for update*)
+pad rows                       phased so that the middle of the partition row
+                               (y = 230.544 um) lies midway between a VDD row and a VSS
+                               row, 12.5 um from each
 =============================  =====================================================================
 
 The feed points are generated from the top's grid into the sign-off
-configuration by ``make sources``. The pad positions that the final grid
-gives, and hence the exact bump map that the chip must provide, are *to be
-filled from the final run*.
+configuration by ``make sources``. On the final grid they give the bump map
+listed below, with pad centres in the block's coordinates. Where a pad
+reaches past the end of a strap, only its feed points on the strap count.
+Each pad is centred on its bundle, so the east VSS column, over a bundle of
+two straps, lies at 441.48 um.
+
+=====  =================================================  ===========================================
+Rail   Pad columns, x (um)                                Pad rows, y (um)
+=====  =================================================  ===========================================
+VSS    16.80 + 38.88 k, k = 0 to 10, and 441.48           43.044 + 50 j, j = 0 to 5 (43.044 to 293.044)
+VDD    36.24 + 38.88 k, k = 0 to 10 (36.24 to 425.04)     18.044 + 50 j, j = 0 to 5 (18.044 to 268.044)
+=====  =================================================  ===========================================
+
+That is 72 VSS and 66 VDD pads, with 1,015 and 990 feed points in the
+top's IR run.
 
 5.3 Drop
 --------
@@ -512,10 +534,7 @@ The items listed below are open at this stage.
   runs/16, whose ECO, final and GDS stages ran at commit 3866398 on the
   route of runs/15, and from ``make handoff`` on it. Sign-off of that
   database passed 28 checks and failed only on a pending row of an item
-  that it then passed. The figures still marked *to be filled from the
-  final run* wait for the release run.
-- The top's grid and the pad phasing of section 5 are being revised, and
-  the figures marked *for update* follow from that work.
+  that it then passed, and the recorded run then gave SIGNOFF PASS.
 - The chip must provide /opt/signoff/sdc.tcl or an equivalent
   ``at_mean_arrival`` for the SDC files, and the layout of fakeram_256x64
   for the GDS.
