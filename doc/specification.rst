@@ -459,17 +459,21 @@ M1 and M2 rails    0.018        0.54   M5 straps, 10.8 apart           0.6    --
 M4 SRAM bars       0.096        0.768  bank M5 straps, 2.7 apart       --     1.0
 M5, core           0.12         10.8   M8 straps, 15.48 apart          3.2    --
 M5, over SRAMs     0.12         2.7    M8 straps, 15.48 apart          --     3.8
-M8                 2.0          15.48  M9 bundles, 21.9 between them   0.4    1.2
-M9                 6 x 2.0      38.88  pads, 34 between feed points    0.4    1.2
+M8                 2.0          15.48  M9 bundles, 24.9 between them   0.4    1.2
+M9                 3 x 2.0      38.88  pads, 34 between feed points    0.8    2.4
 via stacks                                                             1.0    1.0
-total                                                                  5.6    8.2
+total                                                                  6.0    9.4
 =================  ===========  =====  ==============================  =====  ====
 
 The M5 straps stay narrow and at 10.8 um, since the top routes on M5. M8 and
 M9 carry no signal, but the deck allows neither wider than 2 um. M8 takes
-2 um straps, and each rail's M9 is a bundle of six 2 um straps, 3 um apart,
-under its column of pads, the most that the 38.88 um column pitch holds at
-the 1 um spacing of wide M9. The columns and the pad pitch of the bump array
+2 um straps, and each rail's M9 is a bundle of 2 um straps under its column
+of pads. The grid script asks for six, 3 um apart, the most that the
+38.88 um column pitch holds at the 1 um spacing of wide M9. pdngen cuts the
+straps of each call against those of the earlier calls with both sides
+padded by that spacing and removes every second one without a message, so
+the grid is built, and its IR drop and DRC signed off, with three straps
+6 um apart, whose M9 drop the table gives. The columns and the pad pitch of the bump array
 are unchanged. An M5 to M8 stack is a column of single cuts 0.112 um apart
 along the crossing, each with its own M6 and M7 pad, because no M6 shape may
 be taller than 0.64 um and the M7 pads of single cuts need that pitch.

@@ -231,7 +231,7 @@ M4         the banks' supply bars                           the bank grid's M5 s
 M5         straps 0.12 um, pairs 10.8 um apart              M8, by columns of single cuts 0.112 um apart
 M5         the partitions' supply pins                      M8 where it crosses them, as above
 M8         straps 2.0 um, pairs 15.48 um apart              M9, with a cut pitch of 0.114 um
-M9         bundles of six 2.0 um straps, 38.88 um apart     supply pins of the top
+M9         bundles of three 2.0 um straps, 38.88 um apart   supply pins of the top
 =========  ===============================================  ===========================================
 
 The M8 pattern is phased from the partitions: one pair crosses each

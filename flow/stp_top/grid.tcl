@@ -58,8 +58,10 @@ puts [format "pdn: M8 pitch %.2f um, spacing %.2f um, offset %.2f um for partiti
 # 0.114 um cut pitch, which the GDS check needs on this kit.
 #
 # The deck allows no M9 wider than 2 um, so each rail's M9 is a bundle of
-# six 2 um straps at 3 um under its column of pads, the most that the
-# 38.88 um pitch of the pad columns holds at the 1 um spacing of wide M9.
+# 2 um straps under its column of pads. Six are asked for, 3 um apart, but
+# pdngen cuts the straps of each call against those of earlier calls with
+# both sides padded by the 1 um spacing of wide M9, and removes every
+# second one. The grid is built and signed off with three, 6 um apart.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
