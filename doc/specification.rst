@@ -459,10 +459,10 @@ M1 and M2 rails    0.018        0.54   M5 straps, 10.8 apart           0.6    --
 M4 SRAM bars       0.096        0.768  bank M5 straps, 2.7 apart       --     1.0
 M5, core           0.12         10.8   M8 straps, 15.48 apart          3.2    --
 M5, over SRAMs     0.12         2.7    M8 straps, 15.48 apart          --     3.8
-M8                 2.0          15.48  M9 bundles, 24.9 between them   0.4    1.2
+M8                 2.0          15.48  M9 bundles, 24.9 between them   0.5    1.6
 M9                 3 x 2.0      38.88  pads, 34 between feed points    0.8    2.4
 via stacks                                                             1.0    1.0
-total                                                                  6.0    9.4
+total                                                                  6.1    9.8
 =================  ===========  =====  ==============================  =====  ====
 
 The M5 straps stay narrow and at 10.8 um, since the top routes on M5. M8 and
