@@ -142,10 +142,10 @@ BACKEND_STAGES = cts grt route final
 # its final stage starts from that ECO. The partition is finished as
 # routed.
 stp_engine_FINAL_FROM  = route
-stp_top_FINAL_FROM     = eco
+stp_top_FINAL_FROM     = eco_hold
 stp_top_ECO_CHANGES    = $(FLOW)/stp_top/eco_edits.tcl
 
-.PHONY: $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(BACKEND_STAGES))) stp_engine_views stp_engine_early_views
+.PHONY: $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(BACKEND_STAGES))) stp_engine_views stp_engine_early_views stp_top_eco_hold
 
 # backend_rule LEVEL STAGE SCRIPT INPUT [EXTRA PREREQUISITES]
 define backend_rule
@@ -215,6 +215,37 @@ endef
 # The top's back end times the partitions by their routed views.
 $(eval $(call backend_stages,stp_engine,))
 $(eval $(call backend_stages,stp_top,$(VIEWS)/stp_engine_SS.lib $(VIEWS)/stp_engine_FF.lib))
+
+# Hold ECO of the top
+# The first ECO repairs hold while its own new nets have no parasitics.
+# In run 17 a clock buffer that its slew step copied added 15 ps to one
+# clock gate's branch once routed, and 13 scan paths into that branch
+# missed hold at FF by up to 12.8 ps. A second ECO on the first one's
+# extraction therefore repairs hold alone, and the final stage starts
+# from it.
+TOP_VIEWS_LIBS = $(VIEWS)/stp_engine_SS.lib $(VIEWS)/stp_engine_FF.lib
+
+$(BUILD)/stp_top/eco_hold_grt.odb: $(BUILD)/stp_top/eco.odb $(FLOW)/eco.tcl $(FLOW)/common.tcl $(FLOW)/backend.tcl $(TOP_VIEWS_LIBS)
+	mkdir -p $(BUILD)/stp_top/logs
+	cd $(ROOT) && LEVEL=stp_top TOP_LAYER=$(stp_top_TOP_LAYER) CLOCK_LAYERS="$(stp_top_CLOCK_LAYERS)" \
+	    CELL_PADDING=$(stp_top_CELL_PADDING) ECO_FROM=eco ECO_NAME=eco_hold ECO_CHANGES= \
+	    $(OPENROAD) $(FLOW)/eco.tcl > $(BUILD)/stp_top/logs/eco_hold_grt.log 2>&1 || \
+	    (tail -n 20 $(BUILD)/stp_top/logs/eco_hold_grt.log; false)
+	grep -E "^[a-z_]+: " $(BUILD)/stp_top/logs/eco_hold_grt.log || true
+
+$(BUILD)/stp_top/eco_hold.odb: $(BUILD)/stp_top/eco_hold_grt.odb $(FLOW)/eco_route.tcl $(FLOW)/common.tcl $(FLOW)/backend.tcl $(TOP_VIEWS_LIBS)
+	mkdir -p $(BUILD)/stp_top/logs
+	rm -f $(BUILD)/stp_top/logs/eco_hold_route_*.log
+	cd $(ROOT) && for try in 1 2 3 4 5 6; do \
+	    LEVEL=stp_top TOP_LAYER=$(stp_top_TOP_LAYER) CLOCK_LAYERS="$(stp_top_CLOCK_LAYERS)" ECO_NAME=eco_hold \
+	        $(OPENROAD) $(FLOW)/eco_route.tcl > $(BUILD)/stp_top/logs/eco_hold_route_$$try.log 2>&1 && break; \
+	    grep -q "^eco_route: stopped on" $(BUILD)/stp_top/logs/eco_hold_route_$$try.log && [ $$try -lt 6 ] || \
+	        { tail -n 20 $(BUILD)/stp_top/logs/eco_hold_route_$$try.log; exit 1; }; \
+	done
+	cat $(BUILD)/stp_top/logs/eco_hold_route_*.log | grep -E "^[a-z_]+: " || true
+
+stp_top_eco_hold: $(BUILD)/stp_top/eco_hold.odb
+
 $(eval $(call gds_rule,stp_engine,,))
 $(eval $(call gds_rule,stp_top,$(VIEWS)/stp_engine.lef,$(BUILD)/stp_engine/final.gds))
 

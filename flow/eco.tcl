@@ -4,7 +4,14 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
-load_corners route
+# Stages
+# The ECO reads a routed stage (ECO_FROM, the route by default) and
+# writes its own (ECO_NAME, eco by default). A second ECO on the first
+# one's extraction repairs only hold, since the first ECO's new nets had
+# no parasitics while it was repaired.
+set eco_from [expr {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne "" ? $::env(ECO_FROM) : "route"}]
+set eco      [expr {[info exists ::env(ECO_NAME)] && $::env(ECO_NAME) ne "" ? $::env(ECO_NAME) : "eco"}]
+load_corners $eco_from
 read_tree_constraints
 set_partition_hold_derate
 set_flow_dont_use
@@ -15,14 +22,14 @@ set_backend_routing_layers
 # The SPEF of the routed database is written in a session of its own
 # (extract.tcl), because extraction would drop the router's patches
 # before the router sees them.
-set spef $build/route.spef
+set spef $build/$eco_from.spef
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
     set spef $::env(ECO_SPEF)
 }
 foreach corner {SS FF} {
     read_spef -corner $corner $spef
 }
-report_corners eco_before
+report_corners ${eco}_before
 
 # ----------------------------------------------------------------------
 # Change
@@ -214,10 +221,10 @@ puts "eco: $unrouted nets without wires"
 # The signatures of the routed wires go with the database, so that the
 # route's session can count the nets that it routed again. Checkpoints of
 # an earlier ECO route belong to other edits and are cleared.
-set channel [open $build/eco_wires.txt w]
+set channel [open $build/${eco}_wires.txt w]
 dict for {name signature} $wires {
     puts $channel [list $name {*}$signature]
 }
 close $channel
-file delete -force $build/eco_checkpoints
-save_stage eco_grt
+file delete -force $build/${eco}_checkpoints
+save_stage ${eco}_grt

@@ -25,7 +25,8 @@ source [file join [file dirname [info script]] backend.tcl]
 # two sites or mirrors it, and routes its nets again, so that a stop costs the pass in
 # which it came and not the passes before it. ECO_RESUME=last continues
 # in the same way after a stop of any other kind, such as a session end.
-set checkpoints $build/eco_checkpoints
+set eco [expr {[info exists ::env(ECO_NAME)] && $::env(ECO_NAME) ne "" ? $::env(ECO_NAME) : "eco"}]
+set checkpoints $build/${eco}_checkpoints
 set stops $checkpoints/stops.txt
 
 proc checkpoint_runs {} {
@@ -63,13 +64,13 @@ proc listed_stops {} {
 
 set resume [expr {[file exists $stops] || [info exists ::env(ECO_RESUME)]}]
 set from_run 0
-set start eco_grt
+set start ${eco}_grt
 if {$resume} {
     foreach run [lreverse [checkpoint_runs]] {
         set passes [checkpoint_passes $run]
         if {[llength $passes] > 0} {
             set from_run $run
-            set start eco_checkpoints/$run/drt_iter[lindex $passes end]
+            set start ${eco}_checkpoints/$run/drt_iter[lindex $passes end]
             break
         }
     }
@@ -185,7 +186,7 @@ foreach net [routable_nets] {
     }
 }
 puts "eco_route: $bare nets without wires"
-set violations $build/reports/eco_drc.rpt
+set violations $build/reports/${eco}_drc.rpt
 file mkdir [file dirname $violations]
 file delete $violations
 # A continued run is stepped through the router's own schedule of
@@ -321,7 +322,7 @@ if {![design_is_routed]} {
 
 # Rerouted nets, against the signatures of the routed database
 set wires {}
-set channel [open $build/eco_wires.txt]
+set channel [open $build/${eco}_wires.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
     dict set wires [lindex $line 0] [lrange $line 1 end]
 }
@@ -338,7 +339,7 @@ foreach net [routable_nets] {
     }
 }
 puts "eco_route: $changed nets routed again, $added new nets"
-save_stage eco
+save_stage $eco
 file delete -force $checkpoints
 
 # ----------------------------------------------------------------------
@@ -349,9 +350,9 @@ file delete -force $checkpoints
 # patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco.spef
+write_spef $build/$eco.spef
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/eco.spef
+    read_spef -corner $corner $build/$eco.spef
 }
-report_corners eco
+report_corners $eco
 report_cells
