@@ -47,6 +47,7 @@ Stage          Script                      Content
 ``route``      flow/route.tcl              detailed route, antenna check
 ``eco_grt``    flow/eco.tcl                top only: edits on the routed database, global route of touched nets
 ``eco``        flow/eco_route.tcl          top only: detailed route of the touched nets, extraction
+``eco_hold``   eco.tcl and eco_route.tcl   top only: hold repair on the ECO's extraction, its route
 ``final``      flow/finish.tcl             fill, ``final.odb``, DEF, netlist, SPEF, then ``final.gds``
 ``views``      flow/views.tcl              routed partition LEF and Liberty (SS, TT, FF), one corner a session
 =============  ==========================  ==========================================================
@@ -550,7 +551,7 @@ repair starts at its fourth pass.
 11.3 Routed ECO
 ---------------
 
-The top's final stage starts from a routed ECO. The ``eco_grt`` stage reads
+The top's final stage starts from two routed ECOs. The ``eco_grt`` stage reads
 the routed database and the SPEF of its extraction, makes the edits of
 ``flow/stp_top/eco_edits.tcl`` (clock drivers copied or moved to sinks
 over 55 ps of slew at SS, then design, setup and hold repair), legalizes
@@ -570,6 +571,16 @@ fourth row on. The router's second and third passes, which would only
 route nets without wires again, are left out; both stops of the trial on
 the partition came at the start of the third (runs/14). The stage then
 extracts and reports timing.
+
+The ECO's repair times its own new nets without wires, since they have
+no parasitics until its extraction. A clock buffer that the slew step
+copies can therefore move a clock gate's branch after hold was repaired
+against it: in run 17 a copy put 15 ps on one branch once routed, and 12
+scan paths into it missed hold at FF by up to 12.8 ps. The final stage
+therefore starts from a second ECO, ``eco_hold``, which runs the same two
+scripts with ``ECO_FROM=eco`` and ``ECO_NAME=eco_hold`` and no edit file,
+so that it reads the first ECO's database and SPEF, repairs hold alone
+with the same 10 ps margin and routes only the nets that it touches.
 
 12 Final stage and GDS
 ======================
