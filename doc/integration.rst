@@ -105,11 +105,10 @@ The state of each level's views at this stage is listed below.
 ==============  ==========================================================  =================================
 Level           Source                                                      State
 ==============  ==========================================================  =================================
-``stp_engine``  final database of runs/08 (commit 75b1e16), SIGNOFF PASS    built; its LEF and functional
-                                                                            models are identical to the views
-                                                                            that the top's sign-off reads
-``stp_top``     final database of runs/16 (ECO at commit 3866398 on the     built; 28 sign-off checks pass
-                route of runs/15)
+``stp_engine``  final database of ``make signoff`` from an empty build      built; SIGNOFF PASS, also with the
+                folder at commit f44804c (runs/17)                          release bars
+``stp_top``     final database of the same run's flow and the hold ECO      built; SIGNOFF PASS with the
+                stage of commit db89356, run on it (runs/17)                release bars
 ==============  ==========================================================  =================================
 
 The kit set-up script, scripts/kit_setup.sh, is delivered with the views
@@ -221,7 +220,7 @@ Chain  ``scan_in`` x (um)    ``scan_out`` x (um)   Chain  ``scan_in`` x (um)    
 =====  ====================  ====================  =====  ====================  ====================
 
 These positions come from the pin stage of the top on this outline. The
-LEF that ``make handoff`` wrote from the final database of runs/16 gives
+LEF that ``make handoff`` wrote from the final database of runs/17 gives
 every signal pin of this section on the layer and at the position listed:
 the scan pins compared one by one with the table above, the other groups
 by their count, layer and first and last positions. The LEF is the
@@ -235,7 +234,7 @@ reference.
 
 The block has one supply, ``VDD`` and ``VSS``, and its supply pins are M9
 straps that run the full height of the core. The grid under them is listed
-below, as built in the final database of runs/16.
+below, as built in the final database of runs/17.
 
 =============================  =====================================================================
 Item                           Value
@@ -309,9 +308,10 @@ top's IR run.
 The block's limits are measured from ideal supplies at the feed points of
 section 5.2. Any drop that the chip adds ahead of those points (package,
 bumps, its own grid) is outside the block's 3% and must be budgeted by the
-chip. The top's drop with the final grid is 1.018% (VDD) and 1.171% (VSS,
-8.2 mV) on the database of runs/16. The partition's drop, fed at the points described in section 5.1, is
-0.861% (VDD) and 0.549% (VSS) (runs/08).
+chip. The top's drop with the final grid is 1.015% (VDD) and 1.165% (VSS,
+8.15 mV) on the database of runs/17. The partition's worst drop, fed at
+the points described in section 5.1, is 0.531% in its sign-off of the
+same run.
 
 6 Clocks
 ========
@@ -350,13 +350,13 @@ timing models do, and is taken from ``LEVEL_timing.txt``.
 =============================  ============================  ============================  ============================
 Clock                          SS (ps)                       TT (ps)                       FF (ps)
 =============================  ============================  ============================  ============================
-``clk_core``, ``stp_top``      330.1 (294.0 to 391.3)        256.8 (227.9 to 302.8)        218.1 (193.0 to 261.9)
-``clk_reg``, ``stp_top``       384.6 (376.5 to 427.4)        294.7 (288.2 to 315.3)        245.8 (240.1 to 256.3)
+``clk_core``, ``stp_top``      330.6 (277.3 to 393.3)        257.1 (218.7 to 304.3)        218.5 (188.0 to 257.7)
+``clk_reg``, ``stp_top``       385.4 (378.0 to 425.0)        295.2 (289.3 to 313.2)        246.1 (241.0 to 254.2)
 ``clk_core``, ``stp_engine``   193.4 (173.0 to 213.2)        143.6 (126.6 to 161.2)        115.9 (101.2 to 132.2)
 =============================  ============================  ============================  ============================
 
-The partition's figures come from its signed-off database (runs/08,
-``make handoff``) and count from its own ``clk_core`` pin. The top balances
+All figures come from ``make handoff`` on the databases of runs/17. The
+partition's count from its own ``clk_core`` pin. The top balances
 them against its own registers. Each timing model carries the earliest and
 latest arrival at any clock sink, SRAMs included and with the 5% derates
 applied, as its clock-tree arcs (``min_clock_tree_path`` and
@@ -413,17 +413,17 @@ Ports                          Clock     Functional mode (952 ps, 5 ns)   Shift 
 =============================  ========  ===============================  ===============================
 
 The reset bounds are set with ``-ignore_clock_latency``. The top's sign-off
-slack in each mode and corner, on the database of runs/16, is listed below.
+slack in each mode and corner, on the database of runs/17, is listed below.
 
 =====  ======  ===========  ==========
 Mode   Corner  Setup (ps)   Hold (ps)
 =====  ======  ===========  ==========
-func   SS      +18.0        +18.8
-func   TT      +124.1       +13.8
-func   FF      +172.7       +6.5
-shift  SS      +4614.3      +17.8
-shift  TT      +4675.7      +13.8
-shift  FF      +4708.1      +6.5
+func   SS      +7.3         +14.6
+func   TT      +121.7       +13.4
+func   FF      +171.3       +7.3
+shift  SS      +4621.4      +11.6
+shift  TT      +4678.6      +13.2
+shift  FF      +4711.4      +7.3
 =====  ======  ===========  ==========
 
 7.2 Inside the block
@@ -498,7 +498,7 @@ shift clock                         both clocks from the tester at 10 ns, in pha
 shift cycles to load all chains     1,672, or 16.72 us
 ==================================  =====================================================================
 
-The lengths are those of the final netlist of runs/16, which the scan
+The lengths are those of the final netlist of runs/17, which the scan
 shift check flushed through every chain. There is no test-mode pin. Capture uses the functional
 mode with ``scan_en`` at 0. The clock gates take ``scan_en`` as test enable,
 so every gated register shifts, and a chain may pass from one clock domain
@@ -530,11 +530,15 @@ The figures of the block rest on the estimates listed below.
 The items listed below are open at this stage.
 
 - The top is not signed off by one ``make signoff`` run from a clean
-  checkout. The figures of this document come from the database of
-  runs/16, whose ECO, final and GDS stages ran at commit 3866398 on the
-  route of runs/15, and from ``make handoff`` on it. Sign-off of that
-  database passed 28 checks and failed only on a pending row of an item
-  that it then passed, and the recorded run then gave SIGNOFF PASS.
+  checkout. The figures of this document come from runs/17: ``make
+  signoff`` from an empty build folder at commit f44804c, in which the
+  partition signed off and the top failed hold at FF, and the hold ECO
+  stage of commit db89356 run on that database, which then passed
+  sign-off with the release bars, and from ``make handoff`` on it. The
+  release run, ``make signoff`` at db89356 or later, has not been made.
+- The top's grid has three M9 straps in each bundle, 6 um apart, because
+  pdngen removes every second strap of the six that the grid script asks
+  for. Its IR drop and DRC are signed off with three.
 - The chip must provide /opt/signoff/sdc.tcl or an equivalent
   ``at_mean_arrival`` for the SDC files, and the layout of fakeram_256x64
   for the GDS.

@@ -64,3 +64,13 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 63,stp_top,clock tree on run 15's placement (port gate delayed by 2 buffers; partition arcs derated in repair; not carried further),3866398,5.2,0.0,8.6,,,13136.5,93210,16_port_gates_partition_hold.rst
 64,stp_top,routed ECO on run 15's route (AXI data gate delayed by 3 buffers; 1058 hold buffers with partition arcs derated; route clean after a DRT-1231 stop); extracted timing,3866398,18.0,0.0,6.5,,0,13252.2,94689,16_port_gates_partition_hold.rst
 65,stp_top,sign-off of the run 16 ECO database with --record (SIGNOFF PASS; flat timing and own checks pass),59c4d16,18.0,0.0,6.5,,0,13252.2,94689,16_port_gates_partition_hold.rst
+66,stp_engine,make signoff from an empty build folder: flow to GDS and sign-off (PASS),f44804c,4.1,0.0,5.4,0,0,3740.2,28152,17_clean_build_hold_eco.rst
+67,stp_engine,signoff run --release on the same databases (PASS),f44804c,4.1,0.0,5.4,0,0,3740.2,28152,17_clean_build_hold_eco.rst
+68,stp_top,placement (make signoff from an empty build folder),f44804c,4.1,0.0,,,,11981.8,81096,17_clean_build_hold_eco.rst
+69,stp_top,clock tree (AXI data gate delayed by 2 buffers; 7696 hold buffers),f44804c,5.2,0.0,8.6,,,13136.5,93210,17_clean_build_hold_eco.rst
+70,stp_top,global route and repair,f44804c,14.5,0.0,8.8,0,,13179.1,93721,17_clean_build_hold_eco.rst
+71,stp_top,detailed route (clean after 8 passes in 53 min); extracted timing,f44804c,6.6,0.0,-10.6,,0,13179.1,93721,17_clean_build_hold_eco.rst
+72,stp_top,routed ECO (3116 hold buffers; 3 clock slew copies; route clean after a DRT-1231 stop); extracted timing,f44804c,7.3,0.0,-12.8,,0,13408.8,96858,17_clean_build_hold_eco.rst
+73,stp_top,sign-off in make signoff (FAIL: hold at TT and FF behind a clock gate slowed by the ECO's slew copy),f44804c,7.3,0.0,-12.8,,0,13408.8,96858,17_clean_build_hold_eco.rst
+74,stp_top,hold ECO on the first ECO's extraction (263 hold buffers; 1021 nets routed again; clean in one run); extracted timing,db89356,7.3,0.0,7.3,,0,13428.0,97121,17_clean_build_hold_eco.rst
+75,stp_top,signoff run --release on the hold ECO database (SIGNOFF PASS; own checks pass),db89356,7.3,0.0,7.3,,0,13428.0,97121,17_clean_build_hold_eco.rst
