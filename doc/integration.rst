@@ -106,9 +106,9 @@ The state of each level's views at this stage is listed below.
 Level           Source                                                      State
 ==============  ==========================================================  =================================
 ``stp_engine``  final database of ``make signoff`` from an empty build      built; SIGNOFF PASS, also with the
-                folder at commit f44804c (runs/17)                          release bars
-``stp_top``     final database of the same run's flow and the hold ECO      built; SIGNOFF PASS with the
-                stage of commit db89356, run on it (runs/17)                release bars
+                folder at commit b331e34, the release run (runs/18)         release bars
+``stp_top``     final database of the same run, after its hold ECO          built; SIGNOFF PASS, also with the
+                stage                                                       release bars
 ==============  ==========================================================  =================================
 
 The kit set-up script, scripts/kit_setup.sh, is delivered with the views
@@ -220,7 +220,7 @@ Chain  ``scan_in`` x (um)    ``scan_out`` x (um)   Chain  ``scan_in`` x (um)    
 =====  ====================  ====================  =====  ====================  ====================
 
 These positions come from the pin stage of the top on this outline. The
-LEF that ``make handoff`` wrote from the final database of runs/17 gives
+LEF that ``make handoff`` wrote from the final database of runs/18 gives
 every signal pin of this section on the layer and at the position listed:
 the scan pins compared one by one with the table above, the other groups
 by their count, layer and first and last positions. The LEF is the
@@ -234,7 +234,7 @@ reference.
 
 The block has one supply, ``VDD`` and ``VSS``, and its supply pins are M9
 straps that run the full height of the core. The grid under them is listed
-below, as built in the final database of runs/17.
+below, as built in the final database of runs/18.
 
 =============================  =====================================================================
 Item                           Value
@@ -309,7 +309,7 @@ The block's limits are measured from ideal supplies at the feed points of
 section 5.2. Any drop that the chip adds ahead of those points (package,
 bumps, its own grid) is outside the block's 3% and must be budgeted by the
 chip. The top's drop with the final grid is 1.015% (VDD) and 1.165% (VSS,
-8.15 mV) on the database of runs/17. The partition's worst drop, fed at
+8.15 mV) on the database of runs/18. The partition's worst drop, fed at
 the points described in section 5.1, is 0.531% in its sign-off of the
 same run.
 
@@ -355,7 +355,7 @@ Clock                          SS (ps)                       TT (ps)            
 ``clk_core``, ``stp_engine``   193.4 (173.0 to 213.2)        143.6 (126.6 to 161.2)        115.9 (101.2 to 132.2)
 =============================  ============================  ============================  ============================
 
-All figures come from ``make handoff`` on the databases of runs/17. The
+All figures come from ``make handoff`` on the databases of runs/18. The
 partition's count from its own ``clk_core`` pin. The top balances
 them against its own registers. Each timing model carries the earliest and
 latest arrival at any clock sink, SRAMs included and with the 5% derates
@@ -413,7 +413,7 @@ Ports                          Clock     Functional mode (952 ps, 5 ns)   Shift 
 =============================  ========  ===============================  ===============================
 
 The reset bounds are set with ``-ignore_clock_latency``. The top's sign-off
-slack in each mode and corner, on the database of runs/17, is listed below.
+slack in each mode and corner, on the database of runs/18, is listed below.
 
 =====  ======  ===========  ==========
 Mode   Corner  Setup (ps)   Hold (ps)
@@ -498,7 +498,7 @@ shift clock                         both clocks from the tester at 10 ns, in pha
 shift cycles to load all chains     1,672, or 16.72 us
 ==================================  =====================================================================
 
-The lengths are those of the final netlist of runs/17, which the scan
+The lengths are those of the final netlist of runs/18, which the scan
 shift check flushed through every chain. There is no test-mode pin. Capture uses the functional
 mode with ``scan_en`` at 0. The clock gates take ``scan_en`` as test enable,
 so every gated register shifts, and a chain may pass from one clock domain
@@ -529,13 +529,10 @@ The figures of the block rest on the estimates listed below.
 
 The items listed below are open at this stage.
 
-- The top is not signed off by one ``make signoff`` run from a clean
-  checkout. The figures of this document come from runs/17: ``make
-  signoff`` from an empty build folder at commit f44804c, in which the
-  partition signed off and the top failed hold at FF, and the hold ECO
-  stage of commit db89356 run on that database, which then passed
-  sign-off with the release bars, and from ``make handoff`` on it. The
-  release run, ``make signoff`` at db89356 or later, has not been made.
+- The top's first ECO times the clock buffers that its slew step copies
+  without wires, so it adds hold buffers that the routed wires do not
+  need, and the hold ECO repairs the hold that the copies change. The
+  figures of this document come from the release run, runs/18.
 - The top's grid has three M9 straps in each bundle, 6 um apart, because
   pdngen removes every second strap of the six that the grid script asks
   for. Its IR drop and DRC are signed off with three.

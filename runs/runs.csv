@@ -74,3 +74,13 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 73,stp_top,sign-off in make signoff (FAIL: hold at TT and FF behind a clock gate slowed by the ECO's slew copy),f44804c,7.3,0.0,-12.8,,0,13408.8,96858,17_clean_build_hold_eco.rst
 74,stp_top,hold ECO on the first ECO's extraction (263 hold buffers; 1021 nets routed again; clean in one run); extracted timing,db89356,7.3,0.0,7.3,,0,13428.0,97121,17_clean_build_hold_eco.rst
 75,stp_top,signoff run --release on the hold ECO database (SIGNOFF PASS; own checks pass),db89356,7.3,0.0,7.3,,0,13428.0,97121,17_clean_build_hold_eco.rst
+76,stp_engine,make signoff from an empty build folder (release run): flow to GDS and sign-off (PASS),b331e34,4.1,0.0,5.4,0,0,3740.2,28152,18_release_run.rst
+77,stp_engine,signoff run --release on the same databases (PASS),b331e34,4.1,0.0,5.4,0,0,3740.2,28152,18_release_run.rst
+78,stp_top,placement (release run),b331e34,4.1,0.0,,,,11981.8,81096,18_release_run.rst
+79,stp_top,clock tree (AXI data gate delayed by 2 buffers),b331e34,5.2,0.0,8.6,,,13136.5,93210,18_release_run.rst
+80,stp_top,global route and repair,b331e34,14.5,0.0,8.8,0,,13179.1,93721,18_release_run.rst
+81,stp_top,detailed route (clean in 50 min); extracted timing,b331e34,6.6,0.0,-10.6,,0,13179.1,93721,18_release_run.rst
+82,stp_top,routed ECO (3116 hold buffers; 3 clock slew copies; clean after a DRT-1231 stop); extracted timing,b331e34,7.3,0.0,-12.8,,0,13408.8,96858,18_release_run.rst
+83,stp_top,hold ECO (263 hold buffers; 1021 nets routed again; clean in one run); extracted timing,b331e34,7.3,0.0,7.3,,0,13428.0,97121,18_release_run.rst
+84,stp_top,sign-off in make signoff (SIGNOFF PASS; own checks pass),b331e34,7.3,0.0,7.3,,0,13428.0,97121,18_release_run.rst
+85,stp_top,signoff run --release on the same databases (SIGNOFF PASS),b331e34,7.3,0.0,7.3,,0,13428.0,97121,18_release_run.rst

@@ -8,32 +8,19 @@ saturation-gain cap from its Mahalanobis distance to that model. The block is
 built for the ASAP7 kit at 1.05 GHz, with 32 fakeram_256x64 macros, as four
 hardened cascade-engine partitions (`stp_engine`) and a top (`stp_top`).
 
-![Routed stp_top: four stp_engine partitions along the north edge, the row of 16 bank SRAMs below, the top's logic in the band and the south rows](doc/images/stp_top_run17_eco_hold.png)
+![Routed stp_top: four stp_engine partitions along the north edge, the row of 16 bank SRAMs below, the top's logic in the band and the south rows](doc/images/stp_top_run18_eco_hold.png)
 
-*The top (447.552 x 299.700 um) as signed off, after its hold ECO in run 17 (commit db89356) and before fill, drawn by `make top_picture TOP_STAGE=eco_hold` without the threshold-voltage layers and the M8 and M9 grid.*
+*The top (447.552 x 299.700 um) as released, after its hold ECO in the release run (run 18, commit b331e34) and before fill, drawn by `make top_picture TOP_STAGE=eco_hold` without the threshold-voltage layers and the M8 and M9 grid.*
 
 ## Status
 
-The partition `stp_engine` is **signed off**. `make signoff` from an
-empty build folder at commit f44804c (runs/17) built it and gave SIGNOFF
-PASS with the same figures as in runs/14 and 15, and `signoff run
---release` on the same databases passed too.
-
-The top `stp_top` passes sign-off with the release bars, SIGNOFF PASS
-with 30 checks, on the database of that same `make signoff` run followed
-by the hold ECO stage of commit db89356, run on it in a copy of its build
-folder (runs/17, section 2), and the project's own checks pass on it. In
-the `make signoff` run itself the top failed hold at FF by 12.8 ps on 12
-scan paths: a clock buffer that the first ECO copied for slew slowed one
-clock gate's branch by 15 ps once routed, which that ECO's hold repair
-could not see. The hold ECO, which repairs hold on the first ECO's
-extraction, was then added to the flow. So the top is signed off on that
-database, but not yet by one `make signoff` run from one commit. The
-commits after db89356 change documents only.
-
-Release 1.0 has not been made. It needs `make signoff` from an empty
-build folder at db89356 or later, then `signoff run --release` on each
-level and `make handoff` on that run.
+Release 1.0. Both levels are **signed off**. `make signoff` from an empty
+build folder at commit b331e34 (runs/18) built the partition and the top
+to GDS, the top's first ECO and its hold ECO included, and gave SIGNOFF
+PASS at `stp_engine` and at `stp_top`, and the project's own checks
+passed. `signoff run --release` then passed on each level, and `make
+handoff` wrote the views of both levels from the same databases. The
+release notes are in doc/release_notes.rst.
 
 Closed:
 
@@ -41,16 +28,10 @@ Closed:
   and the top with 32 fakeram_256x64 macros, with no fakeram_256x128 view
   in the run-time kit (`make checks` shows that such an instance fails to
   link)
-- the partition in `make signoff` from an empty build folder, with the
-  release bars: routed clean, DRC and LVS clean, +4.1 ps setup and +5.4 ps
-  hold in both modes at SS, TT and FF with extracted parasitics, IR drop
-  0.531%, 29.06 mW on the workload, 28 of 30 mutants, 100% of lines and
-  branches
-- the top's flow from an empty build folder to GDS in the same run, with
-  its placement, tree, global route, detailed route (clean after eight
-  passes in 53 minutes) and routed ECO, on which sign-off passed every
-  check but hold; with the hold ECO on that database, every check passes
-  with the release bars
+- both levels in one `make signoff` from an empty build folder, with the
+  release bars: routed clean, DRC and LVS clean, setup and hold in both
+  modes at SS, TT and FF with extracted parasitics, IR drop within each
+  level's share
 - bench, coverage, mutants, equivalence and RTL match at both levels, and
   the gate-level runs on the synthesized and final netlists of both
   levels, in which the bench judges the pixel latency and the round trip
@@ -59,20 +40,22 @@ Closed:
   through every chain, the four-state reset check, flat timing across the
   hierarchy, the clock report and the cell mix (`make check_tests`)
 - both Murphi models pass (`make model`)
+- the hand-off views of both levels (`make handoff`)
 
 Open:
 
-- `make signoff` from an empty build folder at db89356 or later, in which
-  the top's hold ECO runs as a stage of the flow, and the release run
 - fakeram_256x64 has a typical view only, so every figure that rests on
   an SRAM arc is an estimate, and the IR runs count 3 mW for every SRAM
-- the router stops on a pin without access (DRT-1231) and the ECO's route
-  continues from its last saved pass; the probable cause, a wire end on a
-  worker's edge, is in runs/17, section 4
+- the top's first ECO times the clock buffers that its slew step copies
+  without wires, so its hold repair adds about 3,100 buffers for misses
+  that the routed wires do not have, and one copy slows a clock gate's
+  branch by 15 ps once routed; the hold ECO repairs hold on the first
+  ECO's extraction (runs/17, section 1, and runs/18, section 6)
+- the router stops on a pin without access (DRT-1231) in the first ECO's
+  route, which continues from its last saved pass; the probable cause, a
+  wire end on a worker's edge, is in runs/17, section 4
 - hold repair at the top's tree adds about 7,700 buffers, most of them on
-  scan inputs between flops under different clock gates, and the top's
-  first ECO added 3,116 more in run 17 (1,058 in run 16), which was not
-  traced
+  scan inputs between flops under different clock gates
 - the top's grid has three M9 straps in each bundle where its script asks
   for six, because pdngen removes every second one (runs/17, section 3);
   IR drop and DRC are signed off with three
@@ -80,34 +63,35 @@ Open:
   register, partitions included, 8 to 11 ps before the top's own mean
   that sign-off uses (Checks datasheet, section 4.4)
 
-The runs before run 17, what each decided and its figures are in runs/,
+The runs before run 18, what each decided and its figures are in runs/,
 with one row of each in runs/runs.csv.
 
 ## Targets and results
 
 The table gives each target against its measured figure, with the run and
-commit that gave it. The partition's figures come from `make signoff`
-from an empty build folder at f44804c, the top's from the sign-off of its
-hold ECO database (runs/17, section 2). Figures that rest on the SRAM's
-typical view are estimates, and so are figures from synthesis.
+commit that gave it. Every figure of the two levels comes from the release
+run, `make signoff` from an empty build folder at commit b331e34
+(runs/18), and from `signoff run --release` on its databases, whose
+figures are the same. Figures that rest on the SRAM's typical view are
+estimates, and so are figures from synthesis.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 952 ps at SS with OCV | partition: setup +4.1 ps, hold +5.4 ps in both modes at SS, TT and FF with extracted parasitics; top: setup +7.3 ps at SS, hold +7.3 ps at FF (+14.6 ps at SS), both modes and all three corners pass; flat timing of both netlists: setup +4.1 ps at SS, hold +2.4 ps at FF, both modes | partition sign-off in `make signoff`, f44804c (runs/17); top sign-off with the release bars on the hold ECO database, db89356 (runs/17); flat timing on the same databases |
-| slew | at most 0.32 ns; partition inputs at most 80 ps (views) | top: no pin over at SS, TT or FF, partition inputs included (worst 71.9 ps at SS, at a partition input); clock slew 45.6 ps (at most 60 ps) | top sign-off with the release bars on the hold ECO database, db89356 (runs/17) |
-| clk_core port skew | at most 47.6 ps | 23.8 ps at SS, 20.3 ps at TT, 21.3 ps at FF, no port register over | top sign-off with the release bars on the hold ECO database, db89356 (runs/17) |
-| pixel latency at the pins | at most 12 cycles | 12; the bench fails on any other count, and sign-off runs it on the final netlists of both levels (gate-level runs `final/test=workload` pass) | bench `test=workload`, 2ba38b6; partition sign-off, f44804c, and top sign-off with the release bars on the hold ECO database, db89356 (runs/17) |
+| core clock | 952 ps at SS with OCV | partition: setup +4.1 ps, hold +5.4 ps in both modes at SS, TT and FF with extracted parasitics; top: setup +7.3 ps at SS, hold +7.3 ps at FF (+14.6 ps at SS), both modes and all three corners pass; flat timing of both netlists: setup +4.1 ps at SS, hold +2.4 ps at FF, both modes | sign-off of each level and the flat timing check in the release run, b331e34 (runs/18) |
+| slew | at most 0.32 ns; partition inputs at most 80 ps (views) | top: no pin over at SS, TT or FF, partition inputs included (worst 71.9 ps at SS, at a partition input); clock slew 45.6 ps (at most 60 ps) | top sign-off in the release run, b331e34 (runs/18) |
+| clk_core port skew | at most 47.6 ps | 23.8 ps at SS, 20.3 ps at TT, 21.3 ps at FF, no port register over | top sign-off in the release run, b331e34 (runs/18) |
+| pixel latency at the pins | at most 12 cycles | 12; the bench fails on any other count, and sign-off runs it on the final netlists of both levels (gate-level runs `final/test=workload` pass) | bench `test=workload`, 2ba38b6; sign-off of each level in the release run, b331e34 (runs/18) |
 | lane-features per cycle (reference tiles) | at least 1.0 | 1.292 | bench `test=workload`, 2ba38b6 |
 | engine cycles lost to bank conflicts | reported on a 40,000-cycle workload of reference tiles | 269 per mille over a 40,000-cycle window (engines 275, 272, 265, 266); 192 per mille over the level-12 pass | `make conflict`, 965acb7; bench `test=workload`, 2ba38b6 |
 | pass time (reference pass at the measured rate) | 8.75 million cycles | 2.46 million | `scripts/pass_figures.py --rate 1.292` |
-| integral read round trip | at most 6 cycles | 5 (request flop to return flop, no contention, derived by the top bench from two passes); the bench fails above 6, and sign-off runs it on the final netlist (`final/test=box_merge` passes) | bench `test=box_merge`, e3f54b5; top sign-off with the release bars on the hold ECO database, db89356 (runs/17) |
+| integral read round trip | at most 6 cycles | 5 (request flop to return flop, no contention, derived by the top bench from two passes); the bench fails above 6, and sign-off runs it on the final netlist (`final/test=box_merge` passes) | bench `test=box_merge`, e3f54b5; top sign-off in the release run, b331e34 (runs/18) |
 | partition cells | 24,000 planned | 24,751 | synthesis, cc2bbc4 (runs/01) |
-| top's own cells | 73,000 planned (19,000 in the first plan), ceiling 146,000 | 72,562 logic cells in sign-off's size count (78,686 after synthesis); 97,121 placed with buffers, fill left out | top sign-off with the release bars on the hold ECO database, db89356 (runs/17) |
-| SLVT share | at most 35% | partition 17.5% of 28,152 cells, top 18.5% of 97,121 cells, fill left out | `scripts/cell_mix.tcl` on the final databases of runs/17 |
-| partition utilization | 54% | 53.5% at the floorplan, 57.2% after routing in sign-off's count, 56.7% in the cell mix check (outlines at the freeze in runs/07) | flow floorplan stage, cc2bbc4; partition sign-off and `scripts/cell_mix.tcl`, f44804c (runs/17) |
-| power (workload) | reported | partition 29.06 mW (23.83 mW in its four SRAMs); top 231.9 mW with its four partitions and 16 bank SRAMs | partition sign-off, f44804c; top sign-off with the release bars on the hold ECO database, db89356 (runs/17) |
-| static IR drop | 2.0% top, 1.0% partition | partition 0.531% (fed only at the top's M8 crossings); top 1.015% (VDD) and 1.165% (VSS, 8.15 mV) | partition sign-off, f44804c; top sign-off with the release bars on the hold ECO database, db89356 (runs/17) |
-| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; top: route clean after eight passes (53 min), first ECO clean after one DRT-1231 stop, hold ECO clean in one run (33 min), and sign-off's routing, DRC and LVS pass | partition sign-off, f44804c; top route and ECO, f44804c, hold ECO and top sign-off with the release bars on the hold ECO database, db89356 (runs/17) |
+| top's own cells | 73,000 planned (19,000 in the first plan), ceiling 146,000 | 72,562 logic cells in sign-off's size count (78,686 after synthesis); 97,121 placed with buffers, fill left out | top sign-off in the release run, b331e34 (runs/18) |
+| SLVT share | at most 35% | partition 17.5% of 28,152 cells, top 18.5% of 97,121 cells, fill left out | `scripts/cell_mix.tcl` in the release run, b331e34 (runs/18) |
+| partition utilization | 54% | 53.5% at the floorplan, 57.2% after routing in sign-off's count, 56.7% in the cell mix check (outlines at the freeze in runs/07) | flow floorplan stage, cc2bbc4; partition sign-off and `scripts/cell_mix.tcl` in the release run, b331e34 (runs/18) |
+| power (workload) | reported | partition 29.06 mW (23.83 mW in its four SRAMs); top 231.9 mW with its four partitions and 16 bank SRAMs | sign-off of each level in the release run, b331e34 (runs/18) |
+| static IR drop | 2.0% top, 1.0% partition | partition 0.531% (fed only at the top's M8 crossings); top 1.015% (VDD) and 1.165% (VSS, 8.15 mV) | sign-off of each level in the release run, b331e34 (runs/18) |
+| routing, DRC, LVS | clean | partition: 0 router violations, DRC and LVS clean; top: route clean in 50 min, first ECO clean after one DRT-1231 stop, hold ECO clean in one run (44 min), and sign-off's routing, DRC and LVS pass | sign-off of each level and the top's flow in the release run, b331e34 (runs/18) |
 
 The rate and the 192 per mille come from the workload run, which streams
 the 15 tiles of pyramid level 12 with pixels flowing (a pass of 46,495
@@ -154,5 +138,6 @@ and, for `make model`, rumur. Only a
 
 ## Documents
 
-The specification, the interface and the integration notes are in doc/, with
-a datasheet for each unit in doc/units/. Run records are in runs/.
+The specification, the interface, the integration notes and the release
+notes are in doc/, with a datasheet for each unit in doc/units/. Run
+records are in runs/.
