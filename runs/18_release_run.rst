@@ -172,8 +172,26 @@ release run:
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
 The partition's record run passed and wrote its 12 figures, which are
-those already in runs/signoff.csv. The top's record run was still
-running when this record was written.
+those already in runs/signoff.csv. The top's record run (03:25 to 04:35,
+beside the release run) passed and wrote its 17 figures:
+
+.. code-block:: text
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS stp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Five of them change from those of runs/16 that the record held, as
+listed below.
+
+=================  ============  ============
+figure             runs/16       release run
+=================  ============  ============
+setup_slack_ns     0.018002      0.007302
+hold_slack_ns      0.006524      0.007318
+cell_area_um2      13252.2       13428
+power_mw           231.955       231.925
+wire_length_um     977307        978954
+=================  ============  ============
 
 The layout picture of the README, doc/images/stp_top_run18_eco_hold.png,
 was drawn from this run's hold ECO database by ``make top_picture
