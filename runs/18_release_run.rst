@@ -99,9 +99,79 @@ the figures of the hold ECO's sign-off of runs/17, section 2:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS stp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The worst setup path ends at an SRAM's write data pin, whose timing rests
-on the SRAM's typical view and is an estimate. The worst paths are those
-of runs/17, section 2, since the database is the same to the cell.
+The worst setup path at SS ends at an SRAM's write data pin, whose
+timing rests on the SRAM's typical view and is an estimate. The worst
+setup path at SS and the worst hold path at FF of the release run's
+reports (``signoff run --release``, section 5) are shown below,
+shortened. They are the paths of runs/17, section 2, since the database
+is the same to the cell.
+
+.. code-block:: text
+
+   Startpoint: u_integral_builder/pending[1]$_SDFF_PP0_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_bank_array/g_group[0].u_group.g_bank[0].u_sram/u_macro
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+   Path Type: max
+        ...
+        6   20.3920    0.0261    0.0266    0.3662 ^ clkbuf_4_10_0_clk_core_regs/Y (BUFx12f_ASAP7_75t_SL)
+        7    7.9683    0.0195    0.0344    0.4006 ^ clkbuf_leaf_101_clk_core_regs/Y (BUFx8_ASAP7_75t_SL)
+                       0.0199    0.0014    0.4020 ^ u_integral_builder/pending[1]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+        4    3.4458    0.0493    0.0789    0.4809 v u_integral_builder/pending[1]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+       19   27.7496    0.0633    0.0558    0.5367 v u_integral_builder/place16465/Y (BUFx5_ASAP7_75t_L)
+       20   20.5687    0.0746    0.0693    0.6060 v u_integral_builder/place16464/Y (BUFx3_ASAP7_75t_L)
+       62   50.8401    0.0902    0.0641    0.6701 v u_integral_builder/place16460/Y (BUFx6f_ASAP7_75t_L)
+        1    0.6673    0.0161    0.0853    0.7554 v u_integral_builder/_14234_/Y (AND2x2_ASAP7_75t_R)
+        1    1.0031    0.0194    0.0376    0.7930 v u_integral_builder/_14235_/Y (AO21x1_ASAP7_75t_R)
+        1    0.6379    0.0532    0.0219    0.8149 ^ u_integral_builder/_14236_/Y (OAI22x1_ASAP7_75t_R)
+        ...
+        2   35.5392    0.0565    0.1097    1.2136 ^ u_bank_array/place11283/Y (BUFx10_ASAP7_75t_L)
+                       0.0919    0.0367    1.2503 ^ u_bank_array/g_group[0].u_group.g_bank[0].u_sram/u_macro/wd_in[28] (fakeram_256x64)
+                                           1.2503   data arrival time
+        ...
+        5   21.7856    0.0271    0.0221    1.2510 ^ clkbuf_3_2_0_clk_core_regs/Y (BUFx12f_ASAP7_75t_SL)
+        1   25.1956    0.0428    0.0532    1.3042 ^ clkbuf_sram_0/Y (BUFx8_ASAP7_75t_SL)
+                       0.0325    0.0025    1.3067 ^ u_bank_array/g_group[0].u_group.g_bank[0].u_sram/u_macro/clk (fakeram_256x64)
+                                -0.0300    1.2767   clock uncertainty
+                                 0.0309    1.3076   clock reconvergence pessimism
+                                -0.0500    1.2576   library setup time
+                                           1.2576   data required time
+   -------------------------------------------------------------------------------------
+                                           1.2576   data required time
+                                          -1.2503   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0073   slack (MET)
+
+.. code-block:: text
+
+   Startpoint: u_register_block/g_feature_word[1].word_value[6]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_bank_array/g_return[0].u_crossbar/rsp_tag[3]$_SDFF_PN0_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+   Path Type: min
+        ...
+        4   14.1286    0.0117    0.0122    0.2164 ^ clkbuf_0_u_register_block/g_feature_word[1].u_gate.gated_clk/Y (BUFx12f_ASAP7_75t_SL)
+        6    8.9448    0.0086    0.0126    0.2290 ^ clkbuf_2_0__f_u_register_block/g_feature_word[1].u_gate.gated_clk/Y (BUFx12f_ASAP7_75t_SL)
+                       0.0097    0.0015    0.2304 ^ u_register_block/g_feature_word[1].word_value[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    2.4371    0.0200    0.0323    0.2627 v u_register_block/g_feature_word[1].word_value[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.8921    0.0060    0.0166    0.2793 v hold31466/Y (BUFx2_ASAP7_75t_R)
+                       0.0060    0.0001    0.2793 v u_bank_array/g_return[0].u_crossbar/rsp_tag[3]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)
+                                           0.2793   data arrival time
+        ...
+       16   53.4035    0.0323    0.0155    0.2350 ^ clkbuf_0_u_bank_array/g_return[0].u_crossbar/response_clk/Y (BUFx12f_ASAP7_75t_SL)
+        7    5.4619    0.0089    0.0300    0.2650 ^ clkbuf_4_3_0_u_bank_array/g_return[0].u_crossbar/response_clk/Y (BUFx12f_ASAP7_75t_SL)
+                       0.0090    0.0003    0.2654 ^ u_bank_array/g_return[0].u_crossbar/rsp_tag[3]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.2734   clock uncertainty
+                                -0.0060    0.2674   clock reconvergence pessimism
+                                 0.0047    0.2720   library hold time
+                                           0.2720   data required time
+   -------------------------------------------------------------------------------------
+                                           0.2720   data required time
+                                          -0.2793   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0073   slack (MET)
 
 4 Own Checks
 ============
