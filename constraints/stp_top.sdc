@@ -44,9 +44,16 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_reg  [get_ports rst_reg_n]
 
-# rst_core_n reaches only the first stage of its two-flop synchronizer,
-# which retimes assertion and release alike. The path is bounded by one
-# period of the synchronizer's clock.
+# rst_core_n reaches the first stage of the domain's two-flop synchronizer,
+# which retimes assertion and release alike, and the asynchronous clear of
+# both flops of the AXI read port's synchronizer (u_axi_reset), which
+# retimes only the release. Every path from the pin is bounded by one
+# period of clk_core: into the first stage; into the clears, whose release
+# the second flop retimes; and through the clears and the axi_arvalid
+# flop's own clear to the axi_arvalid port, where the port's output delay
+# is taken from the bound, so that axi_arvalid is low at every clk_core
+# edge that comes one period or more after the pin falls (Interface,
+# section 3.1).
 set_max_delay $core_period -from [get_ports rst_core_n] -ignore_clock_latency
 
 # No hold check on an asynchronous pin, which the synchronizer absorbs

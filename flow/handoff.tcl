@@ -51,15 +51,6 @@ if {$mode eq "func"} {
     read_sdc $root/constraints/$level.sdc
     source $kit/setRC.tcl
     set_clock_wire_rc
-
-    # OpenSTA passes no clock edge through an ICG whose SE is held at 1,
-    # which would leave every gated register untimed. The gates' SE pins
-    # are held at 0 instead. The gate is open either way, so the clock
-    # path is the same, and only the gating check on ENA is added.
-    set gates [get_cells -filter "ref_name =~ ICG*" *]
-    if {[llength $gates]} {
-        set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-    }
 }
 rename set_driving_cell {}
 rename constraints_set_driving_cell set_driving_cell

@@ -49,10 +49,16 @@ foreach inst [$block getInsts] {
 }
 
 # Flops left without a scan twin
+# The kit has no scan flop with an asynchronous clear. DFFASRHQNx1 is kept
+# only at the top, for the AXI read port's reset synchronizer and the
+# axi_arvalid flop that it clears, which stay off the chains.
 set plain {}
+set kept {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+    if {$level eq "stp_top" && [string match DFFASRHQNx1_* $master]} {
+        lappend kept [$inst getName]
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
         lappend plain "[$inst getName] ($master)"
     }
 }
@@ -60,6 +66,6 @@ if {[llength $plain]} {
     error "flops without a scan twin: [join [lrange $plain 0 9] {, }]"
 }
 
-puts "scan: $swapped flops swapped for scan flops"
+puts "scan: $swapped flops swapped for scan flops, [llength $kept] with asynchronous clear kept off the chains"
 report_cells
 save_stage scan

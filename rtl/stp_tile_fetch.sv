@@ -7,6 +7,7 @@ module stp_tile_fetch
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ar_rst_n,
   input  logic         scan_en,
 
   input  logic         walk_start,
@@ -285,13 +286,23 @@ module stp_tile_fetch
       slots_used <= slots_used + {1'b0, ar_load && row_start} - {1'b0, row_free};
   end
 
+  // ar_valid is cleared by ar_rst_n, which falls with the rst_core_n pin
+  // and rises with rst_n, so axi_arvalid is low from the pin's fall until
+  // the domain has been reset and released (Interface, section 3.1).
+  always_ff @(posedge clk or negedge ar_rst_n) begin
+    if (!ar_rst_n)
+      ar_valid <= 1'b0;
+    else if (ar_load)
+      ar_valid <= 1'b1;
+    else if (axi_arready)
+      ar_valid <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ar_valid   <= 1'b0;
       ar_address <= '0;
       ar_length  <= '0;
     end else if (ar_load) begin
-      ar_valid <= 1'b1;
       if (issue_second) begin
         ar_address <= {next_page, 8'h00};
         ar_length  <= second_length;
@@ -299,8 +310,6 @@ module stp_tile_fetch
         ar_address <= issue_address;
         ar_length  <= page_split ? first_length : (tile_beats - 2'd1);
       end
-    end else if (axi_arready) begin
-      ar_valid <= 1'b0;
     end
   end
 

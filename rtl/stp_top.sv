@@ -7,7 +7,11 @@ module stp_top
 (
   input  logic         clk_core,
   input  logic         clk_reg,
+  // rst_core_n is sampled by the domain's synchronizer and clears the AXI
+  // read port's reset synchronizer at once.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_core_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         rst_reg_n,
 
   input  logic         pix_in_valid,
@@ -63,6 +67,16 @@ module stp_top
     .clk        (clk_core),
     .rst_pin_n  (rst_core_n),
     .rst_sync_n (core_rst_n)
+  );
+
+  // The AXI read port's own reset: axi_arvalid falls with the pin
+  // (Interface, section 3.2)
+  logic axi_rst_n;
+
+  stp_reset_async_sync u_axi_reset (
+    .clk         (clk_core),
+    .rst_pin_n   (rst_core_n),
+    .rst_async_n (axi_rst_n)
   );
 
   stp_reset_sync u_reg_reset (
@@ -364,6 +378,7 @@ module stp_top
   stp_tile_fetch u_tile_fetch (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .ar_rst_n         (axi_rst_n),
     .scan_en          (scan_en),
     .walk_start       (walk_start),
     .pass_stopping    (pass_stopping),

@@ -116,7 +116,11 @@ sta::redirect_string_begin
 foreach file $sdc_files {
     read_sdc $file
 }
+# The shift constraints hold the clock gates' SE pins at 0 against the 1
+# that scan_en propagates (Warning 1521), which is no finding.
 set findings [string trim [sta::redirect_string_end]]
+set findings [join [lmap line [split $findings "\n"] {
+    expr {[regexp {^Warning 1521: .* on pin \S+/SE\.$} $line] ? [continue] : $line}}] "\n"]
 if {$findings ne ""} {
     puts $findings
     stop "the constraints of mode $mode name objects that do not exist"
@@ -124,20 +128,6 @@ if {$findings ne ""} {
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
-# shift mode every gated register would be left untimed. The gates' SE pins
-# are set to 0 instead. The gate is open in both cases, so the clock path
-# is the same, and only the gating check on ENA is added.
-if {$mode eq "shift"} {
-    set gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
-    if {[llength $gates]} {
-        sta::redirect_string_begin
-        set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-        sta::redirect_string_end
-    }
-}
-
 
 # ----------------------------------------------------------------------
 # Checks
@@ -200,7 +190,8 @@ set instances [llength [get_cells -hierarchical *]]
 check annotation/$mode/$corner [expr {[llength $loaded] == 0}] \
     "[llength $loaded] loaded nets without full parasitics among $instances instances, $unloaded drivers without load [lrange $loaded 0 4]"
 
-# The gates' own SE pins, set apart above, are no finding.
+# The clock gates' SE pins, held at 0 by the shift constraints, are no
+# finding.
 sta::redirect_string_begin
 check_setup -verbose
 set setup_findings [string trim [sta::redirect_string_end]]

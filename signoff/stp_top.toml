@@ -116,7 +116,7 @@ reason = "read data, held in clk_core from completion and taken into clk_reg onl
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each retimed for assertion and release by two flops of its own domain"
+reason = "asynchronous reset pins, each retimed for assertion and release by two flops of its own domain; rst_core_n also clears the AXI read port's two-flop synchronizer at once, whose flops retime its release"
 
 # ----------------------------------------------------------------------
 # Scan
