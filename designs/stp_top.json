@@ -28,7 +28,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=reset_core", "+test=axi_edges", "+test=skin_fallback", "+test=sw_boxes", "+test=load_race", "+test=box_merge", "+test=merge_order"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=axi_edges", "+test=axi_reset", "+test=skin_fallback", "+test=sw_boxes", "+test=load_race", "+test=box_merge", "+test=merge_order"]
   },
   "spec": "doc/specification.rst",
   "model": "model/stp_model_pkg.sv",

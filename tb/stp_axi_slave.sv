@@ -50,9 +50,15 @@ module stp_axi_slave
   // tiles of the pass's level range, tile by tile.
   bit          fetch_check    = 1'b0;
 
+  // A slave reset with rst_core_n may raise axi_arready as soon as the pin
+  // rises, so that it takes a waiting burst at the first edge that samples
+  // the pin high.
+  bit          ready_at_release = 1'b0;
+
   // Statistics
   int unsigned bursts         = 0;
   int unsigned beats          = 0;
+  int unsigned burst_beats    = 0;
   int unsigned page_tail_fe0  = 0;
   int unsigned page_tail_ff0  = 0;
 
@@ -232,6 +238,50 @@ module stp_axi_slave
     core_reset_acted <= !core_sync2;
   end
 
+  // Edges of a pulse on rst_core_n count from E1, the first edge that
+  // samples the pin low. A burst accepted from E1 until the block's reset
+  // has acted and been released is forgotten by the block, whose next
+  // bursts would then take its beats.
+  int unsigned pulse_edge     = 0;
+  bit          in_pulse       = 1'b0;
+  bit          forget_window  = 1'b0;
+  int unsigned arvalid_edges [$];
+  int unsigned forgotten_edges [$];
+
+  // Only a fall after a sampled high starts a pulse. At power-on the pin is
+  // low from time 0, and the design's asynchronous clears see no fall.
+  logic        pin_sampled    = 1'b0;
+
+  function automatic string edge_names(input int unsigned edges [$]);
+    string names = "";
+    foreach (edges[index])
+      names = {names, (index == 0) ? "" : " ", $sformatf("E%0d", edges[index])};
+    return names;
+  endfunction
+
+  task automatic track_pulse();
+    if (!rst_core_n && pin_sampled) begin
+      pulse_edge    = 0;
+      in_pulse      = 1'b1;
+      forget_window = 1'b1;
+      arvalid_edges.delete();
+      forgotten_edges.delete();
+    end
+    pulse_edge++;
+
+    if (in_pulse && !rst_core_n && axi_arvalid)
+      arvalid_edges.push_back(pulse_edge);
+    if (in_pulse && rst_core_n) begin
+      in_pulse = 1'b0;
+      if (arvalid_edges.size() != 0)
+        fail($sformatf("axi_arvalid high at %0d of the %0d edges of a rst_core_n pulse: %s",
+                       arvalid_edges.size(), pulse_edge - 1, edge_names(arvalid_edges)));
+    end
+    if (core_reset_acted && core_sync2)
+      forget_window = 1'b0;
+    pin_sampled = rst_core_n;
+  endtask
+
   // ----------------------------------------------------------------------
   // Channels
   // ----------------------------------------------------------------------
@@ -255,6 +305,7 @@ module stp_axi_slave
   logic [7:0]  arlen_seen;
   logic [3:0]  arid_seen;
   logic        arready_seen;
+  logic        address_ready;
 
   function automatic logic [127:0] read_beat(input logic [39:0] address, input logic [39:0] base);
     longint offset = longint'(address) - longint'(base);
@@ -274,6 +325,13 @@ module stp_axi_slave
     burst.slave_error = 1'b0;
     burst.wrong_id    = 1'b0;
     bursts++;
+    burst_beats += burst.length;
+
+    if (forget_window) begin
+      forgotten_edges.push_back(pulse_edge);
+      fail($sformatf("burst at 0x%010h accepted at E%0d of a rst_core_n pulse, before the block's reset was released",
+                     axi_araddr, pulse_edge));
+    end
 
     if (axi_araddr[3:0] != 4'd0)
       fail($sformatf("burst address 0x%010h is not 16-byte aligned", axi_araddr));
@@ -322,6 +380,7 @@ module stp_axi_slave
     arid_seen    <= axi_arid;
     arready_seen <= axi_arready;
 
+    track_pulse();
     if (core_reset_acted && axi_arvalid)
       fail("axi_arvalid asserted while the block is in reset");
 
@@ -334,7 +393,7 @@ module stp_axi_slave
 
     if (!rst_core_n) begin
       queue.delete();
-      axi_arready   <= 1'b0;
+      address_ready <= 1'b0;
       axi_rvalid    <= 1'b0;
       burst_started  = 1'b0;
       beat_index     = 0;
@@ -380,12 +439,15 @@ module stp_axi_slave
       // Address channel
       if (axi_arvalid && axi_arready)
         accept_burst();
-      axi_arready <= (queue.size() < QUEUE_DEPTH) && ($urandom_range(999, 0) < ready_permille);
+      address_ready <= (queue.size() < QUEUE_DEPTH) && ($urandom_range(999, 0) < ready_permille);
     end
   end
 
+  // core_sync1 holds the pin as sampled at the last edge
+  assign axi_arready = address_ready || (ready_at_release && rst_core_n && !core_sync1);
+
   initial begin
-    axi_arready      = 1'b0;
+    address_ready    = 1'b0;
     axi_rvalid       = 1'b0;
     axi_rdata        = '0;
     axi_rresp        = '0;

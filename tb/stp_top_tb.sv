@@ -1150,6 +1150,113 @@ module stp_top_tb;
     detected_boxes = '0;
   endtask
 
+  // Core resets while the first burst of a pass waits on axi_arvalid. A
+  // pulse falls 0.3 cycles after an edge E0 and is sampled low by the edges
+  // E1 to E(length), and the slave numbers the edges the same way.
+  task automatic hold_first_burst();
+    logic [31:0] status;
+    int          waited = 0;
+
+    u_memory.ready_permille   = 0;
+    u_memory.ready_at_release = 1'b0;
+    pause_pixels();
+    start_frames();
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_CLASSIFIER_LOADED])
+      load_classifier(other_classifier);
+    start_pass(20, 21, PLAIN_BASE, 1'b0);
+    while (!axi_arvalid && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!axi_arvalid)
+      fail("the first burst of the pass did not come");
+    pause_pixels();
+  endtask
+
+  task automatic pulse_core_reset(input int length);
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    rst_core_n = 1'b0;
+    repeat (length) @(posedge clk_core);
+    #(core_period_ns * 0.4);
+    rst_core_n = 1'b1;
+
+    // The domain works again from E(length + 3)
+    wait_core_cycles(3);
+    @(negedge clk_core);
+    ctrl_bits           = '0;
+    passes_done         = 0;
+    axi_errors_expected = 0;
+    software_boxes      = '0;
+    detected_boxes      = '0;
+  endtask
+
+  task automatic arvalid_through_reset(input int length);
+    int unsigned failures_before = failures;
+    string       result;
+
+    hold_first_burst();
+    pulse_core_reset(length);
+    if (u_memory.arvalid_edges.size() == 0)
+      result = (length == 1) ? "axi_arvalid low at E1" : $sformatf("axi_arvalid low at E1 to E%0d", length);
+    else
+      result = $sformatf("axi_arvalid high at %s", u_memory.edge_names(u_memory.arvalid_edges));
+    $display("axi_reset burst waiting, %0d-cycle pulse: %s, %s", length,
+             (failures == failures_before) ? "PASS" : "FAIL", result);
+  endtask
+
+  // The slave is reset by the pin and raises axi_arready as the pin rises,
+  // so a burst still on axi_arvalid is taken at E(length + 1)
+  task automatic burst_after_slave_reset(input int length);
+    int unsigned failures_before = failures;
+    int unsigned beats_before;
+    int unsigned accepted_before;
+    int unsigned taken;
+    int unsigned accepted;
+    string       result;
+
+    hold_first_burst();
+    u_memory.ready_at_release = 1'b1;
+    beats_before = u_memory.beats;
+    fork
+      pulse_core_reset(length);
+      begin
+        @(negedge rst_core_n);
+        u_memory.ready_permille = 1000;
+      end
+    join
+    accepted_before = u_memory.burst_beats;
+
+    start_frames();
+    load_classifier(other_classifier);
+    run_pass($sformatf("pass after a %0d-cycle pulse", length), 20, 21, PLAIN_BASE,
+             other_classifier, -1, 40000);
+    taken    = u_memory.beats - beats_before;
+    accepted = u_memory.burst_beats - accepted_before;
+    if (taken != accepted)
+      fail($sformatf("%0d beats taken since a %0d-cycle pulse, %0d in the bursts accepted after the reset",
+                     taken, length, accepted));
+
+    if (u_memory.forgotten_edges.size() == 0)
+      result = "no burst accepted before the release";
+    else
+      result = $sformatf("%0s accepted at %s", (u_memory.forgotten_edges.size() == 1) ? "burst" : "bursts",
+                         u_memory.edge_names(u_memory.forgotten_edges));
+    $display("axi_reset slave reset with the pin, %0d-cycle pulse: %s, %s, %0d beats taken, %0d accepted after the reset",
+             length, (failures == failures_before) ? "PASS" : "FAIL", result, taken, accepted);
+  endtask
+
+  // Pulses of one to four cycles, then of one and two cycles with the slave
+  // reset by the pin
+  task automatic test_axi_reset();
+    watchdog_cycles = 800000;
+    for (int length = 1; length <= 4; length++)
+      arvalid_through_reset(length);
+    for (int length = 1; length <= 2; length++)
+      burst_after_slave_reset(length);
+  endtask
+
   // Covariance fallbacks and the mask settings, frame by frame
   task automatic send_frames(input int count);
     int unsigned target = u_source.frames + count;
@@ -1772,6 +1879,15 @@ module stp_top_tb;
     if (test_name == "axi_edges") begin
       run_known = 1'b1;
       test_axi_edges();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "axi_reset") begin
+      run_known = 1'b1;
+      test_axi_reset();
       -> run_end;
     end
   end

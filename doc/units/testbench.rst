@@ -64,7 +64,10 @@ Module                      Port          Function and checks
                                           at or beyond the level's width or height or outside the pyramid,
                                           unaligned bursts, ``axi_arlen`` above 2, bursts of two IDs
                                           outstanding, ``axi_rready`` low with a burst outstanding, address
-                                          changes before ``axi_arready`` and ``axi_arvalid`` during reset;
+                                          changes before ``axi_arready``, ``axi_arvalid`` at an edge that
+                                          samples ``rst_core_n`` low or while the block is in reset, and a
+                                          burst accepted between a fall of ``rst_core_n`` and the release of
+                                          the block's reset;
                                           checks that each tile of a pass fetches exactly its beats under the
                                           ID of its sequence number; injects SLVERR or a wrong ``axi_rid``
 ==========================  ============  ==================================================================
@@ -143,9 +146,9 @@ hits give three boxes, and in the design's order two.
 --------  
 
 The runs are listed below. Every run streams checked frames for its whole
-length and polls STATUS over the register port while a pass runs. The eight
-sign-off runs simulate about 850,000 core cycles, which Verilator ran in
-31 to 35 s under the sign-off options. The ``conflict_window`` run is not in the
+length and polls STATUS over the register port while a pass runs. The nine
+sign-off runs simulate about 1,340,000 core cycles, which Verilator ran in
+32 s under the sign-off options. The ``conflict_window`` run is not in the
 sign-off list and is run only by the wrapper of section 2.5.
 
 ===================  ===============================================================  ==========================
@@ -185,6 +188,20 @@ Run                  Sequence and checks                                        
                      checked by the slave; AXI_ERRORS and STATUS.axi_error (W1C);
                      two level ranges without a tile, which read nothing and commit
                      an empty set
+``axi_reset``        second classifier loaded and a pass over levels 20 and 21        interface specification,
+                     started, whose first burst waits on ``axi_arvalid`` with         sections 3.1 and 3.2; AMBA
+                     ``axi_arready`` low; ``rst_core_n`` falls 0.3 cycles after an    AXI and ACE Protocol
+                     edge E0 and is sampled low at E1 to EN, for N = 1 to 4 with a    Specification, section
+                     reload before each pulse, and ``axi_arvalid`` must be low at     A3.1.2 (reset)
+                     each of these edges; then pulses of 1 and 2 cycles with a slave
+                     that is reset by the pin and raises ``axi_arready`` as the pin
+                     rises, which takes a burst left on ``axi_arvalid`` at the first
+                     edge after the pulse; no burst may be accepted before the
+                     block's reset has been released, and after the reload a pass
+                     over levels 20 and 21 is checked against the model, and the
+                     beats taken since the pulse must equal those of the bursts
+                     accepted after the release; one PASS or FAIL line for each
+                     pulse
 ``skin_fallback``    register map: field widths, ignored address bits, read-only,     review finding 4; Skin
                      write-only and unmapped addresses, refused load writes without   Model and Mask, sections 7
                      an open load; frame by frame: computed model, constant Cr, Cr    and 8
