@@ -262,9 +262,14 @@ Bursts outstanding at a reset of the ``clk_core`` domain are forgotten
 A beat whose ``axi_rresp`` is not OKAY (00), or whose ``axi_rid`` differs
 from the tile's ID, marks its tile. The tile is still read to its end, its
 windows are not evaluated and give no hits, and the pass goes on with the next
-tile. After the marked tile has been read, STATUS.axi_error is set and
-AXI_ERRORS counts it once. A tile read while a pass is being stopped is
-neither marked nor counted.
+tile. STATUS.axi_error is set and AXI_ERRORS counts the tile once when the
+integral builder has finished its build. Counted from the edge that samples
+the tile's last beat, the flag is set at the 25th to 303rd ``clk_core`` edge
+and the count at the edge after it. The upper end applies to tiles cut off by
+the bottom of their level, whose missing rows are built after the last beat.
+Engine reads that hold up the builder's writes (section 8) delay both
+further. A tile whose build ends after a stop has taken effect changes
+neither STATUS.axi_error nor AXI_ERRORS.
 
 6 Register Port
 ===============
@@ -500,7 +505,10 @@ write to PYR_BASE or LEVEL_RANGE during a pass     read back at once, used from 
 write of CTRL.pass_enable = 0 during a pass        the pass goes on, and no further pass starts
 write to MASK_CFG, MASK_LUMA, WEIGHT or            in effect for the pixels that pass the stage
 CTRL.mask_enable during a frame                    using it afterwards, so pixels in flight may
-                                                   combine old and new fields
+                                                   combine old and new fields. The accumulation
+                                                   reads MASK_LUMA in the same stage as the mask,
+                                                   so a pixel is accumulated and masked with the
+                                                   same bounds.
 write to DEF_* or DET_FLOOR during a frame         DEF_* is used from the next frame start that falls
                                                    back, DET_FLOOR by the next inversion that reaches
                                                    its determinant check

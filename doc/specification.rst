@@ -36,7 +36,10 @@ by its default and never overridden.
 The detection method follows *A fast face detection architecture for
 auto-focus in smart-phones and digital cameras* (Ouyang et al., Sci China Inf
 Sci 59, 2016), section 2 (integral image, squared integral image and lighting
-compensation) and section 4.1 (block-based integral image computation).
+compensation) and section 4.1 (block-based integral image computation). The
+lighting compensation follows the paper, except that the threshold is scaled
+by the standard deviation of the window rather than by the square root of
+the mean of its squared pixels (section 3.6).
 
 What is seen at the ports and registers is given in the Interface
 specification, and the integration rules in the Integration Notes.
@@ -254,9 +257,11 @@ below and given in full in the Cascade Engine datasheet, section 3.
   refuses a feature unless 255 times its weighted area in disjoint form is
   below 2^17, so f is exact.
 - Each window first reads its four corners for S (sum) and Q (squared sum),
-  giving V = 576 Q - S^2 as an unsigned 35-bit value.
+  giving V = 576 Q - S^2 as an unsigned 35-bit value. V is 576^2 times the
+  variance of the window's 576 pixels. The mean is removed, unlike C in the
+  paper's equation (1), which is the mean of the squared pixels.
 - A lane goes left exactly when ``(f |f|) 2^16 < (t |t|) V``, with the threshold
-  t in 1/256 of the standard deviation, so no square root is taken.
+  t in 1/256 of sqrt(V), so no square root is taken.
 - Each lane adds the leaf to a 16-bit stage sum, and on a stage's last
   feature stays alive when the sum is at least the stage threshold. The
   compiler keeps every stage sum within 16 bits.

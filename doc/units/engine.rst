@@ -227,8 +227,8 @@ every other cycle. The index restarts at 0 with every group.
 ================
 
 A context is idle or active. ``grp_ready`` is high when at least one context
-is idle and has no fetch in progress. It is low while ``rst_n`` is low and in
-the first cycle after ``rst_n`` rises. A group is taken by context 0 when
+is idle and has no fetch in progress. It is low in every cycle that follows
+an edge that samples ``rst_n`` low. A group is taken by context 0 when
 context 0 can take it, otherwise by context 1. Taking a group clears the
 context's variance registers and stage sums, sets its alive lanes to
 ``grp_mask`` and starts the fetch of feature 0.
@@ -392,7 +392,8 @@ both contexts need a feature fetch                 the context not served last g
                                                    cycles later
 both contexts have an item for the evaluator       the context not served last goes first
 group offered while no context can take it         ``grp_ready`` stays low, the group waits
-group offered while both contexts are idle         context 0 takes it
+group offered while both contexts are idle with    context 0 takes it
+no fetch in progress
 classifier write during a fetch                    the write takes the macro and the holding register, and the
                                                    fetched feature is corrupt, so writes must come only while no
                                                    group is in the engine

@@ -454,8 +454,9 @@ A ``stop`` pulse during a pass that is running and not ending sets
 
 The pass ends when no burst is presented or outstanding and both halves are
 FREE, at the earliest in the second cycle of the stop. ``pass_running`` falls
-in the next cycle. A stopped pass issues no ``pass_commit``, and a tile
-whose build ends after the stop pulse is neither marked nor counted.
+in the next cycle. A stopped pass issues no ``pass_commit``, and no
+``axi_error`` follows a tile whose build ends after the stop pulse, even
+when the tile is marked.
 
 8 Reset
 =======

@@ -315,9 +315,10 @@ sum of Cb^2, Cr^2, Cb Cr     44      1023^2 N
 
 The pipeline takes three cycles after the pixel stage (box tests and
 partial products, squares and decision, sums). A pixel presented at the
-pins in cycle t is in the sums from cycle t+5. The valid eof pixel of a
-frame raises the inverter's ``start`` in cycle t+5 unless a frame start
-comes first (section 10).
+pins in cycle t is in the sums from cycle t+5. The luma test reads
+``luma_min`` and ``luma_max`` in cycle t+2, with the box tests and mask
+stage 1 (section 9.2). The valid eof pixel of a frame raises the inverter's
+``start`` in cycle t+5 unless a frame start comes first (section 10).
 
 7 Inversion
 ===========
