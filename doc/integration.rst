@@ -77,10 +77,13 @@ The points below apply to the views.
   partition's models are the views with which the top is built and signed
   off. At the top these constraints drop the setup check from ``scan_in``,
   so the scan inputs' setup arcs are found in the shift models only.
-- The shift models are written from the shift constraints. In them the
-  clock gates' SE pins are held at 0 instead of the 1 that ``scan_en``
-  gives, because OpenSTA passes no clock edge through a gate whose SE is
-  held at 1. The gate is open either way, so the clock paths are the same.
+- The shift models are written from the shift constraints. These hold
+  ``scan_en`` at 1 and the clock gates' SE pins at 0, because OpenSTA
+  passes no clock edge through a gate whose SE is held at 1, which would
+  leave every register behind a gate without a clock. The gate is open
+  either way, so the clock paths are the same. STA reports each held SE
+  pin as differing from the value that ``scan_en`` propagates (Warning
+  1521).
 - The kit has one set of extraction rules, so one extraction serves every
   corner and the three SPEF files are copies of it. ``make handoff`` stops
   if the rules ever hold more than one corner.
@@ -407,7 +410,8 @@ Ports                          Clock     Functional mode (952 ps, 5 ns)   Shift 
 ``scan_out``                   clk_core  476 ps (50%)                     5 ns (50%)
 ``scan_en``                    clk_core  held at 0                        held at 1
 ``rst_core_n``                 clk_core  at most 952 ps to its            at most 10 ns to its
-                                         synchronizer, no hold check      synchronizer, no hold check
+                                         synchronizers and 522 ps to      synchronizers and 9.57 ns to
+                                         ``axi_arvalid``, no hold check   ``axi_arvalid``, no hold check
 ``rst_reg_n``                  clk_reg   at most 5 ns to its              at most 10 ns to its
                                          synchronizer, no hold check      synchronizer, no hold check
 =============================  ========  ===============================  ===============================
@@ -445,8 +449,10 @@ the flops of the crossing through a few gates, and ``reg_ack`` and
 ``rst_core_n`` resets the ``clk_core`` domain and ``rst_reg_n`` the
 ``clk_reg`` domain. Both are active low, may be asserted and released
 asynchronously, and are synchronized inside the block by two flops of their
-own domain for assertion and release alike. The rules for the chip are
-listed below.
+own domain for assertion and release alike. The one exception is
+``axi_arvalid``, which ``rst_core_n`` clears at once through a synchronizer
+of its own that retimes only the release (Interface specification, section
+5.2). The rules for the chip are listed below.
 
 - Each clock must run while its reset is asserted, since every register uses
   synchronous reset. At power-on both pins must be held low together, with
@@ -454,10 +460,15 @@ listed below.
   in the Interface specification, section 3.1.
 - The NoC side of the AXI port must be reset with ``rst_core_n``. The block
   forgets its outstanding bursts in reset, and a beat that arrives later
-  would be taken as data of a later tile.
+  would be taken as data of a later tile. The NoC's reset must assert when
+  ``rst_core_n`` falls and be released at the latest at the second
+  ``clk_core`` edge that samples ``rst_core_n`` high.
+- A pulse on ``rst_core_n`` must be sampled low by at least one ``clk_core``
+  edge. A shorter one clears ``axi_arvalid`` without resetting the domain.
 - Each reset may be asserted alone, at any time, and the other domain goes
-  on running. The reset synchronizers are on the scan chains, so both resets
-  must be applied after any scan operation before the block is used again.
+  on running. The domains' reset synchronizers are on the scan chains, so
+  both resets must be applied after any scan operation before the block is
+  used again.
 
 What a reset of one domain alone does is summarized below. The full table,
 with the cases of an access in flight, is in the Interface specification,
@@ -468,9 +479,9 @@ Reset                  Outcome
 =====================  =====================================================================================
 ``rst_core_n`` alone   every register of the map returns to its reset value and the classifier is marked
                        not loaded. Pixels inside the block are lost and ``pix_out_valid`` is low, and the
-                       skin model's accumulation restarts at the next ``pix_in_sof``. ``axi_arvalid`` and
-                       ``axi_rready`` are low, a running pass ends without a commit, and a register
-                       request waits and is performed after the release.
+                       skin model's accumulation restarts at the next ``pix_in_sof``. ``axi_arvalid``
+                       falls with the pin, ``axi_rready`` is low, a running pass ends without a commit,
+                       and a register request waits and is performed after the release.
 ``rst_reg_n`` alone    ``reg_ack`` falls and no access starts. An access that the core has already seen
                        is performed and its acknowledge discarded, and one not yet seen is dropped.
                        After the release the port completes a
@@ -481,8 +492,11 @@ Reset                  Outcome
 9 Scan and Test Mode
 ====================
 
-Every flop is a scan flop, and the block has 16 chains from ``scan_in[k]`` to
-``scan_out[k]``. Chain k passes through chain k mod 4 of the partition
+Every flop is a scan flop except the three flops with an asynchronous clear
+at the AXI read port (the two of ``u_axi_reset`` and the one that drives
+``axi_arvalid``), because the kit has no scan flop with an asynchronous
+clear. ``rst_core_n`` must be held high while the chains shift and capture.
+The block has 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Chain k passes through chain k mod 4 of the partition
 ``u_engine``\ *k/4*, and the chains are stitched by location after placement.
 Every scan flop has only an inverting output, so a chain inverts its data
 once at every flop. The chain lengths on the top's placement on this

@@ -80,21 +80,26 @@ in functional operation.
 ----------------
 
 Each reset pin is sampled by two flops of its own clock, for assertion as well
-as release, and every register of the domain uses synchronous reset. The
-clock must run while the pin is asserted. Counting the rising edges of the
-domain's clock that sample the pin at its new level:
+as release, and every register of the domain uses synchronous reset. The one
+exception is the flop that drives ``axi_arvalid``, which ``rst_core_n`` clears
+as soon as the pin falls, without a clock edge (section 5.2). The clock must
+run while the pin is asserted. Counting the rising edges of the domain's
+clock that sample the pin at its new level:
 
 - after assertion, registers take their reset values at the third such edge
   and keep them while the pin stays low. Until then the domain works
-  normally, so a transfer sampled by the first two edges is still taken.
+  normally, so a pixel, register request or read beat sampled by the first
+  two edges is still taken, but ``axi_arvalid`` is already low.
 - after release, the third edge is the first at which the domain works
   normally. A pixel sampled at that edge is taken, ``axi_rready`` rises at
   it, and a register request waiting in the core is captured at it. After a
   ``clk_reg`` reset the register port first completes a flush handshake
   (section 3.2).
 
-An assertion must be sampled by at least one edge to take effect. A reset of
-one domain leaves the other domain running. At power-on both pins must be held
+An assertion must be sampled by at least one edge to take effect. A pulse on
+``rst_core_n`` that no edge samples low is not allowed, because it clears
+``axi_arvalid`` while the domain goes on, and the burst presented there is
+then never issued. A reset of one domain leaves the other domain running. At power-on both pins must be held
 low together, with both clocks running, for at least 20 ns (four ``clk_reg``
 cycles), so that the crossing of the register port also starts from known
 values.
@@ -123,9 +128,11 @@ registers                classifier is marked not loaded, since the feature memo
 pixel port               the block are lost. Accumulation restarts at the next
                          ``pix_in_sof``, and until that frame start the active model is all
                          zero with STATUS.model_active and STATUS.model_fallback low.
-``rst_core_n``,          ``axi_arvalid`` and ``axi_rready`` are low. Outstanding bursts are
-AXI port                 forgotten, and a late beat would be taken as data of a later tile,
-                         so the NoC side of the port must be reset with ``rst_core_n``.
+``rst_core_n``,          ``axi_arvalid`` falls with the pin and stays low until the domain
+AXI port                 works again, and ``axi_rready`` is low while the domain is in reset.
+                         Outstanding bursts are forgotten, and a late beat would be taken as
+                         data of a later tile, so the NoC side of the port must be reset with
+                         ``rst_core_n`` (section 5.2).
 ``rst_core_n``,          a running pass ends without a commit and is not counted.
 passes
 ``rst_reg_n``,           ``reg_ack`` falls and no access starts. An access whose request
@@ -246,10 +253,21 @@ at pixel X0 = 16 tx, Y0 = 16 ty and is read as follows:
 
 At most two tile rows are requested ahead of the integral builder, so at most
 four bursts are outstanding. ``axi_arvalid`` stays high with a stable address,
-length and ID until ``axi_arready`` is sampled high.
+length and ID until ``axi_arready`` is sampled high or ``rst_core_n`` falls.
 
 5.2 Read data and errors
 ------------------------
+
+``rst_core_n`` is the port's ARESETn. ``axi_arvalid`` falls within 522 ps of
+the fall of the pin, without a clock edge, and is low at every ``clk_core``
+edge that comes one period or more after the fall while the pin is low. It
+stays low until the domain works again at the third edge that samples the
+pin high, so no burst is presented in the two edges after the fall in which
+the rest of the domain still works (section 3.1). The NoC side of the port
+must be reset by a reset that asserts when ``rst_core_n`` falls and is
+released at the latest at the second ``clk_core`` edge that samples
+``rst_core_n`` high. A release together with the pin at the next edge, as
+AXI4 allows, meets this.
 
 ``axi_rready`` is high in every cycle outside reset, and low while the
 ``clk_core`` domain is in reset (section 3.1). Byte b of a beat is

@@ -123,8 +123,11 @@ domain, for assertion as well as release, before it reaches any register or
 clock-gate enable. A reset edge close to a clock edge therefore can never
 reach only part of a multi-bit register, and every register uses synchronous
 reset, so every flop has a scan twin (ASAP7 has no scan flop with an
-asynchronous reset). The partition receives ``rst_n`` already synchronous to
-``clk_core``.
+asynchronous reset). The one exception is ``axi_arvalid``, which AXI4
+requires low during reset. Its flop is cleared by ``rst_core_n`` at once,
+through a two-flop synchronizer (``u_axi_reset``) that retimes only the
+release, and these three flops are not on the scan chains. The partition
+receives ``rst_n`` already synchronous to ``clk_core``.
 
 Every clock gate is open while its domain is in reset, so that gated
 registers see the reset. The few flops of the register port crossing that

@@ -198,8 +198,9 @@ nets that cross. The report names the reference register of each clock. Reports 
 ``build/checks/flat_timing/SOURCE/reports/``.
 
 In shift mode OpenSTA passes no clock edge through an ICG whose SE is held
-at 1, so the SE pins of the clock gates are set to 0 in that mode. The gate
-is open either way, so the clock path is the same.
+at 1, so the shift constraints hold the SE pins of the clock gates at 0. The
+gate is open either way, so the clock path is the same. The check does not
+count the resulting Warning 1521 on these pins as a finding.
 
 4.2 Pass rule
 -------------

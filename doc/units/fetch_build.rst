@@ -84,6 +84,7 @@ the same name.
 Port                     Dir  Width  Meaning
 =======================  ===  =====  ============================================================
 ``clk``, ``rst_n``       in   1      clock and synchronous reset
+``ar_rst_n``             in   1      clear of the ``axi_arvalid`` flop, falls with ``rst_core_n``
 ``scan_en``              in   1      test enable of the clock gate
 ``walk_start``           in   1      from the pass control
 ``pass_stopping``        in   1      from the pass control
@@ -468,7 +469,19 @@ after it. The row slots, pipeline registers and row buffer keep stale data,
 which is never read, because each tile starts with an empty pipeline and
 row 0 is forced to zero. Outstanding bursts are not tracked through a reset,
 so the NoC side of the port must be reset with ``rst_core_n`` (Interface
-specification, section 5).
+specification, section 5.2).
+
+The flop that drives ``axi_arvalid`` is the fetch's only register with an
+asynchronous clear. Its clear ``ar_rst_n`` comes from ``u_axi_reset`` at the
+top, a two-flop synchronizer that ``rst_core_n`` clears at once and that
+releases at the same edge as the synchronizer of ``rst_n``. ``axi_arvalid``
+is therefore low from the fall of the pin until the domain works again,
+including the two edges after the fall in which the rest of the fetch
+still works. A burst loaded in those edges is never presented, and the
+domain's reset then forgets it. If the two synchronizers resolve a release
+near an edge differently, ``ar_rst_n`` rises one edge before or after
+``rst_n``. Either order is safe, because a reset marks the classifier not
+loaded, so no burst is loaded until the classifier has been loaded again.
 
 9 Requests That Meet
 ====================

@@ -34,7 +34,7 @@ every stage before it that is out of date.
 Stage          Script                      Content
 =============  ==========================  ==========================================================
 ``synth``      ORFS, flow/LEVEL/config.mk  netlist ``synth.v`` at the WC corner
-``scan``       flow/scan.tcl               link, every flop swapped for its scan twin
+``scan``       flow/scan.tcl               link, flops swapped for their scan twins
 ``floorplan``  flow/LEVEL/floorplan.tcl    outline and rows
 ``macros``     flow/LEVEL/macros.tcl       SRAMs, and at the top the partitions
 ``taps``       flow/taps.tcl               well taps and end caps, rows cut around macros
@@ -339,8 +339,10 @@ branch, since both of its modes hold ``scan_en`` by case analysis.
 
 After linking, every DFFHQNx\ *n* is replaced by the SDFHx\ *n* of the same
 flavour, which keeps its name, its nets and its QN polarity and adds SE
-(on ``scan_en``) and SI. No flop of the design has an asynchronous reset, so
-every flop has a scan twin, and the flow stops on any flop without one.
+(on ``scan_en``) and SI. The kit has no scan flop with an asynchronous
+clear, so the three DFFASRHQNx1 of the top's AXI read port (``u_axi_reset``
+and the ``axi_arvalid`` flop) stay off the chains. The flow stops on any
+other flop without a scan twin.
 
 The chains are stitched by location after global placement. The flops are cut
 into as many vertical strips as there are chains, with equal counts, and each
