@@ -94,8 +94,9 @@ lib  = { slow = "build/flow/stp_engine/$views/stp_engine_SS.lib", typical = "bui
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_register_cdc*request_level", "u_register_cdc*flush_level"]
-reason = "register handshake levels from clk_reg, each into a two-flop synchronizer of clk_core"
+from     = ["u_register_cdc*request_level", "u_register_cdc*flush_level"]
+gated_by = ["u_core_reset.rst_sync_n"]
+reason   = "register handshake levels from clk_reg, each into a two-flop synchronizer of clk_core; the clk_core domain's synchronized reset clears the flush synchronizer, which the check sees in shift mode, where the clock gates' SE pins held at 0 leave the scan multiplexers on their enable nets free"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -115,8 +116,7 @@ reason = "read data, held in clk_core from completion and taken into clk_reg onl
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
-modes  = ["func"]
-reason = "asynchronous reset pins, each retimed for assertion and release by two flops of its own domain; rst_core_n also clears the AXI read port's two-flop synchronizer at once, whose flops retime its release"
+reason = "asynchronous reset pins, each retimed for assertion and release by two flops of its own domain; rst_core_n also clears the AXI read port's two-flop synchronizer at once, whose flops retime its release and have no scan multiplexer, so the crossing is there in shift mode too"
 
 # ----------------------------------------------------------------------
 # Scan
