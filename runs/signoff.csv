@@ -3,7 +3,7 @@ stp_engine,cell_area_um2,3740.18
 stp_engine,core_area_um2,11554.8
 stp_engine,die_area_um2,12033.5
 stp_engine,excepted_endpoints,0
-stp_engine,exceptions,2
+stp_engine,exceptions,3
 stp_engine,hold_slack_ns,0.005408
 stp_engine,period_ns,0.952
 stp_engine,power_mw,29.0567
