@@ -84,3 +84,9 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 83,stp_top,hold ECO (263 hold buffers; 1021 nets routed again; clean in one run); extracted timing,b331e34,7.3,0.0,7.3,,0,13428.0,97121,18_release_run.rst
 84,stp_top,sign-off in make signoff (SIGNOFF PASS; own checks pass),b331e34,7.3,0.0,7.3,,0,13428.0,97121,18_release_run.rst
 85,stp_top,signoff run --release on the same databases (SIGNOFF PASS),b331e34,7.3,0.0,7.3,,0,13428.0,97121,18_release_run.rst
+86,stp_engine,make signoff from an empty build folder (run 19): flow to GDS as run 18 to the cell; sign-off fails only its record (exceptions 3 against 2),dbf9e85,4.1,0.0,5.4,0,0,3740.2,28152,19_axi_reset_shift_gates.rst
+87,stp_engine,signoff run --record on the same databases (PASS; exception count renewed),de728ce,4.1,0.0,5.4,0,0,3740.2,28152,19_axi_reset_shift_gates.rst
+88,stp_top,placement (run 19; three DFFASRHQNx1 off the chains),dbf9e85,2.3,0.0,,,,11983.0,81362,19_axi_reset_shift_gates.rst
+89,stp_top,clock tree (10648 hold buffers),dbf9e85,4.3,0.0,8.5,,,13174.8,93875,19_axi_reset_shift_gates.rst
+90,stp_top,global route and repair,dbf9e85,10.9,0.0,-0.0,0,,13250.0,94761,19_axi_reset_shift_gates.rst
+91,stp_top,detailed route (clean in 75 min); extracted timing,dbf9e85,-11.4,-13.4,-18.2,,0,13250.0,94761,19_axi_reset_shift_gates.rst

@@ -14,13 +14,16 @@ hardened cascade-engine partitions (`stp_engine`) and a top (`stp_top`).
 
 ## Status
 
-Release 1.0. Both levels are **signed off**. `make signoff` from an empty
-build folder at commit b331e34 (runs/18) built the partition and the top
-to GDS, the top's first ECO and its hold ECO included, and gave SIGNOFF
-PASS at `stp_engine` and at `stp_top`, and the project's own checks
-passed. `signoff run --release` then passed on each level, and `make
-handoff` wrote the views of both levels from the same databases. The
-release notes are in doc/release_notes.rst.
+Release 1.0, at commit b331e34 (runs/18), is signed off at both levels.
+Since then the AXI read port drops `axi_arvalid` as soon as `rst_core_n`
+falls, and the scan shift constraints of both levels hold the clock
+gates' SE pins at 0 (commit dbf9e85). Their rebuild, run 19 (`make
+signoff` from an empty build folder at dbf9e85), is in progress: the
+partition's layout is that of release 1.0 to the cell and is signed off
+again (after `--record` renewed its exception count), and the top's
+layout has not yet been signed off. Until it is, the figures below are
+those of release 1.0 and the top of the current RTL is **open**. The
+record is runs/19.
 
 Closed:
 
