@@ -114,6 +114,11 @@ Level           Source                                                      Stat
                 stage                                                       release bars
 ==============  ==========================================================  =================================
 
+These views are those of release 1.0. The top of the current RTL, with
+the AXI read port's reset of section 8 and the shift constraints of
+section 2.1, was laid out again in runs/19 and is not signed off, so no
+views of it are delivered.
+
 The kit set-up script, scripts/kit_setup.sh, is delivered with the views
 (section 3).
 

@@ -181,4 +181,91 @@ The detailed route ended clean in 75 minutes (run 18: 49). The first ECO
 inserted 1,068 hold buffers (run 18: 3,116) and touched 4,204 nets. Its
 route stopped on the D pin of
 ``u_register_block/g_sw_box[19].word_value[3]`` (DRT-1231) after 51
-minutes, and its second run went on from the saved pass.
+minutes, and its second run moved that flop by 108 DBU, went on from the
+saved pass and ended clean (100 minutes for both runs, 36 GB at the
+peak):
+
+.. code-block:: text
+
+   eco_before: SS setup 1.0 ps (tns 0.0), hold -27.6 ps
+   eco_before: FF setup 168.6 ps (tns 0.0), hold -11.2 ps
+   eco_route: 0 router violations
+   eco_route: 2908 nets routed again, 1141 new nets
+   eco: SS setup 9.2 ps (tns 0.0), hold 12.7 ps
+   eco: FF setup 168.7 ps (tns 0.0), hold -0.1 ps
+
+The hold ECO found 90 endpoints under its margin on the first ECO's
+extraction, inserted 89 hold buffers and touched 339 nets.
+
+The hold ECO's route ended clean in one run (557 nets routed again, 89
+new nets), and the final stage placed fill and extracted again:
+
+.. code-block:: text
+
+   eco_hold: SS setup 9.0 ps (tns 0.0), hold 12.8 ps
+   eco_hold: FF setup 168.8 ps (tns 0.0), hold 9.5 ps
+   cells: 95991, area 13340.1 um2, LVT 25.2%, RVT 55.7%, SLVT 19.2%
+   final: SS setup -5.0 ps (tns -6.1), hold 14.5 ps
+   final: FF setup 157.7 ps (tns 0.0), hold 9.8 ps
+
+The top reached GDS at 19:01, in 5 h 9 min (run 18: 3 h 49 min), of
+which the first ECO's route took 100 minutes and the hold ECO 44.
+
+5 Sign-Off
+==========
+
+The top's sign-off in ``make signoff`` ran with the configuration of
+de728ce and failed on three checks of the new layout:
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 119 s
+   FAIL  structure    5 of 7 items passed, 134 s
+           fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_10
+           fail listed: 1 [[allow]] names that match no finding: latch scan_lockup_9
+   PASS  crossings    9 of 9 items passed, 160 s
+   PASS  equiv        6 of 6 items passed, 358 s
+   FAIL  electrical   7 of 13 items passed, 657 s
+           fail slew/func/SS: 25 pins over; worst u_mask_datapath/place15992/A 0.3335 ns (at most 0.32), u_mask_datapath/_24521_/A 0.3334 ns (at most 0.32)
+           fail slew/func/FF: 30 pins over; worst u_mask_datapath/place15992/A 0.3519 ns (at most 0.32), u_mask_datapath/_24521_/A 0.3518 ns (at most 0.32)
+   FAIL  slack        47 of 48 items passed, 668 s
+           fail setup/func/SS: -0.003947 ns (at least 0), pix_in_y[8] to u_pixel_input.pin_luma[8]$_SDFF_PN0_/D; 1 of 30080 endpoints miss, by 0.003947 ns in all
+
+Bench, coverage, crossings, equivalence, parasitics, corners, macros,
+grid, power and mutants passed, and so did the gate-level runs of all
+nine bench runs on both netlists (``gatesim``, 18 of 18 items), in which
+the DFFASRHQNx1 flops take their model from the kit's Liberty.
+
+The three causes, read from the reports:
+
+- The scan stitching placed the lockup latch between the ``clk_reg``
+  flops and the ``clk_core`` flops on chain 10 instead of chain 9,
+  because the chains are cut by location. The latch entry now names
+  ``scan_lockup_*``, which is true of any placement. This is a
+  configuration change and needs no new layout.
+- ``u_mask_datapath/net15992``, driven by one BUFx12
+  (``u_mask_datapath/place15993``), has 119 sinks, and its far pins see
+  0.33 ns at SS and 0.35 ns at FF against 0.32 ns. Nothing in the flow
+  limits fanout, and no stage after placement split the net.
+- The input path from ``pix_in_y[8]`` to its pin register runs through
+  four hold buffers. Its capture register's clock comes 31 ps before the
+  port registers' mean, from which the 620 ps input budget counts. The
+  hold ECO left it at +9.0 ps, and the final stage's fill and
+  extraction took it to -5.0 ps (-3.9 ps in sign-off).
+
+The last two need a new ECO on the routed database, which was not built
+in this run. The top of run 19 is therefore not signed off, and neither
+``signoff run --release``, ``--record`` on the top nor ``make handoff``
+was run on it.
+
+6 Not Run
+=========
+
+- An ECO that splits ``u_mask_datapath/net15992`` and recovers the 5 ps
+  on the ``pix_in_y[8]`` path, with its route and a new top sign-off.
+- The top's sign-off with the ``scan_lockup_*`` entry.
+- The project's own checks on run 19's databases. ``make signoff`` runs
+  them after the top's sign-off, and their results are not in this
+  record.
+- The top's DRC, LVS and IR checks of this sign-off run had not reported
+  when this record was written.

@@ -90,3 +90,7 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 89,stp_top,clock tree (10648 hold buffers),dbf9e85,4.3,0.0,8.5,,,13174.8,93875,19_axi_reset_shift_gates.rst
 90,stp_top,global route and repair,dbf9e85,10.9,0.0,-0.0,0,,13250.0,94761,19_axi_reset_shift_gates.rst
 91,stp_top,detailed route (clean in 75 min); extracted timing,dbf9e85,-11.4,-13.4,-18.2,,0,13250.0,94761,19_axi_reset_shift_gates.rst
+92,stp_top,first ECO (1068 hold buffers; clean after a DRT-1231 stop; 100 min); extracted timing,dbf9e85,9.2,0.0,-0.1,,0,,,19_axi_reset_shift_gates.rst
+93,stp_top,hold ECO (89 hold buffers; 557 nets routed again; clean in one run); extracted timing,dbf9e85,9.0,0.0,9.5,,0,13340.1,95991,19_axi_reset_shift_gates.rst
+94,stp_top,final stage (fill and extraction),dbf9e85,-5.0,-6.1,9.8,,0,13340.1,95991,19_axi_reset_shift_gates.rst
+95,stp_top,sign-off in make signoff (FAIL: setup -3.9 ps at SS on pix_in_y[8]; slew 25 pins of one net; lockup latch name),de728ce,-3.9,-3.9,,,,13340.1,95991,19_axi_reset_shift_gates.rst

@@ -142,8 +142,8 @@ reason = "tile reads start on a 16-byte beat and take at most three beats, so th
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_9"]
-reason = "the scan lockup latch (DLLx1, transparent while its clk_reg clock is low) between the clk_reg flops that open chain 9 and the chain's clk_core flops, added by the flow's scan stitching so that shift hold does not depend on the skew between the two trees"
+names  = ["scan_lockup_*"]
+reason = "the scan lockup latch (DLLx1, transparent while its clk_reg clock is low) between the clk_reg flops that open one chain and the chain's clk_core flops, added by the flow's scan stitching so that shift hold does not depend on the skew between the two trees; the chain that holds the clk_reg flops follows from placement"
 
 [[allow]]
 what   = "unread_input"

@@ -18,14 +18,36 @@ Release 1.0, at commit b331e34 (runs/18), is signed off at both levels.
 Since then the AXI read port drops `axi_arvalid` as soon as `rst_core_n`
 falls, and the scan shift constraints of both levels hold the clock
 gates' SE pins at 0 (commit dbf9e85). Their rebuild, run 19 (`make
-signoff` from an empty build folder at dbf9e85), is in progress: the
-partition's layout is that of release 1.0 to the cell and is signed off
-again (after `--record` renewed its exception count), and the top's
-layout has not yet been signed off. Until it is, the figures below are
-those of release 1.0 and the top of the current RTL is **open**. The
-record is runs/19.
+signoff` from an empty build folder at dbf9e85, judged with the
+configuration and bench of de728ce), gave:
 
-Closed:
+- `stp_engine`: the layout of release 1.0 to the cell, **signed off**
+  again (SIGNOFF PASS in the `--record` run that renewed its exception
+  count in runs/signoff.csv)
+- `stp_top`: laid out again to GDS, **not signed off**. Its sign-off
+  misses setup at SS by 3.9 ps on the input path from `pix_in_y[8]`,
+  and 25 pins of one 119-sink net in `u_mask_datapath` exceed the 0.32 ns
+  slew limit (0.33 ns at SS, 0.35 ns at FF). The ECO that would mend both
+  was not built. A third failure, the scan lockup latch's name in the
+  structure check, comes from the chains' new order; the configuration
+  entry now names `scan_lockup_*`, which no run has judged yet (runs/19,
+  section 5).
+
+So the current RTL is open at the top, and the figures below are those
+of release 1.0, whose RTL is that of b331e34.
+
+Closed for the current RTL:
+
+- `axi_arvalid` is low at every edge that samples `rst_core_n` low, and
+  a slave reset by the pin takes no burst that the block forgets: the top
+  bench's `axi_reset` run passes, and fails in every part on the RTL of
+  release 1.0 (runs/19, section 1.3); in run 19's top sign-off the
+  bench, the gate-level runs on both netlists, coverage, mutants,
+  equivalence and the crossing check pass
+- the shift constraints of both levels time every register behind a
+  clock gate; the partition's sign-off with them passes (run 19)
+
+Closed in release 1.0 (b331e34):
 
 - the whole design at full size: four `stp_engine` partitions (LANES = 4)
   and the top with 32 fakeram_256x64 macros, with no fakeram_256x128 view
@@ -47,6 +69,19 @@ Closed:
 
 Open:
 
+- the top of the current RTL (run 19) fails sign-off on setup at SS
+  (-3.9 ps, one input path) and on slew (25 pins of one net); the fix,
+  an ECO that splits the net and recovers the path, was not built
+- the three flops with an asynchronous clear at the AXI read port are
+  not on the scan chains, because the kit has no scan flop with an
+  asynchronous clear; `rst_core_n` must be held high while the chains
+  shift and capture
+- a pulse on `rst_core_n` that no `clk_core` edge samples low clears
+  `axi_arvalid` without resetting the domain; the Interface
+  specification forbids such a pulse, and the block does not detect it
+- in shift mode the crossing check takes the scan multiplexers on an
+  enable net with a held clock gate SE pin as free, so the flush
+  synchronizer's clear is listed under `gated_by` (runs/19, section 2.3)
 - fakeram_256x64 has a typical view only, so every figure that rests on
   an SRAM arc is an estimate, and the IR runs count 3 mW for every SRAM
 - the top's first ECO times the clock buffers that its slew step copies
