@@ -139,13 +139,13 @@ stp_top_CLOCK_LAYERS    = M6 M7
 BACKEND_STAGES = cts grt route final
 
 # The top's last timing misses are repaired on its routed database, and
-# its final stage starts from that ECO. The partition is finished as
-# routed.
+# its final stage starts from the last of those ECOs. The partition is
+# finished as routed.
 stp_engine_FINAL_FROM  = route
-stp_top_FINAL_FROM     = eco_hold
+stp_top_FINAL_FROM     = eco_close
 stp_top_ECO_CHANGES    = $(FLOW)/stp_top/eco_edits.tcl
 
-.PHONY: $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(BACKEND_STAGES))) stp_engine_views stp_engine_early_views stp_top_eco_hold
+.PHONY: $(foreach level,stp_engine stp_top,$(addprefix $(level)_,$(BACKEND_STAGES))) stp_engine_views stp_engine_early_views stp_top_eco_hold stp_top_eco_close
 
 # backend_rule LEVEL STAGE SCRIPT INPUT [EXTRA PREREQUISITES]
 define backend_rule
@@ -245,6 +245,34 @@ $(BUILD)/stp_top/eco_hold.odb: $(BUILD)/stp_top/eco_hold_grt.odb $(FLOW)/eco_rou
 	cat $(BUILD)/stp_top/logs/eco_hold_route_*.log | grep -E "^[a-z_]+: " || true
 
 stp_top_eco_hold: $(BUILD)/stp_top/eco_hold.odb
+
+# Closing ECO of the top
+# It starts from the hold ECO's extraction and reads the constraints again
+# after the SPEF, so that port budgets count from the extracted tree (see
+# stp_top/eco_close_edits.tcl). It splits data nets of many sinks whose
+# routed wire is over the slew target and repairs slew, setup and hold.
+ECO_CLOSE_CHANGES = $(FLOW)/stp_top/eco_close_edits.tcl
+
+$(BUILD)/stp_top/eco_close_grt.odb: $(BUILD)/stp_top/eco_hold.odb $(FLOW)/eco.tcl $(FLOW)/common.tcl $(FLOW)/backend.tcl $(ECO_CLOSE_CHANGES) $(stp_top_ECO_CHANGES) $(TOP_VIEWS_LIBS)
+	mkdir -p $(BUILD)/stp_top/logs
+	cd $(ROOT) && LEVEL=stp_top TOP_LAYER=$(stp_top_TOP_LAYER) CLOCK_LAYERS="$(stp_top_CLOCK_LAYERS)" \
+	    CELL_PADDING=$(stp_top_CELL_PADDING) ECO_FROM=eco_hold ECO_NAME=eco_close ECO_CHANGES=$(ECO_CLOSE_CHANGES) \
+	    $(OPENROAD) $(FLOW)/eco.tcl > $(BUILD)/stp_top/logs/eco_close_grt.log 2>&1 || \
+	    (tail -n 20 $(BUILD)/stp_top/logs/eco_close_grt.log; false)
+	grep -E "^[a-z_]+: " $(BUILD)/stp_top/logs/eco_close_grt.log || true
+
+$(BUILD)/stp_top/eco_close.odb: $(BUILD)/stp_top/eco_close_grt.odb $(FLOW)/eco_route.tcl $(FLOW)/common.tcl $(FLOW)/backend.tcl $(TOP_VIEWS_LIBS)
+	mkdir -p $(BUILD)/stp_top/logs
+	rm -f $(BUILD)/stp_top/logs/eco_close_route_*.log
+	cd $(ROOT) && for try in 1 2 3 4 5 6; do \
+	    LEVEL=stp_top TOP_LAYER=$(stp_top_TOP_LAYER) CLOCK_LAYERS="$(stp_top_CLOCK_LAYERS)" ECO_NAME=eco_close \
+	        $(OPENROAD) $(FLOW)/eco_route.tcl > $(BUILD)/stp_top/logs/eco_close_route_$$try.log 2>&1 && break; \
+	    grep -q "^eco_route: stopped on" $(BUILD)/stp_top/logs/eco_close_route_$$try.log && [ $$try -lt 6 ] || \
+	        { tail -n 20 $(BUILD)/stp_top/logs/eco_close_route_$$try.log; exit 1; }; \
+	done
+	cat $(BUILD)/stp_top/logs/eco_close_route_*.log | grep -E "^[a-z_]+: " || true
+
+stp_top_eco_close: $(BUILD)/stp_top/eco_close.odb
 
 $(eval $(call gds_rule,stp_engine,,))
 $(eval $(call gds_rule,stp_top,$(VIEWS)/stp_engine.lef,$(BUILD)/stp_engine/final.gds))
