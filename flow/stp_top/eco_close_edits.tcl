@@ -109,15 +109,81 @@ proc split_slow_data_nets {target min_sinks} {
 }
 
 # ----------------------------------------------------------------------
+# Crossing hold with both clocks in phase at their pins
+# ----------------------------------------------------------------------
+
+# The SDC drives every input, the clock pins included, from
+# BUFx2_ASAP7_75t_L. That cell's delay grows with the pin's load, so in
+# the SDC's model clk_core (two root buffers on its pin) reaches its pin
+# 16.1 ps after clk_reg (one buffer) at FF and 33.8 ps after it at SS on
+# the final database of run 20's first closing ECO. In shift mode both
+# clocks come from the tester in phase at the block's pins (Integration
+# Notes, section 6.3), and the shift paths from clk_core flops into
+# clk_reg flops lose that difference: the hand-off's timing models, which
+# leave the clock pins
+# undriven, read hold at FF of -4.3 ps at u_register_cdc.reg_rdata[19],
+# where sign-off read +11.2 ps. Each crossing from a clock whose pin
+# comes later to one whose pin comes earlier therefore gets a minimum
+# delay of the greatest difference over both corners in this session
+# only, and hold is repaired again with the flow's margin. Sign-off keeps
+# the SDC, and the hand-off's models time the result with the pins in
+# phase.
+
+# Clock arrival at a clock pin's first sinks: the driving cell's delay
+# and the pin's wire, in ps
+proc clock_pin_delay {clock corner} {
+    sta::worst_slack_cmd max
+    set least ""
+    foreach pin [get_pins -of_objects [get_nets $clock] -filter "direction==input"] {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $times $clock $corner]} {
+            error "no arrival of $clock at [get_full_name $pin] at $corner"
+        }
+        set time [sta::time_sta_ui [dict get $times $clock $corner]]
+        if {$least eq "" || $time < $least} {
+            set least $time
+        }
+    }
+    if {$least eq ""} {
+        error "the pin of $clock has no sinks"
+    }
+    return $least
+}
+
+proc repair_crossing_hold {clocks} {
+    global hold_margin
+    set set 0
+    foreach launch $clocks {
+        foreach capture $clocks {
+            if {$launch eq $capture} continue
+            set difference 0.0
+            foreach corner {SS FF} {
+                set difference [expr {max($difference,
+                    [clock_pin_delay $launch $corner] - [clock_pin_delay $capture $corner])}]
+            }
+            if {$difference <= 0.0} continue
+            set_min_delay $difference -from [get_clocks $launch] -to [get_clocks $capture]
+            puts [format "eco_crossing: %s to %s, minimum delay %.1f ps" $launch $capture $difference]
+            incr set
+        }
+    }
+    if {$set > 0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+}
+
+# ----------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------
 
 # The split first, then the first ECO's slew repair, then setup and hold
-# with the flow's margins on the extracted port budgets.
+# with the flow's margins on the extracted port budgets, then the
+# crossings' hold with the clock pins in phase.
 proc eco_data_edits {} {
     global setup_margin hold_margin slew_target_share library_slew_limit split_min_sinks
     split_slow_data_nets [expr {$slew_target_share * $library_slew_limit}] $split_min_sinks
     eco_slew_edits
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
+    repair_crossing_hold {clk_core clk_reg}
 }
