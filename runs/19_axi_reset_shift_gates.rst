@@ -250,8 +250,9 @@ The three causes, read from the reports:
 - The input path from ``pix_in_y[8]`` to its pin register runs through
   four hold buffers. Its capture register's clock comes 31 ps before the
   port registers' mean, from which the 620 ps input budget counts. The
-  hold ECO left it at +9.0 ps, and the final stage's fill and
-  extraction took it to -5.0 ps (-3.9 ps in sign-off).
+  hold ECO's report read +9.0 ps, and the final stage -5.0 ps (-3.9 ps
+  in sign-off). The difference is the mean itself, which the ECO stages
+  measured before reading the SPEF (runs/20, section 1.1).
 
 The last two need a new ECO on the routed database, which was not built
 in this run. The top of run 19 is therefore not signed off, and neither

@@ -48,6 +48,7 @@ Stage          Script                      Content
 ``eco_grt``    flow/eco.tcl                top only: edits on the routed database, global route of touched nets
 ``eco``        flow/eco_route.tcl          top only: detailed route of the touched nets, extraction
 ``eco_hold``   eco.tcl and eco_route.tcl   top only: hold repair on the ECO's extraction, its route
+``eco_close``  eco.tcl and eco_route.tcl   top only: net splits, slew, setup and hold on the hold ECO's extraction
 ``final``      flow/finish.tcl             fill, ``final.odb``, DEF, netlist, SPEF, then ``final.gds``
 ``views``      flow/views.tcl              routed partition LEF and Liberty (SS, TT, FF), one corner a session
 =============  ==========================  ==========================================================
@@ -553,7 +554,7 @@ repair starts at its fourth pass.
 11.3 Routed ECO
 ---------------
 
-The top's final stage starts from two routed ECOs. The ``eco_grt`` stage reads
+The top's final stage starts from three routed ECOs. The ``eco_grt`` stage reads
 the routed database and the SPEF of its extraction, makes the edits of
 ``flow/stp_top/eco_edits.tcl`` (clock drivers copied or moved to sinks
 over 55 ps of slew at SS, then design, setup and hold repair), legalizes
@@ -583,6 +584,34 @@ therefore starts from a second ECO, ``eco_hold``, which runs the same two
 scripts with ``ECO_FROM=eco`` and ``ECO_NAME=eco_hold`` and no edit file,
 so that it reads the first ECO's database and SPEF, repairs hold alone
 with the same 10 ps margin and routes only the nets that it touches.
+
+The SDC counts every pixel and AXI port budget from the registers' mean
+clock arrival (section 6.2), which is measured when the SDC is read.
+``eco.tcl`` and ``eco_route.tcl`` read the SDC before the
+SPEF, so the two ECOs above and their closing reports count port budgets
+from the tree without its extracted wires: in run 19 the mean at SS was
+383.6 ps there and 397.7 ps with the SPEF, and the hold ECO's report read
++9.0 ps at ``u_pixel_input.pin_luma[8]`` where the final stage read
+-5.0 ps. The final stage starts from a third ECO, ``eco_close``, which
+runs the same two scripts with ``ECO_FROM=eco_hold``,
+``ECO_NAME=eco_close`` and the edits of
+``flow/stp_top/eco_close_edits.tcl``. That file is sourced after the SPEF
+is read, and reads the constraints again, so that its repairs count port
+budgets from the extracted tree. Its edits:
+
+- a data net of 16 sinks or more, driven by a buffer or inverter, with
+  pins over the slew target (90% of 320 ps) on its routed wire, is split:
+  the pins over the target go to a copy of the driver, with the same
+  inputs, at their centre, and both nets are routed again. In run 19 the
+  first ECO had resized the driver of a 119-sink net with the net at 0.99
+  of the target, and the net's new route then put 30 pins over 320 ps;
+- the first ECO's slew repair (driver resizing and buffers at partition
+  inputs), then setup repair with the 5 ps margin and hold repair with
+  the 10 ps margin.
+
+Its route runs as the other two. Its closing report reads the SDC before
+the extraction, as theirs do; the final stage reads it after the SPEF,
+as sign-off does.
 
 12 Final stage and GDS
 ======================
