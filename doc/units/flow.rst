@@ -607,7 +607,17 @@ budgets from the extracted tree. Its edits:
   of the target, and the net's new route then put 30 pins over 320 ps;
 - the first ECO's slew repair (driver resizing and buffers at partition
   inputs), then setup repair with the 5 ps margin and hold repair with
-  the 10 ps margin.
+  the 10 ps margin;
+- hold of the crossings between the clocks with both clock pins in
+  phase. The SDC drives each clock pin from BUFx2_ASAP7_75t_L, whose
+  delay grows with the pin's load, so in its model ``clk_core`` reaches
+  its pin 16.1 ps (FF) to 33.8 ps (SS) after ``clk_reg``. The chip
+  delivers both clocks in phase at the pins in shift mode (Integration
+  Notes, section 6.3), where the paths from ``clk_core`` flops into
+  ``clk_reg`` flops are timed, so these paths get a minimum delay of the
+  greatest difference over SS and FF in this session only, and hold is
+  repaired again with the 10 ps margin. The hand-off's models, which
+  leave the clock pins undriven, time the result with the pins in phase.
 
 Its route runs as the other two. Its closing report reads the SDC before
 the extraction, as theirs do; the final stage reads it after the SPEF,

@@ -24,14 +24,17 @@ configuration and bench of de728ce), gave:
 - `stp_engine`: the layout of release 1.0 to the cell, **signed off**
   again (SIGNOFF PASS in the `--record` run that renewed its exception
   count in runs/signoff.csv)
-- `stp_top`: laid out again to GDS, **not signed off**. Its sign-off
-  misses setup at SS by 3.9 ps on the input path from `pix_in_y[8]`,
-  and 25 pins of one 119-sink net in `u_mask_datapath` exceed the 0.32 ns
-  slew limit (0.33 ns at SS, 0.35 ns at FF). The ECO that would mend both
-  was not built. A third failure, the scan lockup latch's name in the
-  structure check, comes from the chains' new order; the configuration
-  entry now names `scan_lockup_*`, which no run has judged yet (runs/19,
-  section 5).
+- `stp_top`: laid out again to GDS; it failed sign-off on setup at SS
+  (-3.9 ps, one input path) and on slew (one 119-sink net). Run 20 added
+  a closing ECO stage (`eco_close`), which times port budgets from the
+  extracted clock tree and splits the net. Its first version (commit
+  94af21c) gave **SIGNOFF PASS** at the top (setup +9.5 ps at SS, hold
+  +8.0 ps at FF; runs/20, section 3), but its hand-off models, which
+  leave the clock pins undriven, read shift hold of -4.3 ps at FF on the
+  `clk_core` to `clk_reg` crossing with the two clock pins in phase. The
+  stage's second version (e42b1d5) repairs that crossing; its build and
+  sign-off are not recorded at this commit, and no views of the current
+  RTL are delivered.
 
 So the current RTL is open at the top, and the figures below are those
 of release 1.0, whose RTL is that of b331e34.
@@ -69,9 +72,11 @@ Closed in release 1.0 (b331e34):
 
 Open:
 
-- the top of the current RTL (run 19) fails sign-off on setup at SS
-  (-3.9 ps, one input path) and on slew (25 pins of one net); the fix,
-  an ECO that splits the net and recovers the path, was not built
+- the top of the current RTL: the closing ECO that repairs the shift
+  hold of the `clk_core` to `clk_reg` crossing with the clock pins in
+  phase (e42b1d5) has not been signed off; the first closing ECO
+  (94af21c) passes sign-off but misses that hold by 4.3 ps at FF in the
+  hand-off models (runs/20, section 3)
 - the three flops with an asynchronous clear at the AXI read port are
   not on the scan chains, because the kit has no scan flop with an
   asynchronous clear; `rst_core_n` must be held high while the chains
