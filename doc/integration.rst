@@ -108,16 +108,15 @@ The state of each level's views at this stage is listed below.
 ==============  ==========================================================  =================================
 Level           Source                                                      State
 ==============  ==========================================================  =================================
-``stp_engine``  final database of ``make signoff`` from an empty build      built; SIGNOFF PASS, also with the
-                folder at commit b331e34, the release run (runs/18)         release bars
-``stp_top``     final database of the same run, after its hold ECO          built; SIGNOFF PASS, also with the
-                stage                                                       release bars
+``stp_engine``  final database of ``make signoff`` from an empty build      built; SIGNOFF PASS
+                folder at commit dbf9e85 (runs/19), that of release 1.0
+                to the cell
+``stp_top``     final database of run 20: run 19's build through the hold   built; SIGNOFF PASS
+                ECO, then the closing ECO and final stage at commit
+                e42b1d5 (runs/20)
 ==============  ==========================================================  =================================
 
-These views are those of release 1.0. The top of the current RTL, with
-the AXI read port's reset of section 8 and the shift constraints of
-section 2.1, was laid out again in runs/19 and is not signed off, so no
-views of it are delivered.
+These views are those of release 1.1.
 
 The kit set-up script, scripts/kit_setup.sh, is delivered with the views
 (section 3).
@@ -228,7 +227,7 @@ Chain  ``scan_in`` x (um)    ``scan_out`` x (um)   Chain  ``scan_in`` x (um)    
 =====  ====================  ====================  =====  ====================  ====================
 
 These positions come from the pin stage of the top on this outline. The
-LEF that ``make handoff`` wrote from the final database of runs/18 gives
+LEF that ``make handoff`` wrote from the final database of runs/20 gives
 every signal pin of this section on the layer and at the position listed:
 the scan pins compared one by one with the table above, the other groups
 by their count, layer and first and last positions. The LEF is the
@@ -242,7 +241,8 @@ reference.
 
 The block has one supply, ``VDD`` and ``VSS``, and its supply pins are M9
 straps that run the full height of the core. The grid under them is listed
-below, as built in the final database of runs/18.
+below, as the top's grid script builds it (read from the final database
+of runs/18; the script has not changed since).
 
 =============================  =====================================================================
 Item                           Value
@@ -316,10 +316,10 @@ top's IR run.
 The block's limits are measured from ideal supplies at the feed points of
 section 5.2. Any drop that the chip adds ahead of those points (package,
 bumps, its own grid) is outside the block's 3% and must be budgeted by the
-chip. The top's drop with the final grid is 1.015% (VDD) and 1.165% (VSS,
-8.15 mV) on the database of runs/18. The partition's worst drop, fed at
-the points described in section 5.1, is 0.531% in its sign-off of the
-same run.
+chip. The top's drop with the final grid is 1.439% (VDD, 10.1 mV) and
+1.226% (VSS) on the database of runs/20. The partition's worst drop, fed
+at the points described in section 5.1, is 0.531% in its sign-off on the
+database of runs/19.
 
 6 Clocks
 ========
@@ -358,12 +358,12 @@ timing models do, and is taken from ``LEVEL_timing.txt``.
 =============================  ============================  ============================  ============================
 Clock                          SS (ps)                       TT (ps)                       FF (ps)
 =============================  ============================  ============================  ============================
-``clk_core``, ``stp_top``      330.6 (277.3 to 393.3)        257.1 (218.7 to 304.3)        218.5 (188.0 to 257.7)
-``clk_reg``, ``stp_top``       385.4 (378.0 to 425.0)        295.2 (289.3 to 313.2)        246.1 (241.0 to 254.2)
+``clk_core``, ``stp_top``      323.4 (265.6 to 393.6)        252.4 (208.9 to 306.3)        214.8 (177.2 to 265.9)
+``clk_reg``, ``stp_top``       364.1 (358.1 to 402.6)        278.1 (273.1 to 297.3)        231.3 (226.7 to 241.6)
 ``clk_core``, ``stp_engine``   193.4 (173.0 to 213.2)        143.6 (126.6 to 161.2)        115.9 (101.2 to 132.2)
 =============================  ============================  ============================  ============================
 
-All figures come from ``make handoff`` on the databases of runs/18. The
+All figures come from ``make handoff`` on the databases of runs/20. The
 partition's count from its own ``clk_core`` pin. The top balances
 them against its own registers. Each timing model carries the earliest and
 latest arrival at any clock sink, SRAMs included and with the 5% derates
@@ -390,7 +390,13 @@ The chip's clocks must meet the requirements listed below.
 - Every register, clock gate and SRAM of the block uses the rising edge, and
   the constraints give both clocks a 50% duty cycle.
 - In shift mode both clocks come from the tester at 10 ns, in phase at the
-  block's pins.
+  block's pins. Shift mode times the paths from ``clk_core`` flops into
+  ``clk_reg`` flops and back. The SDC drives each clock pin from
+  BUFx2_ASAP7_75t_L, whose delay grows with the pin's load, so sign-off
+  takes ``clk_core`` at its pin 16.1 ps (FF) to 33.8 ps (SS) after
+  ``clk_reg``. The top's closing ECO repairs the crossings' hold for the
+  pins in phase as well, and the timing models, which leave the clock
+  pins undriven, time them so (section 2.1).
 
 7 Port Timing
 =============
@@ -422,17 +428,17 @@ Ports                          Clock     Functional mode (952 ps, 5 ns)   Shift 
 =============================  ========  ===============================  ===============================
 
 The reset bounds are set with ``-ignore_clock_latency``. The top's sign-off
-slack in each mode and corner, on the database of runs/18, is listed below.
+slack in each mode and corner, on the database of runs/20, is listed below.
 
 =====  ======  ===========  ==========
 Mode   Corner  Setup (ps)   Hold (ps)
 =====  ======  ===========  ==========
-func   SS      +7.3         +14.6
-func   TT      +121.7       +13.4
-func   FF      +171.3       +7.3
-shift  SS      +4621.4      +11.6
-shift  TT      +4678.6      +13.2
-shift  FF      +4711.4      +7.3
+func   SS      +9.6         +14.7
+func   TT      +109.3       +11.8
+func   FF      +160.6       +8.1
+shift  SS      +4531.7      +14.7
+shift  TT      +4600.9      +11.8
+shift  FF      +4641.6      +8.1
 =====  ======  ===========  ==========
 
 7.2 Inside the block
@@ -510,14 +516,14 @@ outline are listed below.
 ==================================  =====================================================================
 Item                                Value
 ==================================  =====================================================================
-top flops on each chain             870 or 871, 13,922 in all
+top flops on each chain             870 or 871, 13,921 in all
 partition chains                    801, 800, 801 and 800 flops (chains 0 to 3 of each partition)
 whole chain k                       1,670 to 1,672 flops
 shift clock                         both clocks from the tester at 10 ns, in phase, ``scan_en`` at 1
 shift cycles to load all chains     1,672, or 16.72 us
 ==================================  =====================================================================
 
-The lengths are those of the final netlist of runs/18, which the scan
+The lengths are those of the final netlist of runs/20, which the scan
 shift check flushed through every chain. There is no test-mode pin. Capture uses the functional
 mode with ``scan_en`` at 0. The clock gates take ``scan_en`` as test enable,
 so every gated register shifts, and a chain may pass from one clock domain
@@ -551,7 +557,9 @@ The items listed below are open at this stage.
 - The top's first ECO times the clock buffers that its slew step copies
   without wires, so it adds hold buffers that the routed wires do not
   need, and the hold ECO repairs the hold that the copies change. The
-  figures of this document come from the release run, runs/18.
+  first two ECOs count port budgets from the clock tree without its
+  extracted wires, and the closing ECO repairs against the extracted
+  tree. The figures of this document come from runs/19 and runs/20.
 - The top's grid has three M9 straps in each bundle, 6 um apart, because
   pdngen removes every second strap of the six that the grid script asks
   for. Its IR drop and DRC are signed off with three.

@@ -94,3 +94,8 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 93,stp_top,hold ECO (89 hold buffers; 557 nets routed again; clean in one run); extracted timing,dbf9e85,9.0,0.0,9.5,,0,13340.1,95991,19_axi_reset_shift_gates.rst
 94,stp_top,final stage (fill and extraction),dbf9e85,-5.0,-6.1,9.8,,0,13340.1,95991,19_axi_reset_shift_gates.rst
 95,stp_top,sign-off in make signoff (FAIL: setup -3.9 ps at SS on pix_in_y[8]; slew 25 pins of one net; lockup latch name),de728ce,-3.9,-3.9,,,,13340.1,95991,19_axi_reset_shift_gates.rst
+96,stp_top,first closing ECO (net split; 26 Vt swaps; 5 hold buffers; 189 nets routed again; clean in one run); final stage,94af21c,8.5,0.0,10.0,,0,13341.0,96001,20_closing_eco.rst
+97,stp_top,sign-off with --record on the first closing ECO (SIGNOFF PASS); its hand-off models miss shift hold at FF by 4.3 ps with the clock pins in phase,94af21c,9.5,0.0,8.0,,0,13341.0,96001,20_closing_eco.rst
+98,stp_engine,sign-off again on run 19's database (SIGNOFF PASS; figures as recorded),e42b1d5,4.1,0.0,5.4,0,0,3740.2,28152,20_closing_eco.rst
+99,stp_top,second closing ECO (as row 96 and 124 hold buffers on the clk_core to clk_reg crossing; 339 nets routed again; clean in one run); final stage,e42b1d5,8.5,0.0,10.0,,0,13350.0,96125,20_closing_eco.rst
+100,stp_top,sign-off with --record on the second closing ECO (SIGNOFF PASS),e42b1d5,9.6,0.0,8.1,,0,13350.0,96125,20_closing_eco.rst

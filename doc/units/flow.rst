@@ -589,10 +589,9 @@ The SDC counts every pixel and AXI port budget from the registers' mean
 clock arrival (section 6.2), which is measured when the SDC is read.
 ``eco.tcl`` and ``eco_route.tcl`` read the SDC before the
 SPEF, so the two ECOs above and their closing reports count port budgets
-from the tree without its extracted wires: in run 19 the mean at SS was
-383.6 ps there and 397.7 ps with the SPEF, and the hold ECO's report read
-+9.0 ps at ``u_pixel_input.pin_luma[8]`` where the final stage read
--5.0 ps. The final stage starts from a third ECO, ``eco_close``, which
+from the tree without its extracted wires, whose mean at SS is about
+14 ps earlier (runs/20, section 1). The final stage starts from a third
+ECO, ``eco_close``, which
 runs the same two scripts with ``ECO_FROM=eco_hold``,
 ``ECO_NAME=eco_close`` and the edits of
 ``flow/stp_top/eco_close_edits.tcl``. That file is sourced after the SPEF
@@ -602,9 +601,10 @@ budgets from the extracted tree. Its edits:
 - a data net of 16 sinks or more, driven by a buffer or inverter, with
   pins over the slew target (90% of 320 ps) on its routed wire, is split:
   the pins over the target go to a copy of the driver, with the same
-  inputs, at their centre, and both nets are routed again. In run 19 the
-  first ECO had resized the driver of a 119-sink net with the net at 0.99
-  of the target, and the net's new route then put 30 pins over 320 ps;
+  inputs, at their centre, and both nets are routed again. A resize
+  would be judged on the routed wire, which the ECO's route then
+  replaces, and on a net of many sinks the new wire can end over the
+  limit;
 - the first ECO's slew repair (driver resizing and buffers at partition
   inputs), then setup repair with the 5 ps margin and hold repair with
   the 10 ps margin;

@@ -456,15 +456,17 @@ section on the four-state reset check.
 
 Sign-off measures line and branch coverage over all runs of a level and
 draws its mutants over the level's RTL. The partition's results were
-measured at commit 8fe8960 and again in its sign-off run at commit e3f54b5,
-the top's with the bench of the commit that added the engine-rate check of
-section 2.6. The RTL of both is that of commit 2ba38b6.
+measured at commit 8fe8960 and again in its sign-off run at commit
+e3f54b5, on the RTL of commit 2ba38b6, which the partition still has. The
+top's were measured in its sign-off in run 20 (commit e42b1d5), on the
+RTL of commit dbf9e85 and with the bench's ``axi_reset`` run of section
+2.3.
 
 ============  =====================  =====================  ==================  ==================
 Level         Lines                  Branches               Mutants, all        Mutants, control
 ============  =====================  =====================  ==================  ==================
 stp_engine    100 % (499 of 499)     100 % (165 of 165)     27 of 30 (bar 26)   18 of 20 (bar 14)
-stp_top       99.9 % (1974 of 1976)  99.7 % (711 of 713)    29 of 30 (bar 26)   17 of 20 (bar 14)
+stp_top       99.9 % (1984 of 1986)  99.7 % (716 of 718)    29 of 30 (bar 26)   17 of 20 (bar 14)
 ============  =====================  =====================  ==================  ==================
 
 The two points of ``stp_top`` that no run reaches are guards in
