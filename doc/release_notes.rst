@@ -20,9 +20,11 @@ folder at commit dbf9e85 (runs/19) built the partition to GDS and the top
 through its hold ECO. The top's closing ECO and final stage then ran at
 commit e42b1d5 on a copy of that build folder (runs/20), which ran no
 earlier stage again. The sign-off command passed on both levels with the
-configuration of that commit, each in a run with ``--record``, the
-project's own checks passed, and ``make handoff`` wrote the views of
-section 2 from the same databases. A ``make signoff`` from an empty
+configuration of that commit, the top in a run with ``--record`` and
+the partition against the figures that run 19 recorded, and then in a
+run with ``--release`` on each level. The project's own checks passed,
+and ``make handoff`` wrote the views of section 2 from the same
+databases. A ``make signoff`` from an empty
 build folder at the release commit, which would run the same stages in
 one run, was not made.
 

@@ -273,3 +273,29 @@ top's ``clk_core`` registers a mean of 368.3 ps at SS. The means of the
 four partitions' registers lie from 17.0 ps before it to 20.0 ps after
 it (351.3 to 388.3 ps), and that of the SRAM clock pins 22.6 ps after
 it.
+
+7 Release Runs
+==============
+
+``signoff run signoff/stp_engine.toml --release -j 4`` and ``signoff run
+signoff/stp_top.toml --release -j 8``, each with an ``--out`` of its own,
+ran on the same databases after the top's record run and passed with the
+release bars and the recorded figures:
+
+.. code-block:: text
+
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS stp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS stp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+8 Not Run
+=========
+
+- A ``make signoff`` from an empty build folder at the release commit.
+  The release's databases come from run 19 (to the top's hold ECO) and
+  from this run (the closing ECO and final stage), and no run has built
+  them in one go.
+- The first closing ECO's views were written by ``make handoff`` for the
+  check of section 3 and are not delivered; its own checks and release
+  run were not made.

@@ -99,3 +99,5 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 98,stp_engine,sign-off again on run 19's database (SIGNOFF PASS; figures as recorded),e42b1d5,4.1,0.0,5.4,0,0,3740.2,28152,20_closing_eco.rst
 99,stp_top,second closing ECO (as row 96 and 124 hold buffers on the clk_core to clk_reg crossing; 339 nets routed again; clean in one run); final stage,e42b1d5,8.5,0.0,10.0,,0,13350.0,96125,20_closing_eco.rst
 100,stp_top,sign-off with --record on the second closing ECO (SIGNOFF PASS),e42b1d5,9.6,0.0,8.1,,0,13350.0,96125,20_closing_eco.rst
+101,stp_engine,signoff run --release on run 19's database (SIGNOFF PASS),e42b1d5,4.1,0.0,5.4,0,0,3740.2,28152,20_closing_eco.rst
+102,stp_top,signoff run --release on the second closing ECO (SIGNOFF PASS),e42b1d5,9.6,0.0,8.1,,0,13350.0,96125,20_closing_eco.rst

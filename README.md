@@ -34,8 +34,10 @@ which ends with a closing ECO (commit e42b1d5). It was built in two runs:
 On those databases `signoff run` gave SIGNOFF PASS at `stp_engine`, whose
 figures match those that run 19 recorded, and at `stp_top`, in a run with
 `--record` that renewed its figures in runs/signoff.csv, and the
-project's own checks passed (runs/20). `make handoff` wrote the
-views of both levels from the same databases. A `make signoff` from an
+project's own checks passed (runs/20). `signoff run --release` also
+passed on both levels with the release bars, comparing every figure with
+the record, and `make handoff` wrote the views of both levels from the
+same databases. A `make signoff` from an
 empty build folder at the release commit, which would run the same
 stages in one run, has not been made. The release notes are in
 doc/release_notes.rst.
