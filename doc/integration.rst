@@ -562,7 +562,7 @@ The items listed below are open at this stage.
   tree. The figures of this document come from runs/19 and runs/20.
 - The top's grid has three M9 straps in each bundle, 6 um apart, because
   pdngen removes every second strap of the six that the grid script asks
-  for. Its IR drop and DRC are signed off with three.
+  for. Its IR drop and DRC pass sign-off with three.
 - The chip must provide /opt/signoff/sdc.tcl or an equivalent
   ``at_mean_arrival`` for the SDC files, and the layout of fakeram_256x64
   for the GDS.

@@ -286,8 +286,9 @@ the tile's last beat, the flag is set at the 25th to 303rd ``clk_core`` edge
 and the count at the edge after it. The upper end applies to tiles cut off by
 the bottom of their level, whose missing rows are built after the last beat.
 Engine reads that hold up the builder's writes (section 8) delay both
-further. A tile whose build ends after a stop has taken effect changes
-neither STATUS.axi_error nor AXI_ERRORS.
+further, but never past the edge at which STATUS.pass_running falls. A tile
+whose build ends after a stop has taken effect changes neither
+STATUS.axi_error nor AXI_ERRORS.
 
 6 Register Port
 ===============

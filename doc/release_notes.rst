@@ -24,9 +24,10 @@ configuration of that commit, the top in a run with ``--record`` and
 the partition against the figures that run 19 recorded, and then in a
 run with ``--release`` on each level. The project's own checks passed,
 and ``make handoff`` wrote the views of section 2 from the same
-databases. A ``make signoff`` from an empty
-build folder at the release commit, which would run the same stages in
-one run, was not made.
+databases. A ``make signoff`` from an empty build folder at the release
+commit, which would run the same stages in one run, was not made, so
+release 1.1 is not signed off until one such run passes at every level
+with the project's own checks.
 
 1.1 Changes since release 1.0
 -----------------------------
@@ -142,7 +143,7 @@ The limits listed below are known and are not fixed in this release.
 - The worst signal slew at SS lies 0.6 ps under the limit (0.3194 ns at
   ``u_bank_array/place15678/A``).
 - The top's grid has three M9 straps in each bundle where its script asks
-  for six. IR drop and DRC are signed off with three.
+  for six. IR drop and DRC pass sign-off with three.
 - The project's flat timing counts the port budgets from the mean of
   every register, partitions included, 8 to 11 ps before the mean that
   the top's sign-off uses.

@@ -14,11 +14,16 @@ hardened cascade-engine partitions (`stp_engine`) and a top (`stp_top`).
 
 ## Status
 
-Release 1.1 is **signed off** at both levels. It differs from release 1.0
-(b331e34, runs/18) in the AXI read port, which drops `axi_arvalid` as
-soon as `rst_core_n` falls, in the scan shift constraints, which hold the
-clock gates' SE pins at 0 (both commit dbf9e85), and in the top's flow,
-which ends with a closing ECO (commit e42b1d5). It was built in two runs:
+Release 1.1 is **not signed off**. The sign-off command gives SIGNOFF PASS
+at both levels on the databases of runs 19 and 20, and the project's own
+checks pass on them, but the release counts as signed off only when one
+`make signoff` from a clean checkout at the release commit passes at every
+level with those checks, and no such run has been made. It differs from
+release 1.0 (b331e34, runs/18) in the AXI read port, which drops
+`axi_arvalid` as soon as `rst_core_n` falls, in the scan shift
+constraints, which hold the clock gates' SE pins at 0 (both commit
+dbf9e85), and in the top's flow, which ends with a closing ECO (commit
+e42b1d5). It was built in two runs:
 
 - run 19: `make signoff` from an empty build folder at dbf9e85 built the
   partition to GDS (the layout of release 1.0 to the cell) and the top
@@ -37,10 +42,7 @@ figures match those that run 19 recorded, and at `stp_top`, in a run with
 project's own checks passed (runs/20). `signoff run --release` also
 passed on both levels with the release bars, comparing every figure with
 the record, and `make handoff` wrote the views of both levels from the
-same databases. A `make signoff` from an
-empty build folder at the release commit, which would run the same
-stages in one run, has not been made. The release notes are in
-doc/release_notes.rst.
+same databases. The release notes are in doc/release_notes.rst.
 
 Closed in release 1.1:
 
@@ -48,9 +50,9 @@ Closed in release 1.1:
   and the top with 32 fakeram_256x64 macros, with no fakeram_256x128 view
   in the run-time kit (`make checks` shows that such an instance fails to
   link)
-- both levels signed off with routed clean, DRC and LVS clean, setup and
-  hold in both modes at SS, TT and FF with extracted parasitics, IR drop
-  within each level's share
+- SIGNOFF PASS at both levels on those databases, with routed clean, DRC
+  and LVS clean, setup and hold in both modes at SS, TT and FF with
+  extracted parasitics, IR drop within each level's share
 - `axi_arvalid` is low at every edge that samples `rst_core_n` low, and
   a slave reset by the pin takes no burst that the block forgets: the top
   bench's `axi_reset` run passes, and fails in every part on the RTL of
@@ -107,7 +109,7 @@ Open:
   of them on scan inputs between flops under different clock gates
 - the top's grid has three M9 straps in each bundle where its script asks
   for six, because pdngen removes every second one (runs/17, section 3);
-  IR drop and DRC are signed off with three
+  IR drop and DRC pass sign-off with three
 - in the flat check the port budgets count from the mean of every
   register, partitions included, 8 to 11 ps before the top's own mean
   that sign-off uses (Checks datasheet, section 4.4)
