@@ -180,9 +180,11 @@ module stp_pixel_checker
     boxes_pending = 1'b0;
   endfunction
 
-  // The single candidate left for the frame at the pins, for status checks
-  function automatic bit settled_model(output model_t model, output int cause);
-    frame_record_t record = frames[frame_in % FRAME_RING];
+  // The single candidate left for the frame at the pins, or for the frame
+  // that many frames before it, for status checks
+  function automatic bit settled_model(output model_t model, output int cause,
+                                       input int unsigned back = 0);
+    frame_record_t record = frames[(frame_in - back) % FRAME_RING];
     int            alive  = 0;
     for (int c = 0; c < record.count; c++)
       if (record.alive[c]) begin

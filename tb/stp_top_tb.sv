@@ -1316,6 +1316,41 @@ module stp_top_tb;
     check_active(what, u_checker.CAUSE_COMPUTED);
   endtask
 
+  // A skin frame inverted in time, a skin frame masked with its model, and
+  // a frame that starts before the second frame's inversion can finish,
+  // either blank idle cycles after its eof or at once after it is cut
+  // before its eof. The last frame must take the default model, because a
+  // frame start drops a finished result as well as a run.
+  task automatic result_dropped(input string what, input int unsigned blank, input bit cut);
+    model_t      model;
+    int          cause;
+    int unsigned target;
+
+    u_source.frame_blank = INVERSION_CYCLES + 30;
+    u_source.pattern     = u_source.PATTERN_SKIN;
+    send_frames(1);
+    target = u_source.frames + 1;
+    if (!cut)
+      u_source.frame_blank = blank;
+    resume_pixels();
+    if (cut) begin
+      while (!u_source.in_frame)
+        @(posedge clk_core);
+      wait_core_cycles(40);
+      u_source.abort_frame = 1'b1;
+    end
+
+    // The source reads the gap at the end of each frame, so the long gap
+    // is set again before the last frame ends, or a frame would follow it
+    while (u_source.frames < target)
+      @(posedge clk_core);
+    u_source.frame_blank = INVERSION_CYCLES + 30;
+    send_frames(1);
+    if (!u_checker.settled_model(model, cause, 1) || cause != u_checker.CAUSE_COMPUTED)
+      fail($sformatf("%s: the frame before did not take the computed model", what));
+    check_active(what, cut ? u_checker.CAUSE_NO_RUN : u_checker.CAUSE_LATE);
+  endtask
+
   localparam logic [11:0] UNMAPPED [8] = '{
     12'h05C, 12'h070, 12'h0FC, 12'h180, 12'h300, 12'h3FC, 12'h480, 12'hFFC
   };
@@ -1429,14 +1464,27 @@ module stp_top_tb;
     end
     skin_case("sixteen boxes", u_source.PATTERN_SKIN, -1);
 
-    // The next frame starts two cycles after the last pixel: no time to invert
+    // The next frame starts five or more cycles after the last pixel, which
+    // cancels the inversion in progress
     commit_software_boxes(box_set('{make_box(0, 0, 24, 6)}), 1'b0);
     u_source.frame_blank = 1;
     u_source.pattern     = u_source.PATTERN_SKIN;
     send_frames(2);
-    check_active("frame two cycles after the frame before", u_checker.CAUSE_LATE);
+    check_active("frame start during the inversion", u_checker.CAUSE_LATE);
     u_source.frame_blank = INVERSION_CYCLES + 30;
     skin_case("frame after a short gap", u_source.PATTERN_SKIN, u_checker.CAUSE_COMPUTED);
+
+    // Frame starts 1 to 5 cycles after the eof, with no idle cycle in the
+    // frames: the first three stop the run before it starts, the fourth
+    // meets its start, the fifth cancels it. Then a frame cut before its eof.
+    u_source.line_blank   = 0;
+    u_source.gap_permille = 0;
+    for (int unsigned blank = 0; blank <= 4; blank++)
+      result_dropped($sformatf("frame start %0d cycles after the eof", blank + 1), blank, 1'b0);
+    result_dropped("frame after a frame without eof", 0, 1'b1);
+    u_source.line_blank   = 3;
+    u_source.gap_permille = 80;
+    u_source.frame_blank  = INVERSION_CYCLES + 30;
 
     // A default model that is not positive definite gives negative
     // distances, which take index 0

@@ -148,7 +148,8 @@ hits give three boxes, and in the design's order two.
 The runs are listed below. Every run streams checked frames for its whole
 length and polls STATUS over the register port while a pass runs. The nine
 sign-off runs simulate about 1,340,000 core cycles, which Verilator ran in
-32 s under the sign-off options. The ``conflict_window`` run is not in the
+37 s under the sign-off options in the bench check of ``make bench``, with
+no other job on the machine. The ``conflict_window`` run is not in the
 sign-off list and is run only by the wrapper of section 2.5.
 
 ===================  ===============================================================  ==========================
@@ -207,9 +208,13 @@ Run                  Sequence and checks                                        
                      an open load; frame by frame: computed model, constant Cr, Cr    and 8
                      following Cb under DET_FLOOR, dark pixels only, a spread of two
                      codes (inverse out of range), a one-pixel box, no box, a box
-                     outside the frame, sixteen boxes, a frame start two cycles
-                     after the frame end, a default model that is not positive
-                     definite (negative distances), mask disabled, a narrow luma
+                     outside the frame, sixteen boxes, a frame start during the
+                     inversion; after a frame masked with a computed model, frame
+                     starts 1 to 5 cycles after its eof and a frame start at once
+                     after it is cut before its eof, each of which must take the
+                     default model, since a frame start also drops a finished
+                     result; a default model that is not positive definite
+                     (negative distances), mask disabled, a narrow luma
                      window, a line of 4,100 pixels and a frame of 4,100 lines with
                      boxes at 0 and up to 4095, since coordinates stop at 4095; each
                      case checks model_active, model_fallback and ACTIVE_*
@@ -469,6 +474,11 @@ stp_engine    100 % (499 of 499)     100 % (165 of 165)     27 of 30 (bar 26)   
 stp_top       99.9 % (1984 of 1986)  99.7 % (716 of 718)    29 of 30 (bar 26)   17 of 20 (bar 14)
 ============  =====================  =====================  ==================  ==================
 
+With the ``skin_fallback`` cases of frame starts after a computed model
+(section 2.3), which came after run 20, the top's bench check gives the
+same coverage and its mutant check (``make mutants``) the same counts and
+survivors.
+
 The two points of ``stp_top`` that no run reaches are guards in
 ``stp_box_merge`` that no input can open: the scale of a hit map above
 level 21, which pass control never hands over, and the default arm of the
@@ -492,6 +502,15 @@ term register gate enable stuck at 1                    engine  the register als
 ``partial_valid_q`` stuck at 1 in a squarer             top     the stage also computes in idle cycles, whose
                                                                 results are never taken
 ======================================================  ======  ================================================
+
+The ``skin_fallback`` run also fails on a fault outside the draw, the
+clear of ``result_ready`` on ``cancel`` in ``stp_skin_inverter`` removed,
+which keeps the result of a frame for a later one. This was run in a
+separate Verilator build of the bench on a copy of the RTL with that line
+removed, one case at a time. Frame starts 1 to 4 cycles after the eof fail,
+and so does a frame cut before its eof. The start 5 cycles after the eof
+passes, because the inversion's start has cleared the result one cycle
+before the frame start.
 
 6 Not Tested
 ============
