@@ -63,6 +63,12 @@ Closed in release 1.1:
   the gate-level runs on the synthesized and final netlists of both
   levels, in which the bench judges the pixel latency and the round trip
 - the conflict measurement over a 40,000-cycle window (`make conflict`)
+- since release 1.1 the top bench's `skin_fallback` run also checks that
+  a frame start drops a finished model, with frame starts 1 to 5 cycles
+  after the eof of a frame masked with a computed model and a frame cut
+  before its eof (commit 52f19b3). On the release's RTL, which it leaves
+  unchanged, the top's bench and coverage check passes at that commit
+  and its mutant check gives run 20's counts and survivors
 - the project's own checks, each with its bad-input test: scan shift
   through every chain, the four-state reset check, flat timing across the
   hierarchy, the clock report and the cell mix (`make check_tests`)
